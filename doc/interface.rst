@@ -1,0 +1,184 @@
+Guyandotte-DMR interface
+========================
+
+This document gives what is seen at the block's ports and registers, fully
+enough to verify the block from. The algorithm is in the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+===================  ====  =====  ==========  ==============================================
+port                 dir   width  clock       function
+===================  ====  =====  ==========  ==============================================
+``clk``              in    1                  core clock, 75 MHz
+``axi_clk``          in    1                  register clock, 37.5 MHz, rises with every second
+                                              rising edge of ``clk``
+``rst_n``            in    1      async       core reset, active low
+``axi_rst_n``        in    1      async       register port reset, active low
+``vin_valid``        in    1      ``clk``     a pair is present
+``vin_data``         in    20     ``clk``     [9:0] even column, [19:10] odd column
+``vin_sof``          in    1      ``clk``     first pair of a frame
+``vin_eol``          in    1      ``clk``     last pair of a line
+``vin_eof``          in    1      ``clk``     last pair of a frame
+``vout_valid``       out   1      ``clk``     a pair is present
+``vout_data``        out   20     ``clk``     [9:0] even column, [19:10] odd column
+``vout_sof``         out   1      ``clk``     first pair of an output frame
+``vout_eol``         out   1      ``clk``     last pair of an output line
+``vout_eof``         out   1      ``clk``     last pair of an output frame
+``s_axi_awvalid``    in    1      ``axi_clk`` write address valid
+``s_axi_awready``    out   1      ``axi_clk`` write address ready
+``s_axi_awaddr``     in    8      ``axi_clk`` write byte address
+``s_axi_wvalid``     in    1      ``axi_clk`` write data valid
+``s_axi_wready``     out   1      ``axi_clk`` write data ready
+``s_axi_wdata``      in    32     ``axi_clk`` write data
+``s_axi_wstrb``      in    4      ``axi_clk`` write byte strobes
+``s_axi_bvalid``     out   1      ``axi_clk`` write response valid
+``s_axi_bready``     in    1      ``axi_clk`` write response ready
+``s_axi_bresp``      out   2      ``axi_clk`` always OKAY (0)
+``s_axi_arvalid``    in    1      ``axi_clk`` read address valid
+``s_axi_arready``    out   1      ``axi_clk`` read address ready
+``s_axi_araddr``     in    8      ``axi_clk`` read byte address
+``s_axi_rvalid``     out   1      ``axi_clk`` read data valid
+``s_axi_rready``     in    1      ``axi_clk`` read data ready
+``s_axi_rdata``      out   32     ``axi_clk`` read data
+``s_axi_rresp``      out   2      ``axi_clk`` always OKAY (0)
+``scan_en``          in    1                  scan shift enable and clock-gate test enable
+``scan_mode``        in    1                  test mode, high through load, capture and unload
+``scan_in``          in    24                 scan chain inputs
+``scan_out``         out   24                 scan chain outputs
+===================  ====  =====  ==========  ==============================================
+
+In functional use ``scan_en`` and ``scan_mode`` are held low.
+
+Video format
+------------
+
+A line is exactly 512 pairs (1,024 columns: 32 apron columns, 960 picture
+columns, 32 apron columns). Pairs may come on consecutive clocks or with any
+gaps in ``vin_valid``; there is no backpressure. The block needs no
+horizontal blanking, but a source is expected to leave at least 8 clocks
+between lines, at least 4 line periods between frames, and to send at least
+8 lines a frame.
+
+The slices at the picture's left and right edges have no neighbour on their
+outer side. The source must fill that outer apron by whole-sample mirroring
+about the picture's edge column: input column ``31 - i`` of the left slice
+carries picture column ``i + 1`` for ``i`` = 0 to 31, and the right slice
+mirrors about picture column 3839 in the same way. A black or constant apron
+changes the picture's border columns wherever a threshold is set.
+
+The output carries pairs 16 to 495 of each row (480 pairs, columns 32 to 991)
+in the same format. Output row ``m`` is centred on input line ``m`` and leaves
+during input line ``m + 3``. After ``vin_eof`` the block replays three virtual
+lines at the last measured line period to produce the last three rows, so an
+output frame has as many lines as its input frame. ``vout_sof`` marks pair 16
+of row 0, ``vout_eol`` pair 495 of every row, and ``vout_eof`` pair 495 of the
+last row.
+
+Latency is fixed: pair ``p`` of row ``m`` leaves a fixed number of clocks
+(at most 48) after pair ``p`` of input line ``m`` arrived plus three line
+periods, for lines without gaps. Bypass and filtered frames have the same
+latency.
+
+Irregular input
+---------------
+
+====================================  ===================================================  ==============
+case                                  behaviour                                            status bit
+====================================  ===================================================  ==============
+``vin_eol`` missing on pair 511, or   lines are framed by the pair count, so a short or    EOL_ERROR
+set on another pair                   long line moves the rest of the frame's columns;
+                                      the output keeps its format
+``vin_eof`` on a pair other than 511  the line is completed with virtual pairs of 0, then  EOF_EARLY
+                                      the replay runs
+``vin_sof`` inside a frame            ignored; the pair is an ordinary pair                SOF_IN_FRAME
+``vin_sof`` during the padding or     ignored, with the rest of its frame up to the next   VBLANK_SHORT
+replay of the previous frame          ``vin_sof`` that arrives while the block waits
+valid pairs without ``vin_sof``       ignored                                              IDLE_DATA
+while the block waits for a frame
+fewer than 8 clocks between pair      processed normally                                   HBLANK_SHORT
+511 and the next pair 0
+a frame of fewer than 8 lines         processed; output format kept, data unspecified      SHORT_FRAME
+====================================  ===================================================  ==============
+
+A pair that carries both ``vin_sof`` and ``vin_eof`` starts a one-line frame
+whose line ends early (EOF_EARLY).
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 of the address
+are ignored. Unlisted addresses read 0 and ignore writes. Every response is
+OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
+
+=======  ===============  ======  ===========  ======================================================
+offset   name             access  reset        bits
+=======  ===============  ======  ===========  ======================================================
+0x00     ID               R       0x444D5201   block identifier and version
+0x04     CTRL             RW      0            [0] BYPASS, [1] HOLD
+0x08     COMMIT           W       0            [0] write 1 to commit the live registers; reads 0
+0x0C     STATUS           R/W1C   0            sticky error bits, below
+0x10     T_LH1            RW      0            [11:0] threshold of LH1, sixteenths of a code
+0x14     T_HL1            RW      0            [11:0] threshold of HL1
+0x18     T_HH1            RW      0            [11:0] threshold of HH1
+0x1C     T_LH2            RW      0            [11:0] threshold of LH2
+0x20     T_HL2            RW      0            [11:0] threshold of HL2
+0x24     T_HH2            RW      0            [11:0] threshold of HH2
+0x28     FRAME_COUNT      R       0            [15:0] frames completed since reset, wraps
+0x2C     LINE_COUNT       R       0            [11:0] lines ``H`` of the last frame
+0x30     CONFIG           R       ``W``        [4:0] CLS_WINDOW
+=======  ===============  ======  ===========  ======================================================
+
+Reads of CTRL and the thresholds return the live registers, not the
+committed bank or the shadows. FRAME_COUNT and LINE_COUNT are updated when a
+frame's eof is accepted (held frames count too). All registers of the
+``clk`` domain (STATUS, FRAME_COUNT, LINE_COUNT) reset with ``rst_n``; all
+others with ``axi_rst_n``.
+
+=====  ==============  ==================================================
+bit    STATUS name     set when
+=====  ==============  ==================================================
+0      EOL_ERROR       ``vin_eol`` is missing on pair 511 or set elsewhere
+1      EOF_EARLY       ``vin_eof`` comes on a pair other than 511
+2      SOF_IN_FRAME    ``vin_sof`` comes inside a frame
+3      VBLANK_SHORT    ``vin_sof`` comes during padding or replay
+4      IDLE_DATA       a valid pair without sof comes while waiting
+5      HBLANK_SHORT    fewer than 8 clocks between pair 511 and pair 0
+6      SHORT_FRAME     a frame ends with fewer than 8 lines
+=====  ==============  ==================================================
+
+AXI4-Lite behaviour
+-------------------
+
+Write address and write data are accepted independently and in either
+order. ``awready`` is high when no address is held and no write response is
+pending, and ``wready`` likewise for data. The write takes effect on the
+``axi_clk`` edge on which the later of the two handshakes happens, and
+``bvalid`` rises on that edge. ``arready`` is high when no read response is
+pending; the read data is taken on the edge of the read address handshake
+and ``rvalid`` rises on that edge.
+
+Requests that meet
+------------------
+
+=================================================  ============================================================
+case                                               outcome
+=================================================  ============================================================
+read and write handshakes of one register on one   the read returns the value before the write
+``axi_clk`` edge
+a write and COMMIT                                 a write that takes effect before the COMMIT write is
+                                                   committed; a later one waits for the next COMMIT
+COMMIT and the sof of a frame                      the bank changes on an ``axi_clk`` edge; the sof loads the
+                                                   bank and commit flag present before its own ``clk`` edge, so a
+                                                   commit whose edge comes first applies to that frame, and
+                                                   one whose edge comes at or after it applies to the next frame
+two COMMITs before a sof                           the second bank is loaded
+a write-one-to-clear and a status event in the     the event wins: the bit stays set
+same ``clk`` cycle
+a write-one-to-clear and an event one ``clk``      the clear acts on one ``clk`` edge only, so an event in the
+cycle later                                        next cycle sets the bit again and it stays set
+``vin_sof`` during the end-of-frame replay         the replay completes; that frame is ignored (VBLANK_SHORT)
+a request while ``rst_n`` or ``axi_rst_n`` is low  not accepted; see the reset table in the specification
+CTRL.HOLD and CTRL.BYPASS both set                 HOLD wins: the frame is not processed
+=================================================  ============================================================

@@ -1,0 +1,513 @@
+Guyandotte-DMR specification
+============================
+
+Guyandotte-DMR removes moire from one 1,024-column stripe of a 3840x2160p60
+luma plane. The camera processor carries four slices. Each slice receives 960
+picture columns plus a 32-column apron from each neighbour, filters the stripe
+in an undecimated wavelet domain, and returns the central 960 columns three
+lines later. The block runs at 75 MHz on sky130hd and takes two 10-bit samples
+a clock, which gives 150 Msample/s against the 138.4 Msample/s that a
+3840x2160p60 line needs within its 7.4 us.
+
+The ports, the frame format and the register map are in the interface
+specification (doc/interface.rst). This document gives the algorithm with
+every word width, the pipeline, the memories, clocks and resets, and the
+physical plan.
+
+Terms
+-----
+
+==================  =============================================================
+term                meaning
+==================  =============================================================
+pair                two horizontally adjacent samples, carried in one cycle
+lane                lane 0 is the even column of a pair, lane 1 the odd one
+column ``c``        ``c = 2p + l`` for pair ``p`` (0 to 511) and lane ``l``
+step                one pair entering the line buffers: an input pair or a
+                    virtual pair of the end-of-frame replay
+step line ``n``     the line of a frame to which a step belongs (0, 1, ...)
+``H``               the number of input lines of the frame
+output row ``m``    the output line ``m = n - 3``, produced during step line ``n``
+``W``               ``CLS_WINDOW``, the classifier window in samples
+==================  =============================================================
+
+Algorithm
+---------
+
+The analysis is an a-trous transform with the lowpass ``h = [1 2 1]/4`` and the
+highpass ``g = delta - h``, applied separably. All arithmetic is on integers
+with the scale factors below, so the model and the RTL agree bit for bit.
+Because ``h + g = delta``, the input equals the level-2 lowpass plus the six
+detail subbands exactly, and the filter is transparent when every threshold
+is zero.
+
+Vertical taps and mirroring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During step line ``n`` the line buffers deliver, for every column, the live
+sample ``x(n)`` and the stored samples ``x(n-1)`` to ``x(n-4)``, together with
+the live level-1 lowpass ``LL1(n-1)`` and the stored ``LL1(n-3)`` and
+``LL1(n-5)``. Frame edges are mirrored whole-sample at each level
+(``x(-1) = x(1)``, ``x(H) = x(H-2)``, ``LL1(-2) = LL1(2)``, ``LL1(-1) = LL1(1)``,
+``LL1(H) = LL1(H-4)``, ``LL1(H+1) = LL1(H-3)``). Mirroring replaces one tap by
+another tap of the same column:
+
+==================  ====================  ================================  =====================
+computation         row                   taps (newest, middle, oldest)     substitution
+==================  ====================  ================================  =====================
+``LL1`` live        ``r = n - 1``         ``x(n)``, ``x(n-1)``, ``x(n-2)``  ``n = 1``: oldest := newest;
+                                                                            ``n = H``: newest := oldest
+level-1 details     ``m = n - 3``         ``x(n-2)``, ``x(n-3)``, ``x(n-4)`` ``n = 3``: oldest := newest;
+                                                                            ``n = H + 2``: newest := oldest
+level 2             ``m = n - 3``         ``LL1(n-1)``, ``LL1(n-3)``,       ``n = 3``: oldest := newest;
+                                          ``LL1(n-5)``                      ``n = 4``: oldest := middle;
+                                                                            ``n = H + 1`` or ``H + 2``:
+                                                                            newest := oldest
+==================  ====================  ================================  =====================
+
+A frame must have at least 8 lines. For shorter frames (the SHORT_FRAME
+status) the substitutions above still apply in the order of the table, and
+the output keeps its format, but its data is not specified.
+
+Columns are never mirrored. The 32-column aprons cover every horizontal
+window, and the windows that reach past pair 0 or pair 511 only feed cropped
+columns. At the outer slices of the picture the source must fill the outer
+apron by whole-sample mirroring about picture column 0 (or 3839), as the
+interface specification says.
+
+Level 1
+~~~~~~~
+
+With the vertical taps ``a`` (newest), ``b`` (middle) and ``c`` (oldest) of a
+column, after substitution:
+
+==========  ==============================  ========================
+signal      definition                      width
+==========  ==============================  ========================
+``VL``      ``a + 2b + c`` (live row)        12 bits unsigned
+``DL``      ``a + 2b + c`` (row ``m``)       12 bits unsigned
+``DH``      ``2b - a - c`` (row ``m``)       12 bits signed
+==========  ==============================  ========================
+
+The horizontal filters take the column and its two neighbours ``c - 1`` and
+``c + 1``. For lane 0 of pair ``p`` these are lane 1 of pair ``p - 1`` and
+lane 1 of pair ``p``; for lane 1 they are lane 0 of pairs ``p`` and ``p + 1``.
+
+==========  ===================================================  ========================
+subband     definition (scale 16)                                width
+==========  ===================================================  ========================
+``LL1``     ``VL(c-1) + 2 VL(c) + VL(c+1)``                      14 bits unsigned
+``LH1``     ``2 DL(c) - DL(c-1) - DL(c+1)``                      14 bits signed
+``HL1``     ``DH(c-1) + 2 DH(c) + DH(c+1)``                      14 bits signed
+``HH1``     ``2 DH(c) - DH(c-1) - DH(c+1)``                      14 bits signed
+==========  ===================================================  ========================
+
+``LH`` is lowpass vertically and highpass horizontally, so it responds to
+vertical stripes. ``HL`` responds to horizontal stripes and ``HH`` to
+diagonal ones. The level-1 details have magnitudes of at most 8,184.
+
+Level 2
+~~~~~~~
+
+Level 2 filters ``LL1`` with the same kernels dilated by two, vertically on
+rows ``m + 2``, ``m`` and ``m - 2`` and horizontally on columns ``c - 2``,
+``c`` and ``c + 2``, which are the same lane of pairs ``p - 1``, ``p`` and
+``p + 1``. With the taps ``a`` = ``LL1(n-1)``, ``b`` = ``LL1(n-3)`` and
+``c`` = ``LL1(n-5)`` after substitution:
+
+==========  ===================================================  ========================
+signal      definition                                           width
+==========  ===================================================  ========================
+``V2L``     ``a + 2b + c``                                       16 bits unsigned
+``V2H``     ``2b - a - c``                                       16 bits signed
+``LL2``     ``V2L(c-2) + 2 V2L(c) + V2L(c+2)`` (scale 256)       18 bits unsigned
+``LH2``     ``2 V2L(c) - V2L(c-2) - V2L(c+2)``                   18 bits signed
+``HL2``     ``V2H(c-2) + 2 V2H(c) + V2H(c+2)``                   18 bits signed
+``HH2``     ``2 V2H(c) - V2H(c-2) - V2H(c+2)``                   18 bits signed
+==========  ===================================================  ========================
+
+``LL2 + LH2 + HL2 + HH2 = 16 LL1(m)`` and ``16 LL1(m) + 16 (LH1 + HL1 + HH1)
+= 256 x(m)``, which is the identity that the reconstruction uses.
+
+Classifier
+~~~~~~~~~~
+
+A coefficient correlation cannot tell moire from a periodic texture, because
+for a single sinusoid the level-1 and level-2 coefficients are in phase. The
+classifier therefore compares the energy of each orientation across the two
+scales, and across orientations, in a short horizontal window. A moire beat
+lies near the Nyquist frequency, where the level-1 detail is strong and the
+level-2 detail is nearly zero, because the level-1 lowpass has already
+removed that frequency. Textures and edges have comparable energy at both
+scales.
+
+Magnitude compression. Each detail magnitude is first brought to scale 256
+(``a = 16 |d1|`` for level 1, ``a = |d2|`` for level 2, 17 bits unsigned)
+and compressed to a leading-one position ``e = floor(log2 a)`` (0 to 16) and
+a 3-bit mantissa ``f = floor(8 a / 2^e) - 8``. The compressed value used by
+the window is ``q = (8 + f) * 2^e`` (20 bits), and ``q = 0`` for ``a = 0``.
+
+Window energy. For lane ``l`` of pair ``p`` (column ``c``), orientation
+``o`` (LH, HL, HH) and level ``k`` (1, 2)::
+
+    E_k,o(c) = sum over i = -W/2 .. W/2-1 of  w(i) * q_k,o(c + i)
+    w(i) = 2 for -W/4 <= i < W/4, else 1
+
+The window spans both lanes, pairs ``p - W/4`` to ``p + W/4``. ``E`` is 25
+bits unsigned at ``W = 16``.
+
+Log conversion. ``L(E) = 0`` for ``E = 0``. Otherwise, with
+``t = floor(log2 E)`` and ``u = floor(8 E / 2^t) - 8``,
+``L(E) = 8 (t - 2) + u``. ``L`` is 8 bits unsigned, in eighths of an octave.
+
+Score. For each lane and orientation ``o``, with ``R_o`` the sum of ``E_1``
+over the other two orientations::
+
+    A_o = L(E_1,o) - L(E_2,o) - 8
+    B_o = L(R_o) - L(E_1,o) - 16
+    score_o = clamp(4 A_o - 4 max(B_o, 0), 0, 255)
+
+``A_o`` rises as the finer scale dominates; an orientation is penalised by
+``B_o`` once the other two orientations hold more than four times its level-1
+energy, because shrinking it would then remove little moire and some detail.
+The constants 8, 16 and 4 are the parameters ``SCALE_OFFSET``,
+``ORIENT_OFFSET`` and ``SCORE_SHIFT`` (a shift of 2) of the classifier.
+
+Shrinkage
+~~~~~~~~~
+
+Each detail is soft-thresholded with its subband's threshold register
+``T`` (12 bits, in sixteenths of a code) scaled by the score of its lane and
+orientation::
+
+    t1 = floor(T_k,o * score_o / 256)              level 1, scale 16
+    t2 = 16 * floor(T_k,o * score_o / 256)         level 2, scale 256
+    d' = sign(d) * max(|d| - t, 0)
+
+The shrunk details keep the widths of the originals.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+For each column of output row ``m``::
+
+    S = LL2 + LH2' + HL2' + HH2' + 16 (LH1' + HL1' + HH1')     22 bits signed
+    y = clamp(floor((S + 128) / 256), 0, 1023)
+
+With every threshold at zero ``S = 256 x(m)`` and ``y = x(m)`` exactly. The
+output carries pairs 16 to 495 of each row (columns 32 to 991).
+
+Bypass
+~~~~~~
+
+In a bypass frame ``y = x(m)``, taken from the stored ``x(n-3)``, through a
+delay that equals the filtered path, so that the output timing of bypass and
+filtered frames is the same.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+model/dmr_model.py computes every signal above for a whole frame, bit for bit,
+and the output frame for any register setting. ``make model-check`` runs its
+checks on the images in tests/cases/.
+
+Frame control
+-------------
+
+Frames and steps
+~~~~~~~~~~~~~~~~
+
+The input register samples every ``vin_*`` port on every ``clk`` edge. A
+frame starts with a valid pair that has ``vin_sof`` while the block waits for
+a frame; that pair is pair 0 of line 0, and the shadow registers load on its
+edge if a load is armed (see Registers and commit). The block then counts
+pairs: every accepted pair is one step, pair numbers run 0 to 511 and wrap
+into the next line. Lines are framed by this count alone; ``vin_eol`` and
+``vin_sof`` inside a frame are only checked, and each error sets a status
+bit (doc/interface.rst).
+
+The frame ends with the pair that has ``vin_eof``; ``H`` is then the number
+of the line that holds it plus one. If that pair is not pair 511, the block
+completes the line with virtual pairs of value 0, one a clock. The replay
+then produces three virtual lines (``n = H, H + 1, H + 2``) of 512 steps a
+line, one a clock, with value 0 as the live input. Each virtual line starts
+``P`` clocks after the start of the previous line, where ``P`` is the last
+measured distance between the pair-0 steps of two lines of the frame (520 if
+the frame has one line), and never sooner than 8 clocks after the previous
+line's last step. ``P`` saturates at 65,535. While the padding and the replay
+run, input pairs are ignored; a ``vin_sof`` among them sets VBLANK_SHORT and
+its frame is ignored. After the replay the block waits for the next ``vin_sof``.
+
+A frame that starts while the shadow HOLD bit is set (after its load at this
+sof) is not processed: its pairs are ignored up to and including the one with
+``vin_eof``, no step and no output occur, and the clock gates stay closed.
+
+Steps and tags
+~~~~~~~~~~~~~~
+
+Each step carries its value and a tag that travels with it through the whole
+pipeline. The tag holds the pair number and the line conditions below, so no
+unit needs a line counter of its own.
+
+==============  =========================================
+tag field       true when
+==============  =========================================
+``pair``        pair number, 9 bits
+``ll1_top``     ``n = 1``
+``ll1_bottom``  ``n = H``
+``top0``        ``n = 3`` (output row 0)
+``top1``        ``n = 4``
+``bottom1``     ``n = H + 1`` (output row ``H - 2``)
+``bottom0``     ``n = H + 2`` (output row ``H - 1``)
+``out_row``     ``3 <= n <= H + 2``
+==============  =========================================
+
+Line numbers saturate at 4,095.
+
+Pipeline and latency
+--------------------
+
+Streams
+~~~~~~~
+
+The datapath is a chain of valid-qualified streams. A stream element is a
+valid bit, a tag and data. A pipeline register loads when its input valid is
+set and keeps its value otherwise. The horizontal windows are shift
+registers that shift when their input is valid, so a window stage emits the
+result for a column when the element ``k`` pairs to its right arrives (``k``
+is the stage's lookahead). Gaps in ``vin_valid`` are allowed anywhere in a
+line, and move every later element of the line by the same number of clocks.
+
+=========================  =====================================  ==========
+stage                      emits column ``j`` when step arrives    lookahead
+=========================  =====================================  ==========
+line buffer taps           ``j``                                  0
+level-1 horizontal         ``j + 1``                              1
+level-2 horizontal         ``j + 2``                              1
+classifier window          ``j + 2 + W/4``                        ``W/4``
+=========================  =====================================  ==========
+
+The total lookahead is ``K = 2 + W/4`` pairs. Every later unit adds a fixed
+number of clocks. The latency of pair ``p`` of output row ``m`` is measured
+from the input edge of pair ``p`` of line ``m`` plus three line periods to the
+output edge of that pair; for lines without gaps it is ``K`` plus the fixed
+pipeline depth and must be at most 48 clocks for every ``W``. Because the
+columns that a line's windows read beyond pair 511 are cropped, the last
+``K`` columns of each line leave the windows during the next line's first
+steps and are discarded there.
+
+Unit latencies (clocks from input valid to output valid, excluding lookahead)
+are localparams of each unit and are listed in doc/interface.rst once the RTL
+fixes them.
+
+Line buffers and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight sky130_sram_2kbyte_1rw1r_32x512_8 macros hold one line each, a pair a
+word. The Y cascade (``u_y0`` to ``u_y3``) holds ``x(n-1)`` to ``x(n-4)`` in 20
+bits of each word; the L cascade (``u_l0`` to ``u_l3``) holds ``LL1(n-2)`` to
+``LL1(n-5)`` in 28 bits (lane 0 in the low half). Port 0 writes with all mask
+bits set; port 1 reads.
+
+Each cascade runs on its own input stream (the step stream for Y, the live
+``LL1`` stream for L). For an element of pair ``j``:
+
+#. On the edge where the element is valid (the step edge), every macro of
+   the cascade reads word ``j + 2`` (mod 512) and the element is copied into
+   the cascade's live register.
+#. On the next edge every capture register loads its macro's ``dout1``; every
+   write register loads its capture register; every macro writes word ``j``,
+   macro 0 with the live register and macro ``k`` with the write register of
+   macro ``k - 1``; and the taps of column ``j`` (the live register and every
+   write register) are presented to the analysis.
+
+The read-ahead of 2 equals the number of registers between a read and the
+write that stores the same word in the next macro (capture and write), so
+all taps of a column come from one read and no line is shifted. A macro is
+never read and written at one address in one cycle (the addresses differ by
+3). Because pair numbers run on without a break across line ends, words 0
+and 1 of the next line are read at pairs 510 and 511 of the current one, so
+no prefetch is needed in blanking, and the capture and write registers hold
+their values through any gap. The SRAM's read data arrives after the falling
+edge, so each capture register stands beside its macro's ``dout1`` edge and
+feeds only its write register and the tap path.
+
+A macro is selected only in a cycle in which it reads or writes. In bypass
+frames only ``u_y0`` to ``u_y2`` run; ``u_y3`` and the L cascade are idle.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` (75 MHz) and ``axi_clk`` (37.5 MHz) come from one source, and
+``axi_clk`` rises with every second rising edge of ``clk``. The two are timed
+together with no clock groups, so every crossing is a synchronous path with
+one ``clk`` period. No crossing needs a synchronizer. Both clocks enter on the
+south edge.
+
+Root clock gates (dmr_clock_gate on sky130_fd_sc_hd__sdlclkp_4, test enable on
+``scan_en``) stand beside the clock pin. Each gate's enable is a register in
+``u_ctrl``.
+
+=============  =====================================================  ==================
+gate           registers behind it                                    open during
+=============  =====================================================  ==================
+``u_gate_ylb``  ``u_y0`` to ``u_y2`` with their macros, cascade control  every active frame
+``u_gate_llb``  ``u_y3`` and the L cascade with their macros            filtered frames
+``u_gate_ana``  analysis                                              filtered frames
+``u_gate_cls``  classifier                                            filtered frames
+``u_gate_shr``  shrinkage                                             filtered frames
+``u_gate_rec``  alignment delays and the reconstruction sum            filtered frames
+``u_gate_out``  bypass and timing delay, output stage                  every active frame
+=============  =====================================================  ==================
+
+A frame is active from the edge that accepts its sof to 64 clocks after its
+last replay step. The input register, the frame control, the register
+shadows and the whole ``axi_clk`` domain are not behind a root gate.
+Synthesis adds fine-grained gates behind these. The gates change no
+function: every register behind them loads only with a valid input, and the
+pipeline has drained 64 clocks after the last step.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Each is asserted asynchronously and released through a two-stage
+synchronizer (dmr_reset_sync) of its own clock. Each reset must be held for at
+least 4 ``axi_clk`` cycles (8 ``clk`` cycles). Registers that launch a signal
+into the other domain (the register bank, commit, the clear requests, the
+status bits, the core-ready flag) are reset synchronously on their own clock
+edge, so an asynchronous reset never changes a signal inside the other
+domain's setup window. Datapath valid bits are reset asynchronously.
+
+============================  ==================================================
+event                         effect
+============================  ==================================================
+``rst_n`` low, alone          Video stops at once: no pair is accepted and
+                              ``vout_valid`` is low. Frame control, shadows and
+                              status return to their defaults, and the AXI port
+                              accepts no new address or data (``awready``,
+                              ``wready`` and ``arready`` low); a response that
+                              is already valid stays valid. After release the
+                              block waits for a sof, and a shadow load is armed,
+                              so the next frame runs with the committed
+                              registers.
+``axi_rst_n`` low, alone      Every ready and valid output of the AXI port is
+                              low. The registers and the committed bank return
+                              to their defaults, and a shadow load is armed in
+                              the ``clk`` domain, so the defaults reach the core
+                              at its next sof. Video continues.
+both                          Both of the above.
+============================  ==================================================
+
+In ``scan_mode`` the internal resets follow the ``rst_n`` and ``axi_rst_n``
+pins directly, so a synchronizer flop loaded by a scan pattern cannot clear
+the pattern at capture.
+
+Registers and commit
+~~~~~~~~~~~~~~~~~~~~
+
+Software writes the live registers in the ``axi_clk`` domain. A write of 1 to
+COMMIT copies every live register into the committed bank on the same
+``axi_clk`` edge and toggles the commit flag. The ``clk`` domain arms a shadow
+load when it sees the commit flag change, after its own reset, or while the
+``axi_clk`` domain is in reset. At the edge that accepts a sof, an armed load
+copies the committed bank into the shadow registers, which the datapath uses
+for the whole frame. A set of registers that was written but not committed
+never reaches the core.
+
+Status bits are sticky levels in the ``clk`` domain. A write-one-to-clear
+request is held for one ``axi_clk`` cycle and acts on exactly one ``clk``
+edge (its rising edge is detected); an event in the same ``clk`` cycle wins
+over the clear.
+
+Scan
+~~~~
+
+In the ``scan`` mode both clocks shift at 25 MHz (40 ns). ``scan_en`` opens
+every clock gate and selects the shift path; ``scan_mode`` is high through
+load, capture and unload. The chains are stitched after placement, within
+one clock domain each, with at most 450 flops a chain (the limit is 500).
+The RTL declares ``scan_in`` and ``scan_out`` 24 bits wide and ties the
+outputs low; the scan stage rewires them.
+
+Physical plan
+-------------
+
+The block is flat. The die is a rectangle of about 1.5:1, set at the first
+synthesis so that the standard cells (unpadded, taps included) fill 46% of
+the core less the macros and their 10 um halos. The plan's floorplan (three
+macros in a north row with ``dout1`` facing down, three in a south row facing
+up, one macro at the middle of the west edge and one at the east edge, 60 um
+channels, thin outer write strips and wide capture strips) is refined and
+its figures are given in doc/floorplan.rst.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three rules are derived from the installed kit by flow/rules.tcl and
+checked on the routed DEF:
+
+#. Clock trunks, from each clock pin through its port buffer to the root
+   clock gates, are routed on met3 and met4 only.
+#. Pin-dense cells (four or more signal pins, which takes in scan flops,
+   muxes and four-input complex gates) get one site of padding on each side.
+#. One met4 track in five, counted from the kit's first met4 track, stays
+   free over the whole die outside the SRAM footprints. Met5 carries only
+   power straps. The macros' own met4 and their pin-access stubs on reserved
+   tracks cannot meet the rule and are reported as separate classes.
+
+Power
+~~~~~
+
+Met1 rails, upright met4 straps placed between reserved tracks, and
+horizontal met5 straps of 1.6 um at a 27.2 um pitch, which cross the SRAMs'
+met4 supply bars. The static drop limit is 3% on each rail. Each macro's
+power is taken from its Liberty view (about 4.1 mW at 75 MHz), which exceeds
+the 3 mW a macro that the requirements assume.
+
+Unit interfaces
+---------------
+
+Every stream below follows one rule: its valid, tag and data are present
+during a cycle, and the receiver takes them on the edge that ends that cycle.
+Tags use ``dmr_pkg::tag_t``. Lane 0 is always the low half of a packed pair.
+Arrays are packed as ``[lane][orientation]`` with lane 0 and orientation LH
+(0), HL (1), HH (2) at the low end.
+
+=================  ==============================  =====================================================
+stream             from, to                        data
+=================  ==============================  =====================================================
+step               ``u_ctrl`` to ``u_linebuf``     ``step_data[19:0]`` (the pair, 0 when virtual),
+                                                   ``step_valid``, ``step_tag``
+ytap               ``u_linebuf`` to ``u_analysis``  ``ytap_x0`` to ``ytap_x4`` (20 bits each: ``x(n)``
+                   and ``u_recon``                 to ``x(n-4)`` of the same column), ``ytap_valid``,
+                                                   ``ytap_tag``
+ll1                ``u_analysis`` to ``u_linebuf``  ``ll1_data[27:0]`` (``LL1`` of row ``n - 1``, two
+                                                   lanes of 14 bits), ``ll1_valid``, ``ll1_tag``
+ltap               ``u_linebuf`` to ``u_analysis``  ``ltap_w0``, ``ltap_w2``, ``ltap_w4`` (28 bits
+                                                   each: ``LL1(n-1)``, ``LL1(n-3)``, ``LL1(n-5)``),
+                                                   ``ltap_valid``, ``ltap_tag``
+sb                 ``u_analysis`` to                ``sb_ll2[1:0][17:0]``, ``sb_d1[1:0][2:0][13:0]``,
+                   ``u_classifier`` and ``u_recon``  ``sb_d2[1:0][2:0][17:0]``, ``sb_valid``,
+                                                   ``sb_tag``: all subbands of one column pair of
+                                                   output row ``m``, emitted at step ``j + 2``
+score              ``u_classifier`` to ``u_shrink``  ``cls_score[1:0][2:0][7:0]``, ``cls_valid``,
+                                                   ``cls_tag``, emitted at step ``j + 2 + W/4``
+aligned            ``u_recon`` to ``u_shrink``      the sb stream of the same column, delayed to the
+                                                   score stream's cycle (``al_`` prefix)
+shrunk             ``u_shrink`` to ``u_recon``      ``sh_ll2``, ``sh_d1``, ``sh_d2`` of the shrunk
+                                                   details, ``sh_valid``, ``sh_tag``
+=================  ==============================  =====================================================
+
+The unit latencies ``ANALYSIS_CYCLES`` (ytap valid to the sb valid that it
+causes), ``CLASSIFIER_CYCLES`` (sb to score), ``SHRINK_CYCLES`` (aligned to
+shrunk) and ``RECON_CYCLES`` (shrunk to the output register's input) are
+localparams in dmr_pkg. The timing delay in ``u_recon`` takes the ytap
+stream's ``x(n-3)`` and tag, shifts them ``K`` steps, delays them by the sum
+of the four latencies and feeds the output register, which takes
+``vout_valid``, the flags and, in bypass frames, the data from it. In
+filtered frames the data comes from the reconstruction sum, which must be
+valid in the same cycle.
