@@ -49,21 +49,21 @@ sample ``x(n)`` and the stored samples ``x(n-1)`` to ``x(n-4)``, together with
 the live level-1 lowpass ``LL1(n-1)`` and the stored ``LL1(n-3)`` and
 ``LL1(n-5)``. Frame edges are mirrored whole-sample at each level
 (``x(-1) = x(1)``, ``x(H) = x(H-2)``, ``LL1(-2) = LL1(2)``, ``LL1(-1) = LL1(1)``,
-``LL1(H) = LL1(H-4)``, ``LL1(H+1) = LL1(H-3)``). Mirroring replaces one tap by
+``LL1(H) = LL1(H-2)``, ``LL1(H+1) = LL1(H-3)``). Mirroring replaces one tap by
 another tap of the same column:
 
-==================  ====================  ================================  =====================
-computation         row                   taps (newest, middle, oldest)     substitution
-==================  ====================  ================================  =====================
-``LL1`` live        ``r = n - 1``         ``x(n)``, ``x(n-1)``, ``x(n-2)``  ``n = 1``: oldest := newest;
-                                                                            ``n = H``: newest := oldest
-level-1 details     ``m = n - 3``         ``x(n-2)``, ``x(n-3)``, ``x(n-4)`` ``n = 3``: oldest := newest;
-                                                                            ``n = H + 2``: newest := oldest
-level 2             ``m = n - 3``         ``LL1(n-1)``, ``LL1(n-3)``,       ``n = 3``: oldest := newest;
-                                          ``LL1(n-5)``                      ``n = 4``: oldest := middle;
-                                                                            ``n = H + 1`` or ``H + 2``:
-                                                                            newest := oldest
-==================  ====================  ================================  =====================
+==================  ====================  ====================================  =================================
+computation         row                   taps (newest, middle, oldest)         substitution
+==================  ====================  ====================================  =================================
+``LL1`` live        ``r = n - 1``         ``x(n)``, ``x(n-1)``, ``x(n-2)``      ``n = 1``: oldest := newest;
+                                                                                ``n = H``: newest := oldest
+level-1 details     ``m = n - 3``         ``x(n-2)``, ``x(n-3)``, ``x(n-4)``    ``n = 3``: oldest := newest;
+                                                                                ``n = H + 2``: newest := oldest
+level 2             ``m = n - 3``         ``LL1(n-1)``, ``LL1(n-3)``,           ``n = 3``: oldest := newest;
+                                          ``LL1(n-5)``                          ``n = 4``: oldest := middle;
+                                                                                ``n = H + 1``: newest := middle;
+                                                                                ``n = H + 2``: newest := oldest
+==================  ====================  ====================================  =================================
 
 A frame must have at least 8 lines. For shorter frames (the SHORT_FRAME
 status) the substitutions above still apply in the order of the table, and
@@ -153,7 +153,8 @@ Window energy. For lane ``l`` of pair ``p`` (column ``c``), orientation
     E_k,o(c) = sum over i = -W/2 .. W/2-1 of  w(i) * q_k,o(c + i)
     w(i) = 2 for -W/4 <= i < W/4, else 1
 
-The window spans both lanes, pairs ``p - W/4`` to ``p + W/4``. ``E`` is 25
+``W`` is 4, 8, 12 or 16, so that ``W/4`` is a whole number of pairs. The
+window spans both lanes, pairs ``p - W/4`` to ``p + W/4``. ``E`` is 25
 bits unsigned at ``W = 16``.
 
 Log conversion. ``L(E) = 0`` for ``E = 0``. Otherwise, with
@@ -172,6 +173,59 @@ over the other two orientations::
 energy, because shrinking it would then remove little moire and some detail.
 The constants 8, 16 and 4 are the parameters ``SCALE_OFFSET``,
 ``ORIENT_OFFSET`` and ``SCORE_SHIFT`` (a shift of 2) of the classifier.
+
+Classifier acceptance
+~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` holds the score to the bounds below on three synthetic
+images of 16 lines (tests/cases/moire_in.hex, texture_in.hex and
+edge_in.hex). The moire image holds beats at 0.47 cycles a sample as
+vertical, horizontal and diagonal stripes, each amplitude modulated from 0 to
+150 codes over a ramp. The texture image holds vertical stripes of period 4
+and 5 columns, horizontal stripes of period 4 lines and a woven fabric of
+two oblique gratings, each 150 codes. The edge image holds steps of 400 codes
+that are vertical, horizontal, at 45 degrees and at two columns a line. Each
+region leaves out the first and last three rows of the frame, whose windows
+reach mirrored lines. A beat region keeps the columns where its envelope is
+at least a quarter of its peak. The shrinkage bounds use the threshold set
+``t1`` of the test cases, which is ``T_LH1`` 2048, ``T_HL1`` 1792, ``T_HH1``
+1536, ``T_LH2`` 512, ``T_HL2`` 384 and ``T_HH2`` 256.
+
+=========================================  ===========================  ====================
+quantity                                   regions                      bound
+=========================================  ===========================  ====================
+mean score of the beat's own orientation   each beat                    at least 192
+95th percentile score, every orientation   each texture and edge        at most 48
+mean ``abs(y - x)`` with ``t1``            each beat                    at least 32 codes
+residual beat with ``t1``                  each beat                    at most 0.25
+mean ``abs(y - x)`` with ``t1``            each texture and edge        at most 4 codes
+largest ``abs(y - x)`` with ``t1``         each texture and edge        64 codes at ``W = 4``,
+                                                                        32 codes otherwise
+=========================================  ===========================  ====================
+
+The residual beat is the mean distance of the output from the ramp under the
+beat, divided by that of the input. The model measures the following.
+
+=========================================  =======  =======  =======  =======
+quantity                                   W = 4    W = 8    W = 12   W = 16
+=========================================  =======  =======  =======  =======
+lowest beat mean score                     244.9    248.1    248.1    248.0
+highest texture or edge 95th percentile    37       36       28       16
+lowest beat mean change (codes)            46.0     46.0     46.0     46.0
+highest residual beat                      0.11     0.11     0.11     0.11
+highest texture or edge mean error         2.4      1.9      1.6      1.1
+largest texture or edge error (codes)      56       27       19       12
+=========================================  =======  =======  =======  =======
+
+Every texture and edge region has a 95th percentile score of 0 in every
+orientation except two. The fabric reaches 4, and the edge at two columns a
+line reaches 37, because its level-2 energy spreads beyond a short window.
+That is also why its largest error falls as ``W`` grows. Two limits of the
+method lie outside these bounds. A single sinusoid at 0.4 cycles a sample or
+more scores as a beat whatever its source (a texture of period 3 scores 32,
+one of period 2.5 about 120). At the top and bottom of a frame, mirroring
+folds a periodic pattern across the frame edge, so with ``t1`` the horizontal
+stripes and the fabric change by up to 43 codes in the first and last rows.
 
 Shrinkage
 ~~~~~~~~~
