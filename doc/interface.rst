@@ -8,46 +8,189 @@ enough to verify the block from. The algorithm is in the specification
 Ports
 -----
 
-===================  ====  =====  ==========  ==============================================
-port                 dir   width  clock       function
-===================  ====  =====  ==========  ==============================================
-``clk``              in    1                  core clock, 75 MHz
-``axi_clk``          in    1                  register clock, 37.5 MHz, rises with every second
-                                              rising edge of ``clk``
-``rst_n``            in    1      async       core reset, active low
-``axi_rst_n``        in    1      async       register port reset, active low
-``vin_valid``        in    1      ``clk``     a pair is present
-``vin_data``         in    20     ``clk``     [9:0] even column, [19:10] odd column
-``vin_sof``          in    1      ``clk``     first pair of a frame
-``vin_eol``          in    1      ``clk``     last pair of a line
-``vin_eof``          in    1      ``clk``     last pair of a frame
-``vout_valid``       out   1      ``clk``     a pair is present
-``vout_data``        out   20     ``clk``     [9:0] even column, [19:10] odd column
-``vout_sof``         out   1      ``clk``     first pair of an output frame
-``vout_eol``         out   1      ``clk``     last pair of an output line
-``vout_eof``         out   1      ``clk``     last pair of an output frame
-``s_axi_awvalid``    in    1      ``axi_clk`` write address valid
-``s_axi_awready``    out   1      ``axi_clk`` write address ready
-``s_axi_awaddr``     in    8      ``axi_clk`` write byte address
-``s_axi_wvalid``     in    1      ``axi_clk`` write data valid
-``s_axi_wready``     out   1      ``axi_clk`` write data ready
-``s_axi_wdata``      in    32     ``axi_clk`` write data
-``s_axi_wstrb``      in    4      ``axi_clk`` write byte strobes
-``s_axi_bvalid``     out   1      ``axi_clk`` write response valid
-``s_axi_bready``     in    1      ``axi_clk`` write response ready
-``s_axi_bresp``      out   2      ``axi_clk`` always OKAY (0)
-``s_axi_arvalid``    in    1      ``axi_clk`` read address valid
-``s_axi_arready``    out   1      ``axi_clk`` read address ready
-``s_axi_araddr``     in    8      ``axi_clk`` read byte address
-``s_axi_rvalid``     out   1      ``axi_clk`` read data valid
-``s_axi_rready``     in    1      ``axi_clk`` read data ready
-``s_axi_rdata``      out   32     ``axi_clk`` read data
-``s_axi_rresp``      out   2      ``axi_clk`` always OKAY (0)
-``scan_en``          in    1                  scan shift enable and clock-gate test enable
-``scan_mode``        in    1                  test mode, high through load, capture and unload
-``scan_in``          in    24                 scan chain inputs
-``scan_out``         out   24                 scan chain outputs
-===================  ====  =====  ==========  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 75 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 37.5 MHz, rises with every second rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``vin_valid``
+     - in
+     - 1
+     - ``clk``
+     - a pair is present
+   * - ``vin_data``
+     - in
+     - 20
+     - ``clk``
+     - [9:0] even column, [19:10] odd column
+   * - ``vin_sof``
+     - in
+     - 1
+     - ``clk``
+     - first pair of a frame
+   * - ``vin_eol``
+     - in
+     - 1
+     - ``clk``
+     - last pair of a line
+   * - ``vin_eof``
+     - in
+     - 1
+     - ``clk``
+     - last pair of a frame
+   * - ``vout_valid``
+     - out
+     - 1
+     - ``clk``
+     - a pair is present
+   * - ``vout_data``
+     - out
+     - 20
+     - ``clk``
+     - [9:0] even column, [19:10] odd column
+   * - ``vout_sof``
+     - out
+     - 1
+     - ``clk``
+     - first pair of an output frame
+   * - ``vout_eol``
+     - out
+     - 1
+     - ``clk``
+     - last pair of an output line
+   * - ``vout_eof``
+     - out
+     - 1
+     - ``clk``
+     - last pair of an output frame
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write address ready
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - ``axi_clk``
+     - write byte address
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write data ready
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - write byte strobes
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - write response ready
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - always OKAY (0)
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - read address ready
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - ``axi_clk``
+     - read byte address
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - read data ready
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - always OKAY (0)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable and clock-gate test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, high through load, capture and unload
+   * - ``scan_in``
+     - in
+     - 24
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     -
+     - scan chain outputs
 
 In functional use ``scan_en`` and ``scan_mode`` are held low.
 

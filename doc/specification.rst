@@ -405,17 +405,33 @@ Root clock gates (dmr_clock_gate on sky130_fd_sc_hd__sdlclkp_4, test enable on
 ``scan_en``) stand beside the clock pin. Each gate's enable is a register in
 ``u_ctrl``.
 
-=============  =====================================================  ==================
-gate           registers behind it                                    open during
-=============  =====================================================  ==================
-``u_gate_ylb``  ``u_y0`` to ``u_y2`` with their macros, cascade control  every active frame
-``u_gate_llb``  ``u_y3`` and the L cascade with their macros            filtered frames
-``u_gate_ana``  analysis                                              filtered frames
-``u_gate_cls``  classifier                                            filtered frames
-``u_gate_shr``  shrinkage                                             filtered frames
-``u_gate_rec``  alignment delays and the reconstruction sum            filtered frames
-``u_gate_out``  bypass and timing delay, output stage                  every active frame
-=============  =====================================================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - open during
+   * - ``u_gate_ylb``
+     - ``u_y0`` to ``u_y2`` with their macros, cascade control
+     - every active frame
+   * - ``u_gate_llb``
+     - ``u_y3`` and the L cascade with their macros
+     - filtered frames
+   * - ``u_gate_ana``
+     - analysis
+     - filtered frames
+   * - ``u_gate_cls``
+     - classifier
+     - filtered frames
+   * - ``u_gate_shr``
+     - shrinkage
+     - filtered frames
+   * - ``u_gate_rec``
+     - alignment delays and the reconstruction sum
+     - filtered frames
+   * - ``u_gate_out``
+     - bypass and timing delay, output stage
+     - every active frame
 
 A frame is active from the edge that accepts its sof to 64 clocks after its
 last replay step. The input register, the frame control, the register
@@ -531,30 +547,36 @@ Tags use ``dmr_pkg::tag_t``. Lane 0 is always the low half of a packed pair.
 Arrays are packed as ``[lane][orientation]`` with lane 0 and orientation LH
 (0), HL (1), HH (2) at the low end.
 
-=================  ==============================  =====================================================
-stream             from, to                        data
-=================  ==============================  =====================================================
-step               ``u_ctrl`` to ``u_linebuf``     ``step_data[19:0]`` (the pair, 0 when virtual),
-                                                   ``step_valid``, ``step_tag``
-ytap               ``u_linebuf`` to ``u_analysis``  ``ytap_x0`` to ``ytap_x4`` (20 bits each: ``x(n)``
-                   and ``u_recon``                 to ``x(n-4)`` of the same column), ``ytap_valid``,
-                                                   ``ytap_tag``
-ll1                ``u_analysis`` to ``u_linebuf``  ``ll1_data[27:0]`` (``LL1`` of row ``n - 1``, two
-                                                   lanes of 14 bits), ``ll1_valid``, ``ll1_tag``
-ltap               ``u_linebuf`` to ``u_analysis``  ``ltap_w0``, ``ltap_w2``, ``ltap_w4`` (28 bits
-                                                   each: ``LL1(n-1)``, ``LL1(n-3)``, ``LL1(n-5)``),
-                                                   ``ltap_valid``, ``ltap_tag``
-sb                 ``u_analysis`` to                ``sb_ll2[1:0][17:0]``, ``sb_d1[1:0][2:0][13:0]``,
-                   ``u_classifier`` and ``u_recon``  ``sb_d2[1:0][2:0][17:0]``, ``sb_valid``,
-                                                   ``sb_tag``: all subbands of one column pair of
-                                                   output row ``m``, emitted at step ``j + 2``
-score              ``u_classifier`` to ``u_shrink``  ``cls_score[1:0][2:0][7:0]``, ``cls_valid``,
-                                                   ``cls_tag``, emitted at step ``j + 2 + W/4``
-aligned            ``u_recon`` to ``u_shrink``      the sb stream of the same column, delayed to the
-                                                   score stream's cycle (``al_`` prefix)
-shrunk             ``u_shrink`` to ``u_recon``      ``sh_ll2``, ``sh_d1``, ``sh_d2`` of the shrunk
-                                                   details, ``sh_valid``, ``sh_tag``
-=================  ==============================  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - from, to
+     - data
+   * - step
+     - ``u_ctrl`` to ``u_linebuf``
+     - ``step_data[19:0]`` (the pair, 0 when virtual), ``step_valid``, ``step_tag``
+   * - ytap
+     - ``u_linebuf`` to ``u_analysis`` and ``u_recon``
+     - ``ytap_x0`` to ``ytap_x4`` (20 bits each: ``x(n)`` to ``x(n-4)`` of the same column), ``ytap_valid``, ``ytap_tag``
+   * - ll1
+     - ``u_analysis`` to ``u_linebuf``
+     - ``ll1_data[27:0]`` (``LL1`` of row ``n - 1``, two lanes of 14 bits), ``ll1_valid``, ``ll1_tag``
+   * - ltap
+     - ``u_linebuf`` to ``u_analysis``
+     - ``ltap_w0``, ``ltap_w2``, ``ltap_w4`` (28 bits each: ``LL1(n-1)``, ``LL1(n-3)``, ``LL1(n-5)``), ``ltap_valid``, ``ltap_tag``
+   * - sb
+     - ``u_analysis`` to ``u_classifier`` and ``u_recon``
+     - ``sb_ll2[1:0][17:0]``, ``sb_d1[1:0][2:0][13:0]``, ``sb_d2[1:0][2:0][17:0]``, ``sb_valid``, ``sb_tag``: all subbands of one column pair of output row ``m``, emitted at step ``j + 2``
+   * - score
+     - ``u_classifier`` to ``u_shrink``
+     - ``cls_score[1:0][2:0][7:0]``, ``cls_valid``, ``cls_tag``, emitted at step ``j + 2 + W/4``
+   * - aligned
+     - ``u_recon`` to ``u_shrink``
+     - the sb stream of the same column, delayed to the score stream's cycle (``al_`` prefix)
+   * - shrunk
+     - ``u_shrink`` to ``u_recon``
+     - ``sh_ll2``, ``sh_d1``, ``sh_d2`` of the shrunk details, ``sh_valid``, ``sh_tag``
 
 The unit latencies ``ANALYSIS_CYCLES`` (ytap valid to the sb valid that it
 causes), ``CLASSIFIER_CYCLES`` (sb to score), ``SHRINK_CYCLES`` (aligned to
@@ -565,3 +587,4 @@ of the four latencies and feeds the output register, which takes
 ``vout_valid``, the flags and, in bypass frames, the data from it. In
 filtered frames the data comes from the reconstruction sum, which must be
 valid in the same cycle.
+

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row below is a fault that was shown with its failing
+case, the fix that the specification adopted, and the test or run that covers
+it. Rows R13 to R17 come from a second reading of the plan; rows from R18 on
+were found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A coefficient correlation of level-1 and level-2 details scores moire
+       and periodic texture alike, because for one sinusoid both are in
+       phase; a 45-degree pattern defeats orientation dominance.
+     - serious
+     - The score compares window energies in the log domain across scales
+       and across orientations (specification, Classifier).
+     - make model-check on the beat, texture and edge images; bench run
+       ``images``.
+   * - R2
+     - With one address counter and "read a+1, write a", every cascade
+       stage shifts its line by a few columns and the output is shifted
+       12 columns at zero thresholds.
+     - serious
+     - One read address per cascade, read-ahead equal to the registers
+       between read and write (2), addresses taken from the step's pair
+       number, which runs on across line ends, so no prefetch is needed.
+     - bench run ``identity``; bench run ``gaps``.
+   * - R3
+     - Full-width products in the classifier cost over 30,000 cells before
+       the window registers, so no window reaches 34,000 cells.
+     - serious
+     - Magnitudes are compressed to a leading-one position and a 3-bit
+       mantissa; energies and the score use adders only.
+     - Trial synthesis cell counts per unit at several CLS_WINDOW values,
+       in runs/.
+   * - R4
+     - The datapath placed only between the west and east macros sits at
+       97% local density while the whole die reads 46%.
+     - serious
+     - Thin outer write strips, wide capture strips, the datapath spread
+       over the centre and both capture strips; region density with
+       padding under about 60%.
+     - Floorplan script's region density report and the CI floorplan
+       check; first placement record in runs/.
+   * - R5
+     - Reserved met4 tracks over the macros: the macro's own met4 cuts most
+       of them, and at least two met4 pins of each macro lie on a reserved
+       track at any x offset.
+     - serious
+     - Blockages outside the SRAM footprints only, x offset modulo 4.6 um
+       chosen for the fewest hits, three reported classes; the macro classes
+       stay listed as misses.
+     - Rule check on the placed and routed DEF, seen to fail on a wire
+       placed on a reserved track.
+   * - R6
+     - An asynchronous reset of one domain alone changes registers inside
+       the other domain's setup window (a shadow load or a clear then takes
+       mixed values).
+     - serious
+     - Registers that launch a crossing reset synchronously on their own
+       clock edge.
+     - Bench run ``resets`` at each clk phase around a shadow load, a commit
+       and a clear, from a random start state.
+   * - R7
+     - A change from filtered to bypass at a frame boundary: a bypass frame
+       without the line delay starts its output before the filtered frame's
+       replay ends, and latency jumps by three lines.
+     - serious
+     - Bypass takes ``x(n-3)`` from the line buffer through a delay equal to
+       the filtered path.
+     - Bench run ``modes``.
+   * - R8
+     - ``rst_n`` alone mid-frame clears the shadows, and the core then runs
+       on defaults while readback shows the programmed values; the AXI port
+       completes transfers whose logic is in reset.
+     - serious
+     - The AXI port accepts nothing while either domain is in reset; the
+       release of ``rst_n`` arms a shadow load from the committed bank.
+     - Bench run ``resets``.
+   * - R9
+     - A write-one-to-clear pulse of one ``axi_clk`` cycle spans two ``clk``
+       edges, so an event in the first ``clk`` cycle is wiped by the second.
+     - serious
+     - The clear's rising edge is detected in ``clk`` and acts once; an
+       event in the same cycle wins.
+     - Bench run ``regs`` with an event in each cycle around a clear.
+   * - R10
+     - The SRAM Liberty's 40 ps transition limit on address and mask pins
+       is met by no sky130hd driver at the slow corner.
+     - serious
+     - A run-time copy of the view without the limit for the flow, an SDC
+       max transition on those pins, a large buffer at each pin, the pins
+       listed under ``[[timing.macro_pin]]``.
+     - Sign-off electrical check with the macro pin list.
+   * - R11
+     - Selecting pin-dense cells by pins per site alone ranks scan flops
+       below a nand2; the check "no padded cell beside another cell" fails
+       on the fill cells.
+     - minor
+     - Pin-count floor plus pins per site, list printed by the rule script;
+       the check looks at logic cells only; region density counts padding.
+     - Rule script's printed list; rule check seen to fail on two padded
+       cells abutted.
+   * - R12
+     - The SRAM Liberty gives about 4.1 mW a macro at 75 MHz, above the
+       3 mW that the requirements assume; adding 3 mW on top would count
+       twice.
+     - minor
+     - Power and drop take the Liberty figure.
+     - ``macro_power_mw`` in the sign-off report, quoted in the IR record.
+   * - R13
+     - In scan, the reset synchronizers are in the chains: with ``scan_en``
+       low at capture, a shifted 0 in a synchronizer flop clears the core
+       before the capture edge and the pattern is lost.
+     - serious
+     - A ``scan_mode`` input, high through load, capture and unload, makes
+       the internal resets follow the reset pins directly.
+     - Scan shift simulation with a capture cycle and zeros loaded into the
+       synchronizers (project script, after the scan stage).
+   * - R14
+     - Bypass keeps the line-buffer and reconstruction gates open, about a
+       quarter of the block, and the idle run mixes bypass and hold into
+       one figure.
+     - serious
+     - Separate root gates: ``u_gate_ylb`` (Y0 to Y2) and ``u_gate_out``
+       (bypass delay and output stage) run in bypass; ``u_gate_llb``
+       (Y3 and the L cascade), analysis, classifier, shrink and
+       reconstruction close. Bypass and hold are measured separately.
+     - Idle-power script on the bench's ``idle`` run, with separate windows
+       for bypass and hold.
+   * - R15
+     - A frame can run with registers that were written but never
+       committed, because a commit copied the live registers at sof.
+     - serious
+     - COMMIT copies the live registers into a committed bank on
+       ``axi_clk``; shadows load only from the bank.
+     - Bench run ``regs`` (uncommitted write before a sof).
+   * - R16
+     - The outer slices have no neighbour: a black apron changes the border
+       column of a flat picture once a threshold is set.
+     - minor
+     - The interface requires the source to mirror the outer apron about the
+       picture edge.
+     - Bench run ``border``; interface specification, Video format.
+   * - R17
+     - Gaps in ``vin_valid`` inside a line shift the cascades when their
+       registers run on clock edges instead of on pairs.
+     - serious
+     - Gaps are allowed; every cascade and window advances once per pair,
+       and the capture register is loaded on the edge after each read.
+     - Bench run ``gaps``.
+   * - R18
+     - The plan frames lines by ``vin_eol``. A short line would leave the
+       cascade addresses out of step with the pair count, so every later
+       line of every later frame is shifted.
+     - serious
+     - Lines are framed by the pair count from sof alone; ``vin_eol`` is
+       checked, and an early ``vin_eof`` is completed with virtual pairs.
+     - Bench run ``malformed``.
