@@ -384,7 +384,7 @@ and 1 of the next line are read at pairs 510 and 511 of the current one, so
 no prefetch is needed in blanking, and the capture and write registers hold
 their values through any gap. The SRAM's read data arrives after the falling
 edge, so each capture register stands beside its macro's ``dout1`` edge and
-feeds only its write register and the tap path.
+feeds only its write register.
 
 A macro is selected only in a cycle in which it reads or writes. In bypass
 frames only ``u_y0`` to ``u_y2`` run; ``u_y3`` and the L cascade are idle.
