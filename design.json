@@ -11,6 +11,9 @@
     "rtl/dmr_level1.sv",
     "rtl/dmr_level2.sv",
     "rtl/dmr_analysis.sv",
+    "rtl/dmr_compress.sv",
+    "rtl/dmr_log2.sv",
+    "rtl/dmr_window.sv",
     "rtl/dmr_classifier.sv",
     "rtl/dmr_shrink.sv",
     "rtl/dmr_recon.sv",
