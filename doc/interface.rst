@@ -236,8 +236,9 @@ set on another pair                   long line moves the rest of the frame's co
 ``vin_eof`` on a pair other than 511  the line is completed with virtual pairs of 0, then  EOF_EARLY
                                       the replay runs
 ``vin_sof`` inside a frame            ignored; the pair is an ordinary pair                SOF_IN_FRAME
-``vin_sof`` during the padding or     ignored, with the rest of its frame up to the next   VBLANK_SHORT
-replay of the previous frame          ``vin_sof`` that arrives while the block waits
+``vin_sof`` during the padding,       ignored, with the rest of its frame up to the next   VBLANK_SHORT
+replay or drain of the previous       ``vin_sof`` that arrives while the block waits
+frame
 valid pairs without ``vin_sof``       ignored                                              IDLE_DATA
 while the block waits for a frame
 fewer than 8 clocks between pair      processed normally                                   HBLANK_SHORT
@@ -285,7 +286,7 @@ bit    STATUS name     set when
 0      EOL_ERROR       ``vin_eol`` is missing on pair 511 or set elsewhere
 1      EOF_EARLY       ``vin_eof`` comes on a pair other than 511
 2      SOF_IN_FRAME    ``vin_sof`` comes inside a frame
-3      VBLANK_SHORT    ``vin_sof`` comes during padding or replay
+3      VBLANK_SHORT    ``vin_sof`` comes during padding, replay or drain
 4      IDLE_DATA       a valid pair without sof comes while waiting
 5      HBLANK_SHORT    fewer than 8 clocks between pair 511 and pair 0
 6      SHORT_FRAME     a frame ends with fewer than 8 lines

@@ -288,9 +288,10 @@ line, one a clock, with value 0 as the live input. Each virtual line starts
 ``P`` clocks after the start of the previous line, where ``P`` is the last
 measured distance between the pair-0 steps of two lines of the frame (520 if
 the frame has one line), and never sooner than 8 clocks after the previous
-line's last step. ``P`` saturates at 65,535. While the padding and the replay
-run, input pairs are ignored; a ``vin_sof`` among them sets VBLANK_SHORT and
-its frame is ignored. After the replay the block waits for the next ``vin_sof``.
+line's last step. ``P`` saturates at 65,535. While the padding, the replay and
+the 64-clock drain after it run, input pairs are ignored; a ``vin_sof`` among
+them sets VBLANK_SHORT and its frame is ignored, because a shadow load would
+change the mode of pairs still in flight. After the replay the block waits for the next ``vin_sof``.
 
 A frame that starts while the shadow HOLD bit is set (after its load at this
 sof) is not processed: its pairs are ignored up to and including the one with
@@ -326,7 +327,9 @@ Streams
 
 The datapath is a chain of valid-qualified streams. A stream element is a
 valid bit, a tag and data. A pipeline register loads when its input valid is
-set and keeps its value otherwise. The horizontal windows are shift
+set and keeps its value otherwise. Valid bits, and the tags in the
+lookahead shift registers, are reset, so no stale tag can raise an output
+after a reset. The horizontal windows are shift
 registers that shift when their input is valid, so a window stage emits the
 result for a column when the element ``k`` pairs to its right arrives (``k``
 is the stage's lookahead). Gaps in ``vin_valid`` are allowed anywhere in a
