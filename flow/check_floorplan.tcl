@@ -1,0 +1,233 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+source flow/rules.tcl
+
+set floorplan_def $::env(FLOORPLAN_DEF)
+set placed_def $::env(PLACED_DEF)
+set failures 0
+proc judge {item passed text} {
+    global failures
+    puts [format "check_floorplan: %-12s %-4s %s" $item [expr {$passed ? "ok" : "FAIL"}] $text]
+    if {!$passed} { incr failures }
+}
+proc microns {dbu} { return [expr {double($dbu) / $::scale}] }
+
+# Read a layout into a fresh database
+proc read_layout {path} {
+    global tech_lef cell_lef sram_lef
+    if {[info exists ::loaded]} {
+        odb::dbChip_destroy [[ord::get_db] getChip]
+    } else {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        read_lef $sram_lef
+    }
+    set ::loaded 1
+    read_def $path
+    set ::block [ord::get_db_block]
+    set ::scale [$::block getDbUnitsPerMicron]
+    set ::macros [lsearch -all -inline -not [lmap inst [$::block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+}
+
+# Area of a box clipped to a region, both {x_min y_min x_max y_max} in DBU
+proc clipped_area {box region} {
+    lassign $box x_min y_min x_max y_max
+    lassign $region r_x_min r_y_min r_x_max r_y_max
+    set width [expr {min($x_max, $r_x_max) - max($x_min, $r_x_min)}]
+    set height [expr {min($y_max, $r_y_max) - max($y_min, $r_y_min)}]
+    return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+proc box_list {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+
+# Utilization of the floorplan
+# Standard cells and taps over the core less the macros and their halos, clipped to the core.
+puts "check_floorplan: floorplan $floorplan_def"
+read_layout $floorplan_def
+set core [box_list [$block getCoreArea]]
+set halo [expr {round($macro_halo * $scale)}]
+set blocked 0.0
+foreach macro $macros {
+    lassign [box_list [$macro getBBox]] x_min y_min x_max y_max
+    set blocked [expr {$blocked + [clipped_area [list [expr {$x_min - $halo}] [expr {$y_min - $halo}] [expr {$x_max + $halo}] [expr {$y_max + $halo}]] $core]}]
+}
+set free [expr {[clipped_area $core $core] - $blocked}]
+set cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}] }
+}
+set used [expr {$cells / $free}]
+judge utilization [expr {abs($used - $utilization) <= 0.01}] \
+    [format "%.1f%% of %.0f um2 free of macros and halos, target %.0f%%" [expr {100 * $used}] [expr {$free / $scale / $scale}] [expr {100 * $utilization}]]
+set die [$block getDieArea]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+judge outline [expr {abs($die_aspect - $aspect) < 0.1 && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die %.2f x %.2f um, aspect %.2f against %.2f" [microns [$die dx]] [microns [$die dy]] $die_aspect $aspect]
+
+# Read the placed design
+puts "check_floorplan: placed $placed_def"
+read_layout $placed_def
+set core [box_list [$block getCoreArea]]
+set die [$block getDieArea]
+
+# Macro orientation and cascades
+set wrong {}
+foreach macro $macros {
+    if {[$macro getOrient] ni {R0 MX MY R180}} { lappend wrong "[$macro getName] [$macro getOrient]" }
+    set centre [expr {([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2}]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    if {[regexp {u_y[0-2][./]} [$macro getName]] && $centre > $middle} { lappend wrong "[$macro getName] east of the middle" }
+    if {[regexp {u_l[0-2][./]} [$macro getName]] && $centre < $middle} { lappend wrong "[$macro getName] west of the middle" }
+}
+judge macros [expr {[llength $macros] == 8 && ![llength $wrong]}] "[llength $macros] macros, N FS FN S only, Y cascade west and L cascade east [join $wrong {, }]"
+
+# Keep-outs
+# No cell stands in a macro's halo, and the channel mouths stay below their density cap.
+set in_halo 0
+set halos {}
+foreach macro $macros {
+    lassign [box_list [$macro getBBox]] x_min y_min x_max y_max
+    lappend halos [list [expr {$x_min - $halo}] [expr {$y_min - $halo}] [expr {$x_max + $halo}] [expr {$y_max + $halo}]]
+}
+set mouths {}
+set depth [expr {round($mouth_depth * $scale)}]
+foreach left $macros {
+    foreach right $macros {
+        lassign [box_list [$left getBBox]] left_x_min left_y_min left_x_max left_y_max
+        lassign [box_list [$right getBBox]] right_x_min right_y_min right_x_max right_y_max
+        if {$left_y_min != $right_y_min || $right_x_min <= $left_x_max || $right_x_min - $left_x_max > 200 * $scale} continue
+        lappend mouths [list $left_x_max $left_y_min $right_x_min [expr {$left_y_min + $depth}]]
+        lappend mouths [list $left_x_max [expr {$left_y_max - $depth}] $right_x_min $left_y_max]
+    }
+}
+set mouth_cells [lrepeat [llength $mouths] 0.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [box_list [$inst getBBox]]
+    foreach region $halos { if {[clipped_area $box $region] > 0} { incr in_halo; break } }
+    set index 0
+    foreach region $mouths {
+        lset mouth_cells $index [expr {[lindex $mouth_cells $index] + [clipped_area $box $region]}]
+        incr index
+    }
+}
+set fullest 0.0
+foreach region $mouths cells $mouth_cells {
+    set fullest [expr {max($fullest, $cells / [clipped_area $region $region])}]
+}
+judge keep-outs [expr {!$in_halo && $fullest <= $mouth_density + 0.05}] \
+    [format "%d cells in macro halos, fullest of %d channel mouths %.1f%% against %.0f%%" $in_halo [llength $mouths] [expr {100 * $fullest}] [expr {100 * $mouth_density}]]
+
+# Region density with padding
+# The central region lies between the two macro rows; padded cells count one site wider on each side.
+set padded [pin_dense_masters]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [lmap row [$block getRows] { box_list [$row getBBox] }]
+set south_top [lindex [lsort -integer [lmap macro $macros { expr {[[$macro getBBox] yMin] < [lindex $core 1] + $halo * 5 ? [[$macro getBBox] yMax] : -1} }]] end]
+set north_bottom [lindex [lsort -integer [lmap macro $macros { expr {[[$macro getBBox] yMax] > [lindex $core 3] - $halo * 5 ? [[$macro getBBox] yMin] : 1000000000000} }]] 0]
+set regions [dict create \
+    centre [list [lindex $core 0] [expr {$south_top + $halo}] [lindex $core 2] [expr {round($north_bottom) - $halo}]] \
+    south [list [lindex $core 0] [lindex $core 1] [lindex $core 2] [expr {$south_top + $halo}]] \
+    north [list [lindex $core 0] [expr {round($north_bottom) - $halo}] [lindex $core 2] [lindex $core 3]]]
+set worst_centre 0.0
+dict for {name region} $regions {
+    set capacity 0.0
+    foreach row $rows { set capacity [expr {$capacity + [clipped_area $row $region]}] }
+    set demand 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        lassign [box_list [$inst getBBox]] x_min y_min x_max y_max
+        if {[$master getName] in $padded} { set x_min [expr {$x_min - $site}]; set x_max [expr {$x_max + $site}] }
+        set demand [expr {$demand + [clipped_area [list $x_min $y_min $x_max $y_max] $region]}]
+    }
+    set density [expr {$capacity > 0 ? $demand / $capacity : 1.0}]
+    if {$name eq "centre"} { set worst_centre $density }
+    puts [format "check_floorplan: region %-7s %.1f%% with padding, %.0f um2 of rows" $name [expr {100 * $density}] [expr {$capacity / $scale / $scale}]]
+}
+judge density [expr {$worst_centre <= $datapath_density_limit}] \
+    [format "central region %.1f%%, limit %.0f%%" [expr {100 * $worst_centre}] [expr {100 * $datapath_density_limit}]]
+
+# Pin sides and layers
+proc pin_side {bterm} {
+    global die
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] <= [$die xMin]} { return [list west $layer] }
+    if {[$box xMax] >= [$die xMax]} { return [list east $layer] }
+    if {[$box yMin] <= [$die yMin]} { return [list south $layer] }
+    if {[$box yMax] >= [$die yMax]} { return [list north $layer] }
+    return [list inside $layer]
+}
+set wanted {
+    {^vin_} {west met3} {^vout_} {east met3} {^(clk|axi_clk)$} {south met4}
+    {^(s_axi_|scan_|rst_n$|axi_rst_n$)} {south met2} {^(VPWR|VGND)$} {any met5}
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [$bterm getBPins]]} { lappend misplaced "$name unplaced"; continue }
+    set found 0
+    foreach {pattern place} $wanted {
+        if {![regexp $pattern $name]} continue
+        set found 1
+        set actual [pin_side $bterm]
+        if {[lindex $place 0] eq "any"} { set actual [list any [lindex $actual 1]] }
+        if {$actual ne $place} { lappend misplaced "$name [join $actual { }]" }
+        break
+    }
+    if {!$found} { lappend misplaced "$name has no side" }
+    incr counted
+}
+judge pins [expr {![llength $misplaced]}] "$counted pins, video in west and out east on met3, AXI, scan and resets south on met2, clocks south on met4 [lrange $misplaced 0 9]"
+
+# Routing layers
+judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met3-met4"}] \
+    "signals $signal_layers, clock trunks $clock_trunk_layers, met5 for the grid alone"
+
+# Scan chains
+# Each chain runs from a scan_in port through scan data pins and register outputs to its scan_out port.
+set scan_registers 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![regexp {clkp} [[$inst getMaster] getName]]} { incr scan_registers }
+}
+proc follow_chain {net} {
+    set length 0
+    set visited {}
+    while {$net ne "NULL" && $net ni $visited} {
+        lappend visited $net
+        if {[llength [$net getBTerms]] && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]} { return $length }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                incr length
+                set next [[$inst findITerm Q] getNet]
+                break
+            }
+            if {[regexp {__(buf|inv|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+                set next [[$inst getFirstOutput] getNet]
+            }
+        }
+        set net $next
+    }
+    return -1
+}
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} { lappend chains [follow_chain [$bterm getNet]] }
+}
+set longest [expr {[llength $chains] ? [tcl::mathfunc::max {*}$chains] : 0}]
+set linked [expr {[llength $chains] ? [tcl::mathop::+ {*}[lmap length $chains { expr {max($length, 0)} }]] : 0}]
+judge chains [expr {$scan_registers > 0 && -1 ni $chains && $longest <= 500 && $linked == $scan_registers}] \
+    "[llength $chains] chains, longest $longest of 500, $linked of $scan_registers scan registers on chains"
+
+if {$failures} {
+    puts "check_floorplan: FAIL ($failures items)"
+    exit 1
+}
+puts "check_floorplan: PASS"

@@ -1,0 +1,208 @@
+# Manufacturability rule check
+
+source flow/settings.tcl
+source flow/rules.tcl
+
+set layout $::env(CHECK_DEF)
+puts "check_rules: reading $layout"
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $layout
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set failures 0
+
+# Collect the shapes of a wire or special wire as {layer x_min y_min x_max y_max}
+# A via counts on each of its layers with its outline, which covers its enclosures.
+proc via_shapes {via box} {
+    set shapes {}
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $shapes
+}
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend shapes {*}[via_shapes $via $shape]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lappend shapes {*}[via_shapes $via $box]
+            } else {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Rule 1: clock trunks on met3 and met4
+proc layer_range {range} {
+    lassign [split $range -] low high
+    set names {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} { lappend names [$layer getName] }
+    }
+    return [lrange $names [lsearch $names $low] [lsearch $names $high]]
+}
+set trunk_layers [layer_range $clock_trunk_layers]
+set pin_reach [expr {round($trunk_pin_reach * $scale)}]
+set trunk_nets [clock_trunk_nets]
+set unrouted 0
+set stacks 0
+set off_layer 0
+set registers 0
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [$iterm getInst] ni [root_clock_gates]} { incr registers }
+    }
+    set shapes [wire_shapes $net]
+    if {![llength $shapes]} { incr unrouted; continue }
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    foreach shape $shapes {
+        lassign $shape layer x_min y_min x_max y_max
+        if {$layer in $trunk_layers} continue
+        set near 0
+        foreach pin $pins {
+            if {$x_max >= [$pin xMin] - $pin_reach && $x_min <= [$pin xMax] + $pin_reach &&
+                $y_max >= [$pin yMin] - $pin_reach && $y_min <= [$pin yMax] + $pin_reach} { set near 1; break }
+        }
+        if {$near} { incr stacks } else { incr off_layer }
+    }
+}
+puts "check_rules: rule 1, [llength $trunk_nets] trunk nets ([join [lmap net $trunk_nets { $net getName }] { }]), $unrouted unrouted"
+puts "check_rules: rule 1, $off_layer trunk shapes off $clock_trunk_layers, $stacks within $trunk_pin_reach um of the pins they enter, $registers register clock pins on the trunk"
+if {$off_layer || $registers} { incr failures }
+if {[llength $trunk_nets] < 3} { puts "check_rules: rule 1, trunk not found"; incr failures }
+
+# Rule 2: pin-dense cells padded one site each side
+set padded [pin_dense_masters]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+set padded_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* [$master getName]]} continue
+    if {[regexp {__fill_} [$master getName]]} continue
+    set box [$inst getBBox]
+    set is_padded [expr {[$master getName] in $padded}]
+    incr padded_count $is_padded
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $is_padded [$inst getName]]
+}
+set crowded 0
+set examples {}
+dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 1} {$i < [llength $cells]} {incr i} {
+        lassign [lindex $cells [expr {$i - 1}]] left_min left_max left_padded left_name
+        lassign [lindex $cells $i] right_min right_max right_padded right_name
+        if {($left_padded || $right_padded) && $right_min - $left_max < $site} {
+            incr crowded
+            if {[llength $examples] < 5} { lappend examples "$left_name|$right_name" }
+        }
+    }
+}
+puts "check_rules: rule 2, $padded_count pin-dense cells of [llength $padded] masters, $crowded closer than one site to another logic cell [join $examples { }]"
+if {$crowded} { incr failures }
+
+# Rule 3: reserved met4 tracks and met5
+# Class flow: shapes that the flow added on a reserved track away from the macro pins (must be none).
+# Class stub: wires into a macro pin that sits on a reserved track, within access_gap of the macro's edge,
+# and shapes that reach into a macro's outline, such as pin vias and the grid's vias onto its supply bars.
+# Class macro: the macros' own met4 across reserved tracks.
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+set gap [expr {round(($access_gap + 1.0) * $scale)}]
+set reserved_pins {}
+foreach macro $macros {
+    foreach pin [macro_reserved_layer_pins $macro] {
+        lassign $pin x_min y_min x_max y_max
+        if {[on_reserved_track $x_min $x_max]} { lappend reserved_pins [list $macro {*}$pin] }
+    }
+}
+proc track_index {x_min x_max} {
+    lassign [reserved_track_step] offset step
+    set centre [expr {($x_min + $x_max) / 2.0 / $::scale - $offset}]
+    return [expr {round($centre / $step)}]
+}
+proc near_reserved_pin {x_min y_min x_max y_max} {
+    global reserved_pins gap macros
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x_max > [$box xMin] && $x_min < [$box xMax] && $y_max > [$box yMin] && $y_min < [$box yMax]} { return 1 }
+    }
+    set track [track_index $x_min $x_max]
+    foreach pin $reserved_pins {
+        lassign $pin macro pin_x_min pin_y_min pin_x_max pin_y_max
+        set box [$macro getBBox]
+        if {$track == [track_index $pin_x_min $pin_x_max] && $y_max >= [$box yMin] - $gap && $y_min <= [$box yMax] + $gap} { return 1 }
+    }
+    return 0
+}
+set flow_shapes 0
+set stub_shapes 0
+set met5_signals 0
+set examples {}
+foreach net [$block getNets] {
+    set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x_min y_min x_max y_max
+        if {$layer eq "met5" && $signal} { incr met5_signals; continue }
+        if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
+        if {[near_reserved_pin $x_min $y_min $x_max $y_max]} {
+            incr stub_shapes
+        } else {
+            incr flow_shapes
+            if {[llength $examples] < 5} { lappend examples "[$net getName]@[format %.2f [expr {double($x_min) / $scale}]],[format %.2f [expr {double($y_min) / $scale}]]" }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "met5" && [$bterm getSigType] ni {POWER GROUND}} { incr met5_signals }
+            if {$layer eq $reserved_layer && [on_reserved_track [$box xMin] [$box xMax]]} {
+                incr flow_shapes
+                lappend examples "pin [$bterm getName]"
+            }
+        }
+    }
+}
+set macro_tracks 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    foreach x [reserved_tracks] {
+        if {$x > [$box xMin] && $x < [$box xMax]} { incr macro_tracks }
+    }
+}
+set tracks [llength [reserved_tracks]]
+puts "check_rules: rule 3, $tracks reserved tracks: flow $flow_shapes [join $examples { }]"
+puts "check_rules: rule 3, stub $stub_shapes shapes at [llength $reserved_pins] macro pins on reserved tracks and inside the macros"
+puts "check_rules: rule 3, macro $macro_tracks reserved track crossings by the macros' own met4"
+puts "check_rules: rule 3, $met5_signals signal shapes on met5"
+if {$flow_shapes || $met5_signals} { incr failures }
+
+if {$failures} {
+    puts "check_rules: FAIL ($failures rules)"
+    exit 1
+}
+puts "check_rules: PASS"

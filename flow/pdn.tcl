@@ -1,0 +1,63 @@
+# Power grid
+
+source flow/settings.tcl
+source flow/rules.tcl
+
+read_views
+read_db $build/floorplan/floorplan.odb
+set_thread_count $threads
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+
+# Connect the supply pins
+add_global_connection -net VPWR -inst_pattern .* -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VGND -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
+add_global_connection -net VPWR -inst_pattern .* -pin_pattern {^vccd1$} -power
+add_global_connection -net VGND -inst_pattern .* -pin_pattern {^vssd1$} -ground
+global_connect
+set_voltage_domain -name CORE -power VPWR -ground VGND
+
+# Place the met4 straps between reserved tracks
+# Each strap is centred midway between two reserved tracks, and the pitch is a whole number of reserved steps,
+# so no strap ever covers a reserved track.
+lassign [reserved_track_step] track_offset reserved_step
+set met4_pitch [expr {$met4_pitch_tracks * $reserved_step / $reserved_every}]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $scale}]
+set strap_left [expr {$track_offset + $reserved_step / 2 - $strap_width / 2}]
+set met4_offset [expr {fmod($strap_left - $core_x + 10 * $reserved_step, $reserved_step) + 2 * $reserved_step}]
+set met4_spacing [expr {$met4_pitch / 2 - $strap_width}]
+puts [format "pdn: met4 straps %.2f um wide every %.2f um from %.2f um, met5 straps %.2f um every %.2f um" \
+    $strap_width $met4_pitch $met4_offset $strap_width $met5_pitch]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_pitch -spacing $met4_spacing -offset $met4_offset
+add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -offset [expr {$met5_pitch / 2}]
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# SRAM grid
+# The SRAM's vccd1 and vssd1 bars run upright on met4; the core's met5 straps cross them and join them there.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram -halo $macro_halo -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+
+pdngen
+
+# Check the straps against the reserved tracks
+set misses 0
+foreach net {VPWR VGND} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $reserved_layer} continue
+            if {[on_reserved_track [$box xMin] [$box xMax]]} { incr misses }
+        }
+    }
+}
+if {$misses} { error "pdn: $misses supply shapes on reserved $reserved_layer tracks" }
+puts "pdn: no supply shape on a reserved track"
+
+# Check that every supply pin reaches the grid
+foreach net {VPWR VGND} { check_power_grid -net $net }
+
+write_checkpoint_files pdn

@@ -1,0 +1,48 @@
+# Routing
+
+source flow/settings.tcl
+source flow/rules.tcl
+
+read_corner_views
+read_db $build/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc $function_sdc
+source $platform/setRC.tcl
+set_thread_count $threads
+set_dont_use $dont_use
+pad_pin_dense_cells
+route_clock_trunks
+
+# Route globally and repair
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+repair_antennas
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Route in detail
+# The reserved met4 tracks stay closed by the floorplan's obstructions, and met5 carries the grid alone.
+set bottom [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
+    -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
+repair_antennas
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
+    -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and connect
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Report
+extract_parasitics -ext_model_file $rc_rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_checkpoint_files route

@@ -1,0 +1,216 @@
+# Manufacturability rules
+
+# Read the kit's routing tracks
+proc kit_tracks {} {
+    global track_file
+    set channel [open $track_file]
+    set tracks {}
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 4} {
+            lassign $line layer direction offset pitch
+            dict set tracks $layer $direction [list $offset $pitch]
+        }
+    }
+    close $channel
+    return $tracks
+}
+
+# Make the kit's tracks on every routing layer
+proc make_kit_tracks {} {
+    dict for {layer directions} [kit_tracks] {
+        lassign [dict get $directions X] x_offset x_pitch
+        lassign [dict get $directions Y] y_offset y_pitch
+        make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+    }
+}
+
+# Rule 3: reserved met4 tracks
+# One track in five is kept for the chip's apron buses, counted from the kit's first track at the die's left edge.
+proc reserved_track_step {} {
+    global reserved_layer reserved_every
+    lassign [dict get [kit_tracks] $reserved_layer X] offset pitch
+    return [list $offset [expr {$pitch * $reserved_every}]]
+}
+
+proc reserved_tracks {} {
+    lassign [reserved_track_step] offset step
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set first [expr {[$die xMin] + round($offset * $scale)}]
+    set tracks {}
+    for {set x $first} {$x <= [$die xMax]} {incr x [expr {round($step * $scale)}]} { lappend tracks $x }
+    return $tracks
+}
+
+# True if an x range in DBU touches a reserved track of width min_width
+proc on_reserved_track {x_min x_max} {
+    global reserved_layer
+    lassign [reserved_track_step] offset step
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set half [expr {[[[[ord::get_db] getTech] findLayer $reserved_layer] getWidth] / 2}]
+    set origin [expr {[[$block getDieArea] xMin] + round($offset * $scale)}]
+    set pitch [expr {round($step * $scale)}]
+    set index [expr {int(ceil(double($x_min - $half - $origin) / $pitch))}]
+    return [expr {$origin + $index * $pitch < $x_max + $half}]
+}
+
+# Connected signal pins of a macro on the reserved layer, as {x_min y_min x_max y_max} in DBU
+proc macro_reserved_layer_pins {instance} {
+    global reserved_layer
+    set boxes {}
+    foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] eq $reserved_layer} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Count a macro's connected pins that touch reserved tracks
+proc macro_pins_on_reserved_tracks {instance} {
+    set hits 0
+    foreach box [macro_reserved_layer_pins $instance] {
+        lassign $box x_min y_min x_max y_max
+        if {[on_reserved_track $x_min $x_max]} { incr hits }
+    }
+    return $hits
+}
+
+# Block the reserved tracks outside the macros
+# Each reserved track gets a met4 obstruction of minimum width over the die. It stops at the macro outlines,
+# and short of them by access_gap where a connected macro pin sits on the track, so that the pin can be reached.
+proc block_reserved_tracks {} {
+    global reserved_layer access_gap
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+    set half [expr {[$layer getWidth] / 2}]
+    set die [$block getDieArea]
+    set gap [expr {round($access_gap * $scale)}]
+    set macros [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] isBlock] }] 1]
+    set count 0
+    foreach x [reserved_tracks] {
+        set cuts {}
+        foreach pair $macros {
+            set inst [lindex $pair 0]
+            set box [$inst getBBox]
+            if {$x + $half <= [$box xMin] || $x - $half >= [$box xMax]} continue
+            set low [$box yMin]
+            set high [$box yMax]
+            foreach pin [macro_reserved_layer_pins $inst] {
+                lassign $pin x_min y_min x_max y_max
+                if {$x + $half <= $x_min || $x - $half >= $x_max} continue
+                if {$y_min == [$box yMin]} { set low [expr {min($low, [$box yMin] - $gap)}] }
+                if {$y_max == [$box yMax]} { set high [expr {max($high, [$box yMax] + $gap)}] }
+            }
+            lappend cuts [list $low $high]
+        }
+        set y [$die yMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut low high
+            if {$low > $y} {
+                odb::dbObstruction_create $block $layer [expr {$x - $half}] $y [expr {$x + $half}] $low
+                incr count
+            }
+            set y [expr {max($y, $high)}]
+        }
+        if {$y < [$die yMax]} {
+            odb::dbObstruction_create $block $layer [expr {$x - $half}] $y [expr {$x + $half}] [$die yMax]
+            incr count
+        }
+    }
+    puts "rules: [llength [reserved_tracks]] reserved $reserved_layer tracks, [format %.2f [lindex [reserved_track_step] 1]] um apart, $count obstructions"
+}
+
+# Rule 2: pin-dense cells
+# A cell is pin-dense if it has at least padding_pin_floor signal pins and padding_pins_per_site of them for each site of its width.
+proc pin_dense_masters {} {
+    global padding_pin_floor padding_pins_per_site
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set masters {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] ne "CORE" || [$master isBlock]} continue
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+            }
+            set sites [expr {double([$master getWidth]) / $site_width}]
+            if {$signals >= $padding_pin_floor && $signals / $sites >= $padding_pins_per_site} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    return [lsort $masters]
+}
+
+proc pad_pin_dense_cells {} {
+    set masters [pin_dense_masters]
+    set_placement_padding -masters $masters -left 1 -right 1
+    set used 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $masters} { incr used }
+    }
+    puts "rules: [llength $masters] pin-dense masters padded one site each side, $used cells in the design"
+    puts "rules: padded masters [join $masters { }]"
+}
+
+# Rule 1: clock trunks
+# The trunk runs from each clock port through its port buffer to the root clock gates, and for axi_clk, which
+# has no root gate, to the output of its port buffer. Those nets drive no register, so the router gives them
+# the clock layers, and the check finds them again from the ports and the gates.
+proc root_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^u_gate_[a-z]+[./]u_cell$} [$inst getName]]} { lappend gates $inst }
+    }
+    return $gates
+}
+
+proc clock_trunk_nets {} {
+    set nets {}
+    foreach clock_port {clk axi_clk} {
+        set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+        lappend nets $port_net
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] getFirstOutput] getNet]
+            }
+        }
+    }
+    foreach gate [root_clock_gates] {
+        set net [[$gate findITerm CLK] getNet]
+        while {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} break
+            set net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+# The router's own way of holding single nets to layers comes from a hook of the tool's, where one is named.
+proc route_clock_trunks {} {
+    global signal_layers clock_trunk_layers
+    set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+    set trunk_net_names {}
+    foreach net [clock_trunk_nets] {
+        $net setSigType CLOCK
+        lappend trunk_net_names [$net getName]
+    }
+    puts "rules: signals on $signal_layers, clock trunks on $clock_trunk_layers: [join $trunk_net_names { }]"
+    if {[info exists ::env(TRUNK_ROUTING_HOOK)]} { source $::env(TRUNK_ROUTING_HOOK) }
+}

@@ -1,0 +1,37 @@
+# GDS stream
+
+import os
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
+pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
+views = os.path.abspath(os.path.join(os.environ["BUILD"], "views"))
+
+# Read the routed DEF over the kit's LEF
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sky130hd.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
+    os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+    os.path.join(views, "sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
+]
+options.lefdef_config.macro_resolution_mode = 2
+layout = pya.Layout()
+layout.read(stage_def, options)
+print(f"stream: read {stage_def}, top {layout.top_cell().name}")
+
+# Fill the cells from the kit's GDS
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds"),
+            os.path.join(pdk, "sky130_sram_macros", "gds", "sky130_sram_2kbyte_1rw1r_32x512_8.gds")]:
+    layout.read(gds, cell_options)
+    print(f"stream: merged {gds}")
+
+# Check that no cell stayed empty
+empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+if empty:
+    raise SystemExit(f"stream: {len(empty)} cells without layout, such as {empty[:5]}")
+layout.write(stage_gds)
+print(f"stream: wrote {stage_gds}")
