@@ -20,9 +20,9 @@ package dmr_pkg;
   } tag_t;
 
   // Unit latencies in clocks, lookahead excluded
-  localparam int ANALYSIS_CYCLES = 0;
-  localparam int CLASSIFIER_CYCLES = 0;
-  localparam int SHRINK_CYCLES = 0;
-  localparam int RECON_CYCLES = 0;
+  localparam int ANALYSIS_CYCLES = 5;
+  localparam int CLASSIFIER_CYCLES = 5;
+  localparam int SHRINK_CYCLES = 2;
+  localparam int RECON_CYCLES = 1;
 
 endpackage
