@@ -509,8 +509,13 @@ outputs low; the scan stage rewires them.
 Physical plan
 -------------
 
-The block is flat. The die is a rectangle of about 1.5:1, set at the first
-synthesis so that the standard cells (unpadded, taps included) fill 46% of
+The block is flat. ``CLS_WINDOW`` is 16: synthesis at every allowed window
+gave 18,154 cells at 4, 19,733 at 8, 21,394 at 12 and 22,498 at 16
+(before scan, clock tree and repair), so no window comes near the 34,000
+cells of the first estimate, and the planned size is corrected to about
+22,500 cells. The widest window is also the one that separates texture from
+moire best (Classifier acceptance). The die is a rectangle of about 1.5:1,
+set at the first synthesis so that the standard cells (unpadded, taps included) fill 46% of
 the core less the macros and their 10 um halos. The plan's floorplan (three
 macros in a north row with ``dout1`` facing down, three in a south row facing
 up, one macro at the middle of the west edge and one at the east edge, 60 um

@@ -63,6 +63,6 @@ module dmr_analysis
   );
 
   // Check that both levels reach the subband stream together
-  valid_aligned: assert property (@(posedge clk) disable iff (!rst_n) detail_valid == sb_valid);
+  valid_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) detail_valid == sb_valid);
 
 endmodule

@@ -149,7 +149,8 @@ module dmr_ctrl
 
   // Pick the settings of a starting frame
   // The sof sees the bank and the commit flag as they were before its own edge.
-  assign start = (state == WAIT) & in_valid & in_sof;
+  // A sof during the drain is refused, since new shadows would reach pairs still in flight.
+  assign start = (state == WAIT) & (drain == '0) & in_valid & in_sof;
   assign commit_change = commit_toggle ^ commit_seen;
   assign load_request = load_armed | commit_change | register_reset;
   assign frame_bypass = load_request ? committed_bypass : bypass;
@@ -260,7 +261,7 @@ module dmr_ctrl
       event_flags[HBLANK_SHORT] = (pair_now == '0) & (line_now != '0) & (idle_clocks < MIN_BLANKING);
       event_flags[SHORT_FRAME] = in_eof & (line_now < 12'd7);
     end
-    event_flags[VBLANK_SHORT] = (state == PAD || replaying) && in_valid && in_sof;
+    event_flags[VBLANK_SHORT] = (state == PAD || replaying || drain != '0) && in_valid && in_sof;
     event_flags[IDLE_DATA] = (state == WAIT) && in_valid && !in_sof;
   end
 

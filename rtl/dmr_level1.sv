@@ -81,9 +81,16 @@ module dmr_level1
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_tag <= '0;
+    end else if (ytap_valid) begin
+      vertical_tag <= ytap_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ytap_valid) begin
-      vertical_tag <= ytap_tag;
       vl <= vl_next;
       dl <= dl_next;
       dh <= dh_next;
@@ -91,9 +98,24 @@ module dmr_level1
   end
 
   // Shift the live lowpass window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vl_previous_tag <= '0;
+    end else if (vertical_valid) begin
+      vl_previous_tag <= vertical_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ll1_tag_q <= '0;
+    end else if (vertical_valid) begin
+      ll1_tag_q <= vl_previous_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (vertical_valid) begin
-      vl_previous_tag <= vertical_tag;
       vl_previous <= vl;
       vl_before <= vl_previous[1];
     end
@@ -114,7 +136,6 @@ module dmr_level1
 
   always_ff @(posedge clk) begin
     if (vertical_valid) begin
-      ll1_tag_q <= vl_previous_tag;
       ll1_q <= ll1_next;
     end
   end

@@ -65,18 +65,40 @@ module dmr_level2
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_tag <= '0;
+    end else if (ltap_valid) begin
+      vertical_tag <= ltap_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ltap_valid) begin
-      vertical_tag <= ltap_tag;
       v2l <= v2l_next;
       v2h <= v2h_next;
     end
   end
 
   // Shift the window of pairs p and p - 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_tag <= '0;
+    end else if (vertical_valid) begin
+      centre_tag <= vertical_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_tag_q <= '0;
+    end else if (vertical_valid) begin
+      sb_tag_q <= centre_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (vertical_valid) begin
-      centre_tag <= vertical_tag;
       v2l_centre <= v2l;
       v2h_centre <= v2h;
       v2l_left <= v2l_centre;
@@ -118,7 +140,6 @@ module dmr_level2
 
   always_ff @(posedge clk) begin
     if (vertical_valid) begin
-      sb_tag_q <= centre_tag;
       ll2_q <= ll2_next;
       d2_q <= d2_next;
     end

@@ -3,7 +3,7 @@
 module dmr_top
   import dmr_pkg::*;
 #(
-  parameter int CLS_WINDOW = 8
+  parameter int CLS_WINDOW = 16
 ) (
   input  logic        clk,
   input  logic        axi_clk,
