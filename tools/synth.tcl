@@ -1,6 +1,6 @@
 # Synthesis of dmr_top
 
-lassign $argv design_file output_folder threads
+lassign $argv design_file output_folder threads parameters
 set pdk_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
@@ -70,6 +70,7 @@ set_keep_hierarchy -all -across
 # Sources and constraints
 set include_options {}
 foreach folder [expr {[dict exists $design inc] ? [dict get $design inc] : {}}] { lappend include_options -include $folder }
+foreach parameter [split $parameters ,] { lappend include_options -parameter $parameter }
 read_rtl -top $top {*}$include_options {*}[dict get $design files]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
