@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with the RTL
+
+set -euo pipefail
+netlist=$1
+out=$2
+threads=${3:-8}
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+sram=build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+# Work in the real folder, with the inputs one folder below
+rm -rf "$out"
+mkdir -p "$out/inputs"
+out=$(realpath "$out")
+echo "equiv: reference of $top from the RTL"
+gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out \
+  --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v" $files > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
+
+# Take the scan outputs off a copy of the netlist
+echo "equiv: netlist $netlist"
+python3 - "$netlist" "$out/inputs/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;', lambda m: 'wire ' + (m.group(1) or '') + 'scan_out;', text)
+text = re.sub(r'(module\s+\w+\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
+open(sys.argv[2], 'w').write(text)
+PY
+cp "$sram" "$out/inputs/sram.lib"
+cp "$cells" "$out/inputs/cells.lib"
+
+# Write the job
+cat > "$out/job.yaml" <<YAML
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/net.v', 'inputs/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['inputs/cells.lib', 'inputs/sram.lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'axi_clk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+threads: $threads
+budget_wall_s: 3000
+YAML
+
+# Prove
+echo "equiv: proving, at most 3000 s"
+cd "$out"
+set +e
+eqcheck --config job.yaml > eqcheck.log 2>&1
+status=$?
+set -e
+tail -15 eqcheck.log
+if [ $status -ne 0 ]; then
+  echo "equiv: FAIL (exit $status)"
+  exit 1
+fi
+echo "equiv: PASS"
