@@ -250,7 +250,7 @@ module dmr_recon
   // Check that the sum and the timing delay meet
   // A mismatch means that a unit latency in the package differs from its unit.
   always_ff @(posedge clk_out) begin
-    if (out_pair && !bypass) begin
+    if (rst_n === 1'b1 && out_pair && !bypass) begin
       assert (sum_valid && sum_tag == out_tag)
         else $error("reconstruction sum and timing delay arrive apart");
     end

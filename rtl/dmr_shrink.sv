@@ -108,7 +108,7 @@ module dmr_shrink
   // Check that the two input streams meet
   // Case equality lets an unknown tag from before the first frame match itself.
   always_ff @(posedge clk) begin
-    if (cls_valid || al_valid) begin
+    if (rst_n === 1'b1 && (cls_valid || al_valid)) begin
       assert (cls_valid && al_valid && al_tag === cls_tag)
         else $error("score and aligned streams arrive apart");
     end

@@ -157,51 +157,53 @@ module dmr_top
   );
 
   // Gate the clock at the root
+  // Every gate is open while the core reset is low, so that the registers behind it see clock edges
+  // during reset; a simulation that starts with the reset already low gives them no reset edge.
   dmr_clock_gate u_gate_ylb (
     .clk         (clk),
-    .enable      (ylb_enable),
+    .enable      (ylb_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_ylb)
   );
 
   dmr_clock_gate u_gate_llb (
     .clk         (clk),
-    .enable      (llb_enable),
+    .enable      (llb_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_llb)
   );
 
   dmr_clock_gate u_gate_ana (
     .clk         (clk),
-    .enable      (ana_enable),
+    .enable      (ana_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_ana)
   );
 
   dmr_clock_gate u_gate_cls (
     .clk         (clk),
-    .enable      (cls_enable),
+    .enable      (cls_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_cls)
   );
 
   dmr_clock_gate u_gate_shr (
     .clk         (clk),
-    .enable      (shr_enable),
+    .enable      (shr_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_shr)
   );
 
   dmr_clock_gate u_gate_rec (
     .clk         (clk),
-    .enable      (rec_enable),
+    .enable      (rec_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_rec)
   );
 
   dmr_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_enable),
+    .enable      (out_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_out)
   );
