@@ -57,8 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=identity",
+      "+test=images",
+      "+test=idle",
+      "+test=modes",
+      "+test=regs",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=malformed",
+      "+test=gaps",
+      "+test=border"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dmr_model.py",
@@ -67,7 +77,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
