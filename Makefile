@@ -17,7 +17,7 @@ SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 export BUILD THREADS TOP
 
-.PHONY: all synth floorplan pdn place cts route eco gds check-floorplan check-rules picture FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco gds check-floorplan check-rules picture FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -53,28 +53,36 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.md5
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan/floorplan.log; exit 1)
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
+# Scan flip-flops
+$(BUILD)/scan/inputs.md5: flow/scan.tcl flow/settings.tcl $(BUILD)/floorplan/floorplan.odb FORCE
+	$(record_inputs)
+$(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.md5
+	$(LAYOUT) flow/scan.tcl > $(BUILD)/scan/scan.log 2>&1 || (tail -30 $(BUILD)/scan/scan.log; exit 1)
+	@grep 'scan:' $(BUILD)/scan/scan.log
+scan: $(BUILD)/scan/scan.odb
+
 # Power grid
-$(BUILD)/pdn/inputs.md5: flow/pdn.tcl flow/settings.tcl $(BUILD)/floorplan/floorplan.odb FORCE
+$(BUILD)/pdn/inputs.md5: flow/pdn.tcl flow/settings.tcl $(BUILD)/scan/scan.odb FORCE
 	$(record_inputs)
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.md5
 	$(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn/pdn.log 2>&1 || (tail -30 $(BUILD)/pdn/pdn.log; exit 1)
 pdn: $(BUILD)/pdn/pdn.odb
 
 # Placement
-$(BUILD)/place/inputs.md5: flow/place.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/pdn/pdn.odb FORCE
+$(BUILD)/place/inputs.md5: flow/place.tcl flow/scan_chains.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/pdn/pdn.odb FORCE
 	$(record_inputs)
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.md5
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -30 $(BUILD)/place/place.log; exit 1)
 place: $(BUILD)/place/place.odb
 
-# Clock tree (draft)
-$(BUILD)/cts/inputs.md5: flow/cts.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/place/place.odb FORCE
+# Clock tree
+$(BUILD)/cts/inputs.md5: flow/cts.tcl tools/hooks/clock_tree.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/place/place.odb FORCE
 	$(record_inputs)
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
 cts: $(BUILD)/cts/cts.odb
 
-# Routing (draft)
+# Routing
 $(BUILD)/route/inputs.md5: flow/route.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/cts/cts.odb FORCE
 	$(record_inputs)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5
@@ -82,16 +90,17 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5
 	CHECK_DEF=$(BUILD)/route/route.def $(LAYOUT) flow/check_rules.tcl | tee $(BUILD)/route/rules.log | grep check_rules
 route: $(BUILD)/route/route.odb
 
-# Timing ECO (draft)
-# ECO_SPEF_FOLDER names the sign-off's parasitics, and ECO_EDITS an optional script of edits.
+# Timing and routing ECO
+# ECO_SPEF_FOLDER names a sign-off run's parasitics, and ECO_EDITS an optional script of edits.
 $(BUILD)/eco/inputs.md5: flow/eco.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/route/route.odb FORCE
 	$(record_inputs)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	CHECK_DEF=$(BUILD)/eco/eco.def $(LAYOUT) flow/check_rules.tcl | tee $(BUILD)/eco/rules.log | grep check_rules
 eco: $(BUILD)/eco/eco.odb
 
-# GDS stream (draft)
-FINAL_STAGE ?= route
+# GDS stream
+FINAL_STAGE ?= eco
 $(BUILD)/gds/inputs.md5: flow/stream.py $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb FORCE
 	$(record_inputs)
 $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds/inputs.md5
@@ -100,13 +109,82 @@ gds: $(BUILD)/gds/$(TOP).gds
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/place/place.odb
-	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(BUILD)/place/place.def $(LAYOUT) flow/check_floorplan.tcl | grep check_floorplan
+	FLOORPLAN_DEF=$(BUILD)/scan/scan.def PLACED_DEF=$(BUILD)/place/place.def $(LAYOUT) flow/check_floorplan.tcl | grep check_floorplan
 check-rules: $(BUILD)/place/place.odb
 	CHECK_DEF=$(BUILD)/place/place.def $(LAYOUT) flow/check_rules.tcl | grep check_rules
 
 # Layout picture
-STAGE ?= place
+# The picture of the final stage is the one that doc/layout.png shows.
+STAGE ?= $(FINAL_STAGE)
 picture: $(BUILD)/$(STAGE)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl | grep picture:
+	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/$(STAGE).png doc/layout.png)
 
 FORCE:
+
+# Checks of the placed design against its constraints
+# A constraint that matches nothing is only a warning of the timer, so the log is searched for it.
+check-place: $(BUILD)/place/place.odb
+	@mkdir -p $(BUILD)/check
+	@for mode in func scan; do \
+	  CHECK_ODB=$(BUILD)/place/place.odb CHECK_FOLDER=$(BUILD)/check CHECK_MODE=$$mode $(LAYOUT) flow/check_place.tcl > $(BUILD)/check/place_$$mode.log 2>&1; status=$$?; \
+	  grep check_place: $(BUILD)/check/place_$$mode.log; \
+	  if grep -E 'not found|matched no' $(BUILD)/check/place_$$mode.log; then echo "check_place: FAIL constraints of mode $$mode name objects that do not exist"; exit 1; fi; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/place/place.odb
+	$(EQUIVALENCE) $(BUILD)/place/place.v build/equiv $(THREADS)
+
+# Continuous integration
+# The function checks, the flow through placement with its checks, equivalence and the early sign-off.
+ci: model-check
+	signoff run signoff/dmr.toml --only lock,design,bench -j $(THREADS) --out build/ci/function
+	$(MAKE) place check-place check-floorplan check-rules equiv
+	signoff run signoff/dmr.toml --early $(BUILD)/place/place.def -j $(THREADS) --out build/ci/early
+.PHONY: check-place equiv ci
+
+# Four-state check of the control outputs after reset
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+xcheck:
+	@mkdir -p build/xcheck
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))' > build/xcheck/files.f
+	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v >> build/xcheck/files.f
+	@printf '%s\n' tb/sram_model.sv tests/xcheck/dmr_xcheck_tb.sv >> build/xcheck/files.f
+	@$(SIMULATE) -f build/xcheck/files.f --top dmr_xcheck_tb > build/xcheck/xcheck.log 2>&1; status=$$?; grep -E '^xcheck:|ERROR' build/xcheck/xcheck.log; exit $$status
+.PHONY: xcheck
+
+# Scan shift test on the routed netlist
+# The chains are traced in the netlist, then every chain is flushed, measured, shifted through with a
+# pattern, and loaded, captured and unloaded with the reset synchronizers at zero and at one.
+SCAN_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).v
+SCAN_TEST ?= $(BUILD)/scan-test
+check-scan: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_TEST)
+	@python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_TEST)/chains.svh > $(SCAN_TEST)/chains.log
+	@grep -E 'broken|scan registers' $(SCAN_TEST)/chains.log
+	@printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=#1\n+incdir+$(SCAN_TEST)\n' > $(SCAN_TEST)/files.f
+	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_VIEWS)/verilog/$(SRAM).v >> $(SCAN_TEST)/files.f
+	@printf '%s\n' $(SCAN_NETLIST) tests/scan/dmr_scan_tb.sv >> $(SCAN_TEST)/files.f
+	@$(SIMULATE) -f $(SCAN_TEST)/files.f --top dmr_scan_tb > $(SCAN_TEST)/scan.log 2>&1; status=$$?; grep -E '^scan:' $(SCAN_TEST)/scan.log; exit $$status
+.PHONY: check-scan
+
+# Feed points of the supplies for the sign-off's drop analysis
+power-sources: $(BUILD)/pdn/pdn.odb
+	cp $(BUILD)/pdn/power_sources.toml signoff/dmr.power.toml
+.PHONY: power-sources
+
+# Hand-off views
+# Liberty at each corner from a session of its own, and the abstract, netlist, parasitics and constraints.
+# The timing views are written from the functional constraints without their port drivers.
+VIEW_CORNERS := slow typical fast
+views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
+	@mkdir -p $(BUILD)/handoff
+	grep -v '^set_driving_cell' constraints/func.sdc > $(BUILD)/handoff/views.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner FINAL_STAGE=$(FINAL_STAGE) $(LAYOUT) flow/views.tcl > $(BUILD)/handoff/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/handoff/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(BUILD)/handoff/views_$$corner.log; \
+	done
+	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
+.PHONY: views

@@ -62,7 +62,10 @@ set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_max_delay 4.4 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Scan chain outputs
-# The chains shift in the scan mode only, but their last registers also drive scan_out here.
+# Scan chain ports
+# The chains shift in the scan mode only, but scan_in still reaches the scan flops' inputs here
+# and their last registers still drive scan_out, so both keep the video budgets.
+set_input_delay {*}$core_clock -max 6.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 6.7 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]

@@ -189,42 +189,68 @@ judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met
 
 # Scan chains
 # Each chain runs from a scan_in port through scan data pins and register outputs to its scan_out port.
+# Repair may have put buffers on the way, so the next scan data pin is searched through a net's buffers.
 set scan_registers 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![regexp {clkp} [[$inst getMaster] getName]]} { incr scan_registers }
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_registers }
+}
+proc chain_load {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [list register [$iterm getInst]] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
+        set found [chain_load [[$inst getFirstOutput] getNet]]
+        if {[llength $found]} { return $found }
+    }
+    return {}
 }
 proc follow_chain {net} {
-    set length 0
-    set visited {}
-    while {$net ne "NULL" && $net ni $visited} {
-        lappend visited $net
-        if {[llength [$net getBTerms]] && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]} { return $length }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD"} {
-                incr length
-                set next [[$inst findITerm Q] getNet]
-                break
-            }
-            if {[regexp {__(buf|inv|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
-                set next [[$inst getFirstOutput] getNet]
-            }
-        }
-        set net $next
+    set members {}
+    while {1} {
+        lassign [chain_load $net] kind object
+        if {$kind eq "port"} { return $members }
+        if {$kind ne "register" || $object in $members} { return [list broken {*}$members] }
+        lappend members $object
+        set net [[$object findITerm Q] getNet]
     }
-    return -1
 }
-set chains {}
+set lengths {}
+set broken 0
+set mixed {}
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]]} { lappend chains [follow_chain [$bterm getNet]] }
+    if {![string match scan_in* [$bterm getName]]} continue
+    set members [follow_chain [$bterm getNet]]
+    if {[lindex $members 0] eq "broken"} {
+        incr broken
+        set members [lrange $members 1 end]
+    }
+    lappend lengths [llength $members]
+    set clocks [lsort -unique [lmap inst $members { clock_source [$inst findITerm CLK] }]]
+    if {[llength $clocks] > 1} { lappend mixed "[$bterm getName] [join $clocks +]" }
 }
-set longest [expr {[llength $chains] ? [tcl::mathfunc::max {*}$chains] : 0}]
-set linked [expr {[llength $chains] ? [tcl::mathop::+ {*}[lmap length $chains { expr {max($length, 0)} }]] : 0}]
-judge chains [expr {$scan_registers > 0 && -1 ni $chains && $longest <= 500 && $linked == $scan_registers}] \
-    "[llength $chains] chains, longest $longest of 500, $linked of $scan_registers scan registers on chains"
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set linked [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
+judge chains [expr {$scan_registers > 0 && !$broken && ![llength $mixed] && $longest <= $scan_chain_limit && $linked == $scan_registers}] \
+    "[llength $lengths] chains, $broken broken, longest $longest of $scan_chain_limit, $linked of $scan_registers scan registers on chains, [llength $mixed] with two clocks [join $mixed {, }]"
+
+# Synchronizer first stages
+# Each feeds its second stage alone, which a chain that ends on it or leaves it for another register breaks.
+set loaded {}
+foreach inst [$block getInsts] {
+    if {![regexp $synchronizer_first_stage [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    foreach bterm [[[$inst findITerm Q] getNet] getBTerms] { lappend loads [$bterm getName] }
+    if {[llength [lsort -unique $loads]] != 1} { lappend loaded "[$inst getName] drives [join [lsort -unique $loads] { }]" }
+}
+judge synchronizers [expr {![llength $loaded]}] "first stages with a load besides their second stage: [llength $loaded] [join $loaded {, }]"
 
 if {$failures} {
     puts "check_floorplan: FAIL ($failures items)"

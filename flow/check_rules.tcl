@@ -14,11 +14,17 @@ set scale [$block getDbUnitsPerMicron]
 set failures 0
 
 # Collect the shapes of a wire or special wire as {layer x_min y_min x_max y_max}
-# A via counts on each of its layers with its outline, which covers its enclosures.
+# A via counts on each of its metal layers with its own enclosure there, placed where the via's outline lies.
 proc via_shapes {via box} {
+    set outline [$via getBBox]
+    set dx [expr {[$box xMin] - [$outline xMin]}]
+    set dy [expr {[$box yMin] - [$outline yMin]}]
     set shapes {}
-    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$layer getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
     }
     return $shapes
 }

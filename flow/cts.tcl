@@ -5,46 +5,132 @@ source flow/rules.tcl
 
 read_corner_views
 read_db $build/place/place.odb
-read_sdc $function_sdc
+read_flow_constraints
 source $platform/setRC.tcl
 set_thread_count $threads
 set_dont_use $dont_use
 pad_pin_dense_cells
 route_clock_trunks
+set block [ord::get_db_block]
 
-# Find the clock nets below the trunks
-# The trunks from the ports to the root gates were built by the floorplan and get no tree. Every other net that
-# reaches a clock pin gets one, the nets behind the root gates and the branch buffers among them.
-set trunks [lmap net [clock_trunk_nets] { $net getName }]
-set clock_pins [concat [all_registers -clock_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ *sdlclkp*"] -filter "lib_pin_name == CLK"] \
-    [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "lib_pin_name =~ clk*"]]
-set tree_nets {}
-foreach pin $clock_pins {
-    set net [get_name [get_nets -of_objects $pin]]
-    if {$net ni $trunks && $net ni $tree_nets} { lappend tree_nets $net }
+# Build the trees below the trunks
+# The trunk nets are held, so each tree starts at a root gate or a branch buffer. The tool's own options for
+# balancing the gated branches come from a hook where one is named.
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+    source $::env(CLOCK_TREE_HOOK)
+} else {
+    clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $tree_buffers
 }
-puts "cts: trees on [llength $tree_nets] clock nets below [llength $trunks] trunk nets"
-
-# Build the trees
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable
 set_propagated_clock [all_clocks]
-repair_clock_nets
+estimate_parasitics -placement
+
+# Find the branch that a clock pin hangs on
+# A branch starts at the cell that the trunk drives: a root gate or a branch buffer.
+set trunk_names [lmap net [clock_trunk_nets] { $net getName }]
+proc branch_root {iterm} {
+    global trunk_names
+    set net [$iterm getNet]
+    set root "NULL"
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[$net getName] in $trunk_names} { return $root }
+        set root "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set root [$candidate getInst] }
+        }
+        if {$root eq "NULL"} break
+        set input [$root findITerm CLK]
+        if {$input eq "NULL"} { set input [$root findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return "NULL"
+}
+
+# Group the clock pins of registers and macros by branch
+set branch_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL"} continue
+        if {!([$master isBlock] && [string match clk* $pin_name]) && !([$master isSequential] && [$iterm isClocked])} continue
+        set root [branch_root $iterm]
+        if {$root eq "NULL"} { error "cts: no branch above [$inst getName]/$pin_name" }
+        dict lappend branch_pins $root [get_pins [$inst getName]/$pin_name]
+    }
+}
+
+# Balance the branches
+# The tree builder evens the trees behind the root gates and the branch buffers out only coarsely, and never
+# between clk and axi_clk, whose registers talk to each other. A branch whose mean arrival lies more than
+# balance_tolerance ahead of the latest one, as built, gets a strong buffer at its root, then delay cells ahead
+# of it.
+# The held root gates are released for each insertion alone; they stay where the floorplan put them.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+# Each delay cell is picked by its delay at the slow corner, so that it never overshoots by much.
+set delay_cells {
+    0.80 sky130_fd_sc_hd__clkdlybuf4s50_1 0.45 sky130_fd_sc_hd__clkdlybuf4s25_1
+    0.30 sky130_fd_sc_hd__clkdlybuf4s15_1 0.00 sky130_fd_sc_hd__clkbuf_2
+}
+set added 0
+set latest [tcl::mathfunc::max {*}[lmap pins [dict values $branch_pins] { mean_arrival $pins }]]
+for {set round 0} {$round < 16} {incr round} {
+    set means {}
+    dict for {root pins} $branch_pins { dict set means $root [mean_arrival $pins] }
+    set behind 0
+    dict for {root mean} $means {
+        set lag [expr {$latest - $mean}]
+        if {$lag <= $balance_tolerance} continue
+        incr behind
+        set net [[$root getFirstOutput] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+        set cell sky130_fd_sc_hd__clkbuf_16
+        if {[llength $loads] == 1 && [string match balance_buffer* [lindex $loads 0]]} {
+            foreach {least delay_cell} $delay_cells {
+                if {$lag > $least} { set cell $delay_cell; break }
+            }
+        }
+        set held [$root isDoNotTouch]
+        if {$held} { unset_dont_touch [get_cells [$root getName]] }
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name balance_buffer -net_name balance_net
+        if {$held} { set_dont_touch [get_cells [$root getName]] }
+        incr added
+    }
+    if {!$behind} break
+    estimate_parasitics -placement
+}
+dict for {root pins} $branch_pins {
+    puts [format "cts: branch %-24s %5d clock pins, mean arrival %.3f ns" [$root getName] [llength $pins] [mean_arrival $pins]]
+}
+puts "cts: $added cells added to balance the branches"
+detailed_placement
 
 # Time the ports against the built tree
 # The port budgets count from the mean arrival at the registers, so the constraints are read again now.
 set ::clock_tree_built 1
-read_sdc $function_sdc
+read_flow_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair timing at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/cts/setup.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/cts/hold.rpt
 
 write_checkpoint_files cts

@@ -16,15 +16,18 @@ proc dbu {microns} { return [expr {round($microns * $::scale)}] }
 proc microns {dbu} { return [expr {double($dbu) / $::scale}] }
 
 # Sum the standard-cell area
+# Each flip-flop counts at the area of its scan twin, which replaces it in the next stage.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } else {
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
     }
+    set twin [scan_twin $master]
+    if {$twin ne "NULL"} { set master $twin }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 if {[llength $macros] != 8} { error "floorplan: expected 8 SRAM macros, found [llength $macros]" }
 
@@ -140,7 +143,7 @@ foreach {left right} {south_west south_middle south_middle south_east north_west
     set row_y [lindex [dict get $places $left] 1]
     foreach {y_low y_high} [list $row_y [expr {$row_y + $mouth_depth}] [expr {$row_y + $macro_height - $mouth_depth}] [expr {$row_y + $macro_height}]] {
         set blockage [odb::dbBlockage_create $block [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
-        $blockage setMaxDensity [expr {100 * $mouth_density}]
+        $blockage setMaxDensity [expr {100 * $mouth_density * $mouth_placement_share}]
         incr blockages
     }
 }
@@ -270,9 +273,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
+    set twin [scan_twin $master]
+    if {$twin ne "NULL"} { set master $twin }
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts [format "floorplan: utilization %.1f%% (cells and %d taps %.0f um2 over %.0f um2 free of macros and halos)" \
+puts [format "floorplan: utilization %.1f%% (cells as scan cells and %d taps %.0f um2 over %.0f um2 free of macros and halos)" \
     [expr {100 * $placed_area / $free}] $taps $placed_area $free]
 
 write_checkpoint_files floorplan

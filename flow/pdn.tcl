@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/rules.tcl
 
 read_views
-read_db $build/floorplan/floorplan.odb
+read_db $build/scan/scan.odb
 set_thread_count $threads
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -59,5 +59,37 @@ puts "pdn: no supply shape on a reserved track"
 
 # Check that every supply pin reaches the grid
 foreach net {VPWR VGND} { check_power_grid -net $net }
+
+# Write the feed points for the drop analysis
+# The chip's met5 straps run on across the block's west and east edges at the same pitch, so each of the
+# block's met5 straps on that pitch is fed at both of its ends. The grid's extra straps at the core's top
+# and bottom edges lie off the pitch and get no feed.
+set sources [open $build/pdn/power_sources.toml w]
+puts $sources "# Feed points of the supplies, written by flow/pdn.tcl and copied here by make power-sources"
+puts $sources "\[power\]"
+foreach net {VPWR VGND} {
+    set straps {}
+    set phases {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+            set phase [format %.2f [expr {fmod($y, $met5_pitch)}]]
+            dict incr phases $phase
+            lappend straps [list $phase $y [expr {[$box xMin] / double($scale)}] [expr {[$box xMax] / double($scale)}]]
+        }
+    }
+    set pitch_phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+    set points {}
+    foreach strap $straps {
+        lassign $strap phase y x_min x_max
+        if {$phase ne $pitch_phase} continue
+        lappend points [format {["met5", %.2f, %.2f]} [expr {$x_min + 1.0}] $y] [format {["met5", %.2f, %.2f]} [expr {$x_max - 1.0}] $y]
+    }
+    if {![llength $points]} { error "pdn: no met5 strap on $net" }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "pdn: [llength $points] feed points on $net at the ends of its met5 straps"
+}
+close $sources
 
 write_checkpoint_files pdn

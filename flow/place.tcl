@@ -5,7 +5,7 @@ source flow/rules.tcl
 
 read_views
 read_db $build/pdn/pdn.odb
-read_sdc $function_sdc
+read_flow_constraints
 source $platform/setRC.tcl
 set_thread_count $threads
 set_dont_use $dont_use
@@ -23,7 +23,8 @@ foreach net [clock_trunk_nets] {
 }
 
 # Buffer the ports
-# The test controls are under case analysis in this mode, so they get their buffers by name.
+# The test controls get their buffers by name: scan_mode is under case analysis in this mode, and scan_en
+# also reaches the root gates, which are held.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_ports $port]] \
@@ -34,10 +35,18 @@ foreach port {scan_en scan_mode} {
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -timing_driven -routability_driven -density $density
 
+# Stitch the scan chains by location
+source flow/scan_chains.tcl
+
 # Release the channel mouths
 # The legaliser counts a partial blockage over the taps as an overlap, so the blockages end with global placement.
+set mouths {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+    if {[$blockage getMaxDensity] > 0} {
+        set box [$blockage getBBox]
+        lappend mouths [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
 }
 estimate_parasitics -placement
 report_worst_slack -max
@@ -49,6 +58,43 @@ detailed_placement
 improve_placement
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Clear the channel mouths again
+# Legalisation moves the write registers from the full write strips into the mouths. Hard blockages over
+# the middle of each mouth, all but mouth_density of its width, move them out again. They stand row by row
+# between the fixed cells, which the legaliser will not have under a blockage, and stay until the routing
+# stage fills the rows.
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set mouth_blockages 0
+foreach mouth $mouths {
+    lassign $mouth x_min y_min x_max y_max
+    set margin [expr {round(($x_max - $x_min) * $mouth_density / 2)}]
+    set left_edge [expr {$x_min + $margin}]
+    set right_edge [expr {$x_max - $margin}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $y_min || [$row_box yMax] > $y_max} continue
+        set spans [expr {[dict exists $fixed [$row_box yMin]] ? [lsort -integer -index 0 [dict get $fixed [$row_box yMin]]] : {}}]
+        set start $left_edge
+        foreach span [concat $spans [list [list $right_edge $right_edge]]] {
+            lassign $span span_min span_max
+            set end [expr {min($span_min, $right_edge)}]
+            if {$end > $start} {
+                odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]
+                incr mouth_blockages
+            }
+            set start [expr {max($start, $span_max)}]
+        }
+    }
+}
+puts "place: $mouth_blockages blockages clear the middle of the channel mouths"
 detailed_placement
 check_placement -verbose
 

@@ -6,7 +6,7 @@ source flow/rules.tcl
 read_corner_views
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
-read_sdc $function_sdc
+read_flow_constraints
 source $platform/setRC.tcl
 set_thread_count $threads
 set_dont_use $dont_use
@@ -35,14 +35,20 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
     -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and connect
+# The one-site blockages beside the clock entry cells go first, so that fill closes the gaps and no well
+# ends within the spacing rule of the next one.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+
+# Save the routed design before extraction, which drops the router's patches
+write_checkpoint_files route
 
 # Report
 extract_parasitics -ext_model_file $rc_rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_checkpoint_files route
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/route/setup.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/route/hold.rpt

@@ -43,17 +43,22 @@ proc reserved_tracks {} {
     return $tracks
 }
 
-# True if an x range in DBU touches a reserved track of width min_width
+# True if an x range in DBU comes closer to a reserved track than the layer's spacing
+# A wire of minimum width on the track would then break the spacing rule, so the track is taken there.
 proc on_reserved_track {x_min x_max} {
     global reserved_layer
     lassign [reserved_track_step] offset step
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
-    set half [expr {[[[[ord::get_db] getTech] findLayer $reserved_layer] getWidth] / 2}]
+    set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set origin [expr {[[$block getDieArea] xMin] + round($offset * $scale)}]
     set pitch [expr {round($step * $scale)}]
-    set index [expr {int(ceil(double($x_min - $half - $origin) / $pitch))}]
-    return [expr {$origin + $index * $pitch < $x_max + $half}]
+    set track [expr {$origin + int(floor(double($x_min - $reach - $origin) / $pitch)) * $pitch}]
+    for {} {$track - $reach < $x_max} {incr track $pitch} {
+        if {$track + $reach > $x_min} { return 1 }
+    }
+    return 0
 }
 
 # Connected signal pins of a macro on the reserved layer, as {x_min y_min x_max y_max} in DBU
@@ -84,13 +89,15 @@ proc macro_pins_on_reserved_tracks {instance} {
 
 # Block the reserved tracks outside the macros
 # Each reserved track gets a met4 obstruction of minimum width over the die. It stops at the macro outlines,
-# and short of them by access_gap where a connected macro pin sits on the track, so that the pin can be reached.
+# and short of them by access_gap where a connected macro pin comes closer to the track than the spacing rule
+# allows, so that the pin can be reached.
 proc block_reserved_tracks {} {
     global reserved_layer access_gap
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
     set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
     set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
     set die [$block getDieArea]
     set gap [expr {round($access_gap * $scale)}]
     set macros [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] isBlock] }] 1]
@@ -105,7 +112,7 @@ proc block_reserved_tracks {} {
             set high [$box yMax]
             foreach pin [macro_reserved_layer_pins $inst] {
                 lassign $pin x_min y_min x_max y_max
-                if {$x + $half <= $x_min || $x - $half >= $x_max} continue
+                if {$x + $half + $spacing <= $x_min || $x - $half - $spacing >= $x_max} continue
                 if {$y_min == [$box yMin]} { set low [expr {min($low, [$box yMin] - $gap)}] }
                 if {$y_max == [$box yMax]} { set high [expr {max($high, [$box yMax] + $gap)}] }
             }

@@ -7,6 +7,7 @@ set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set slow_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules $platform/rcx_patterns.rules
 set track_file $pdk_root/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set site unithd
@@ -33,6 +34,8 @@ set write_strip 26.0
 set access_gap 4.0
 set mouth_depth 30.0
 set mouth_density 0.30
+# Global placement aims below the cap, since repair and legalisation move cells back into the mouths.
+set mouth_placement_share 0.5
 set datapath_density_limit 0.60
 
 # Layers
@@ -46,6 +49,47 @@ set reserved_every 5
 # Pin-dense cells
 set padding_pin_floor 4
 set padding_pins_per_site 0.20
+
+# Scan
+set scan_chain_limit 450
+set scan_band_height 10.88
+set synchronizer_first_stage {_rst_sync[./]stage\\?\[0}
+
+# Find the scan twin of a flip-flop
+# The twin is the library cell named with a leading s that has the flop's own pins plus SCD and SCE.
+# Latches, clock gates and cells that already scan have none.
+proc scan_twin {master} {
+    if {[$master isBlock] || ![$master isSequential] || [$master findMTerm SCD] ne "NULL"} { return "NULL" }
+    if {![regexp {^(.*__)(e?df[a-z]*_[0-9]+)$} [$master getName] -> prefix cell]} { return "NULL" }
+    set twin [[ord::get_db] findMaster ${prefix}s$cell]
+    if {$twin eq "NULL"} { error "scan: no scan twin of [$master getName]" }
+    foreach mterm [$master getMTerms] {
+        if {[$twin findMTerm [$mterm getName]] eq "NULL"} { error "scan: [$twin getName] lacks pin [$mterm getName]" }
+    }
+    return $twin
+}
+
+# Find the clock port behind a clock pin
+# The way back passes buffers, inverters and clock gates.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Clock tree
+set balance_tolerance 0.10
 
 # Power grid
 set strap_width 1.6
@@ -74,6 +118,19 @@ proc read_corner_views {} {
     read_liberty -corner slow $sram_liberty
     read_liberty -corner fast $fast_liberty
     read_liberty -corner fast $sram_liberty
+}
+
+# Read the functional constraints for the flow
+# The shift enable is left free, unlike in the sign-off's modes, so that the shift paths get hold repair
+# and scan_en gets a buffer tree. The reset pins keep the removal checks that the shift mode gives them
+# against the tester's clock, so that their way into the synchronizers is long enough there too.
+proc read_flow_constraints {} {
+    global function_sdc
+    read_sdc $function_sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
 }
 
 # Write a checkpoint for the next stage and a DEF for other tools
