@@ -28,6 +28,14 @@ text = re.sub(r'(module\s+\w+\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r
 open(sys.argv[2], 'w').write(text)
 PY
 cp "$sram" "$out/inputs/sram.lib"
+hints=""
+for folder in build/flow/synth/stages build/flow/synth/hints; do
+  if [ -d "$folder" ]; then
+    cp -r "$folder" "$out/inputs/$(basename $folder)"
+    hints="$hints, 'inputs/$(basename $folder)'"
+  fi
+done
+hints=${hints#, }
 cp "$cells" "$out/inputs/cells.lib"
 
 # Write the job
@@ -46,6 +54,7 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 threads: $threads
 budget_wall_s: 3000
+hints: [$hints]
 YAML
 
 # Prove

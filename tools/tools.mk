@@ -16,3 +16,12 @@ EQUIVALENCE = tools/equiv.sh
 
 # Four-state simulation: file list, top
 SIMULATE = $(SIMULATOR) sim
+export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl
+
+# Check that every tool is installed
+tools-check:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: all installed"
+.PHONY: tools-check
