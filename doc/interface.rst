@@ -287,7 +287,7 @@ bit    STATUS name     set when
 1      EOF_EARLY       ``vin_eof`` comes on a pair other than 511
 2      SOF_IN_FRAME    ``vin_sof`` comes inside a frame
 3      VBLANK_SHORT    ``vin_sof`` comes during padding, replay or drain
-4      IDLE_DATA       a valid pair without sof comes while waiting
+4      IDLE_DATA       a valid pair without sof comes while waiting, drain included
 5      HBLANK_SHORT    fewer than 8 clocks between pair 511 and pair 0
 6      SHORT_FRAME     a frame ends with fewer than 8 lines
 =====  ==============  ==================================================

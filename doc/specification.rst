@@ -291,7 +291,13 @@ the frame has one line), and never sooner than 8 clocks after the previous
 line's last step. ``P`` saturates at 65,535. While the padding, the replay and
 the 64-clock drain after it run, input pairs are ignored; a ``vin_sof`` among
 them sets VBLANK_SHORT and its frame is ignored, because a shadow load would
-change the mode of pairs still in flight. After the replay the block waits for the next ``vin_sof``.
+change the mode of pairs still in flight.
+The drain counts from the edge at which the line buffers take the last replay
+step, so at the ports a sof is refused when it reaches the input register 65
+clocks or fewer after the cycle that carries the last replay step, and
+accepted from 66 clocks on. Between replay lines the block leaves 7 idle
+clocks, one fewer than an input line needs to avoid HBLANK_SHORT; the check
+applies to input lines only. After the replay the block waits for the next ``vin_sof``.
 
 A frame that starts while the shadow HOLD bit is set (after its load at this
 sof) is not processed: its pairs are ignored up to and including the one with
