@@ -31,7 +31,7 @@ facing the datapath in the centre.
    * - met4 macro pins on reserved tracks, best x offsets
      - 92
 
-Placement met the issue's bound of 5% of the period (-0.67 ns) at the slow
+Placement met the bound of 5% of the period (-0.67 ns) for the trial netlist at the slow
 corner with scan flops swapped in, clock gates and OCV. The clock tree was
 not built, so hold and skew are not judged here. The latest path runs
 through the level-2 horizontal adder (``u_analysis.u_level2``, a 16-bit
