@@ -522,11 +522,11 @@ cells of the first estimate, and the planned size is corrected to about
 22,500 cells. The widest window is also the one that separates texture from
 moire best (Classifier acceptance). The die is a rectangle of about 1.5:1,
 set at the first synthesis so that the standard cells (unpadded, taps included) fill 46% of
-the core less the macros and their 10 um halos. The plan's floorplan (three
-macros in a north row with ``dout1`` facing down, three in a south row facing
-up, one macro at the middle of the west edge and one at the east edge, 60 um
-channels, thin outer write strips and wide capture strips) is refined and
-its figures are given in doc/floorplan.rst.
+the core less the macros and their 10 um halos. Three macros stand in a north
+row with ``dout1`` facing down, three in a south row facing up, and one at the
+middle of each of the west and east edges, with channels between them, thin
+outer write strips and wide capture strips; doc/floorplan.rst gives the
+figures.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
