@@ -188,3 +188,10 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 	done
 	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
 .PHONY: views
+
+# Whole sign-off
+# The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
+# the sign-off command judges it.
+signoff: gds views check-floorplan check-scan xcheck
+	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
+.PHONY: signoff

@@ -143,7 +143,7 @@ foreach {left right} {south_west south_middle south_middle south_east north_west
     set row_y [lindex [dict get $places $left] 1]
     foreach {y_low y_high} [list $row_y [expr {$row_y + $mouth_depth}] [expr {$row_y + $macro_height - $mouth_depth}] [expr {$row_y + $macro_height}]] {
         set blockage [odb::dbBlockage_create $block [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
-        $blockage setMaxDensity [expr {100 * $mouth_density * $mouth_placement_share}]
+        $blockage setMaxDensity [expr {100 * $mouth_density}]
         incr blockages
     }
 }

@@ -166,6 +166,11 @@ proc pad_pin_dense_cells {} {
     }
     puts "rules: [llength $masters] pin-dense masters padded one site each side, $used cells in the design"
     puts "rules: padded masters [join $masters { }]"
+
+    # Pad the tie cells too
+    # A tie cell that abuts some cells (and2_0, o21ai_0) breaks the kit's npc.2 spacing rule.
+    global tie_cells
+    set_placement_padding -masters $tie_cells -left 1 -right 1
 }
 
 # Rule 1: clock trunks

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 # Order registers along a band serpentine
-# Bands of band_height run along y, up or down as asked, and x turns at each band.
+# Bands of scan_band_height follow each other up or down as asked, and x turns at each band.
 proc serpentine {registers direction} {
     global scan_band_height scale
     set band [expr {round($scan_band_height * $scale)}]

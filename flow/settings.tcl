@@ -12,6 +12,7 @@ set rc_rules $platform/rcx_patterns.rules
 set track_file $pdk_root/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cells {sky130_fd_sc_hd__conb_1}
 set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -34,8 +35,6 @@ set write_strip 26.0
 set access_gap 4.0
 set mouth_depth 30.0
 set mouth_density 0.30
-# Global placement aims below the cap, since repair and legalisation move cells back into the mouths.
-set mouth_placement_share 0.5
 set datapath_density_limit 0.60
 
 # Layers

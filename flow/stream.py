@@ -17,6 +17,8 @@ options.lefdef_config.lef_files = [
     os.path.join(views, "sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
 ]
 options.lefdef_config.macro_resolution_mode = 2
+# Leave out the routing blockages of the reserved tracks, which are no mask shapes
+options.lefdef_config.produce_blockages = False
 layout = pya.Layout()
 layout.read(stage_def, options)
 top = layout.top_cell()

@@ -11,9 +11,9 @@ north-west channel held 7 write registers (``sedfxtp_1``) after it. The
 blockages must end before legalisation, which will not have a fixed tap
 under a blockage, and legalisation then moved the write registers that the
 thin north write strip could not hold into the mouth, 36 of them. Halving
-the blockages' density for global placement left 46.8%, and leaving out
-``improve_placement`` left the 36 registers where they were and cost 0.22 ns
-of setup slack at placement.
+the blockages' density for global placement left 46.8%, so it was dropped,
+and leaving out ``improve_placement`` left the 36 registers where they were
+and cost 0.22 ns of setup slack at placement.
 
 Placement now lays hard blockages over the middle of each mouth, all but
 ``mouth_density`` of its width, row by row between the taps, and legalises
@@ -28,13 +28,13 @@ stage fills the rows.
      - mouths cleared after legalisation
    * - fullest channel mouth
      - 48.1%
-     - 9.6%
+     - 10.7%
    * - centre density with padding
      - 56.9%
      - 56.9%
    * - setup slack after routing, flow extraction
      - +0.22 ns
-     - +0.25 ns
+     - +0.20 ns
    * - router violations
      - 0
      - 0

@@ -1,3 +1,9 @@
 run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,note
 trial-synthesis,2026-12-22,3270921,synthesis,-0.61,,,,,,"layout estimate of the synthesis tool at CLS_WINDOW 16; 22,498 cells; window chosen"
 first-placement,2026-12-22,f9b4270,placement,-0.11,,0.27,0,,299462,"CLS_WINDOW 8, ideal clocks, 19,733 cells, utilization 45.7%, centre density 55.9% with padding"
+scan-insertion,2026-12-22,7ce2e9f,placement,-0.43,-2.55,0.32,1627,,,"scan flops on the die sized from synthesized cells; 6.2% of the die above routing capacity, centre 64.9%; die then sized for scan cells: overflow 2, centre 57.6%"
+clock-tree-balance,2026-12-22,037ee21,clock tree,0.30,0.00,0.10,,,,"stock tree: branch means 1.93 to 3.35 ns; balanced with 12 cells: 3.34 to 3.50 ns; placement parasitics"
+reserved-pin-access,2026-12-22,7ce2e9f,routing,0.22,0.00,0.11,0,0,,"80 to 96 router violations at SRAM pins beside reserved met4 tracks before; 0 once pins within the spacing rule take the track"
+first-signoff,2026-12-22,037ee21,sign-off,0.572,0.00,0.098,0,0,473661,"29 checks pass; rtl fails on 389 registers of u_recon; the run before failed scan removal by 0.779 ns and nwell.2a at 21 places"
+mouth-clearance,2026-12-22,6efb7df,routing,0.20,0.00,0.08,0,0,,"fullest channel mouth 48.1% before, 10.7% with hard blockages after legalisation"
+scan-signoff,2026-12-23,629e602,sign-off,0.454,0.00,0.089,0,0,474779,"build/flow: SIGNOFF PASS, 30 checks; u_recon listed as retimed after the equivalence proof; IR drop 0.26%; rule 3 stub and macro classes stay pending"
