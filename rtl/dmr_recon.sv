@@ -66,12 +66,22 @@ module dmr_recon
   tag_t sum_tag;
   logic [1:0][9:0] sum_pixel;
 
-  tag_t timing_tag_line [TIMING_STEPS];
+  // Output flags of a pair
+  typedef struct packed {
+    logic pair_out;
+    logic sof;
+    logic eol;
+    logic eof;
+  } flags_t;
+
+  flags_t ytap_flags;
+  flags_t sum_flags;
+  flags_t timing_flag_line [TIMING_STEPS];
   logic [19:0] timing_line [TIMING_STEPS];
   logic timing_valid [TIMING_CYCLES];
-  tag_t timing_tag [TIMING_CYCLES];
+  flags_t timing_flags [TIMING_CYCLES];
   logic [19:0] timing_x3 [TIMING_CYCLES];
-  tag_t out_tag;
+  flags_t out_flags;
   logic out_pair;
 
   // Shift subbands by the lookahead
@@ -171,17 +181,25 @@ module dmr_recon
     end
   end
 
+  // Crop the pairs before the timing delay
+  // Only the four output flags travel through the delay, not the whole tag, because this delay runs in
+  // bypass frames too and its width sets much of their power.
+  assign ytap_flags.pair_out = ytap_tag.out_row && ytap_tag.pair >= 9'(FIRST_OUT_PAIR) && ytap_tag.pair <= 9'(LAST_OUT_PAIR);
+  assign ytap_flags.sof = ytap_flags.pair_out && ytap_tag.top0 && ytap_tag.pair == 9'(FIRST_OUT_PAIR);
+  assign ytap_flags.eol = ytap_flags.pair_out && ytap_tag.pair == 9'(LAST_OUT_PAIR);
+  assign ytap_flags.eof = ytap_flags.pair_out && ytap_tag.bottom0 && ytap_tag.pair == 9'(LAST_OUT_PAIR);
+
   // Shift the bypass samples by the total lookahead
-  // The tag line is reset so that no stale tag is taken for an output pair after a reset.
+  // The flag line is reset so that no stale flag raises an output pair after a reset.
   always_ff @(posedge clk_out or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TIMING_STEPS; i++) begin
-        timing_tag_line[i] <= '0;
+        timing_flag_line[i] <= '0;
       end
     end else if (ytap_valid) begin
-      timing_tag_line[0] <= ytap_tag;
+      timing_flag_line[0] <= ytap_flags;
       for (int i = 1; i < TIMING_STEPS; i++) begin
-        timing_tag_line[i] <= timing_tag_line[i-1];
+        timing_flag_line[i] <= timing_flag_line[i-1];
       end
     end
   end
@@ -211,20 +229,20 @@ module dmr_recon
 
   always_ff @(posedge clk_out) begin
     if (ytap_valid) begin
-      timing_tag[0] <= timing_tag_line[TIMING_STEPS-1];
+      timing_flags[0] <= timing_flag_line[TIMING_STEPS-1];
       timing_x3[0] <= timing_line[TIMING_STEPS-1];
     end
     for (int i = 1; i < TIMING_CYCLES; i++) begin
       if (timing_valid[i-1]) begin
-        timing_tag[i] <= timing_tag[i-1];
+        timing_flags[i] <= timing_flags[i-1];
         timing_x3[i] <= timing_x3[i-1];
       end
     end
   end
 
   // Select the output pairs
-  assign out_tag = timing_tag[TIMING_CYCLES-1];
-  assign out_pair = timing_valid[TIMING_CYCLES-1] && out_tag.out_row && out_tag.pair >= 9'(FIRST_OUT_PAIR) && out_tag.pair <= 9'(LAST_OUT_PAIR);
+  assign out_flags = timing_flags[TIMING_CYCLES-1];
+  assign out_pair = timing_valid[TIMING_CYCLES-1] && out_flags.pair_out;
 
   // Register the outputs
   always_ff @(posedge clk_out or negedge rst_n) begin
@@ -235,9 +253,9 @@ module dmr_recon
       vout_eof <= 1'b0;
     end else begin
       vout_valid <= out_pair;
-      vout_sof <= out_pair && out_tag.top0 && out_tag.pair == 9'(FIRST_OUT_PAIR);
-      vout_eol <= out_pair && out_tag.pair == 9'(LAST_OUT_PAIR);
-      vout_eof <= out_pair && out_tag.bottom0 && out_tag.pair == 9'(LAST_OUT_PAIR);
+      vout_sof <= out_pair && out_flags.sof;
+      vout_eol <= out_pair && out_flags.eol;
+      vout_eof <= out_pair && out_flags.eof;
     end
   end
 
@@ -248,10 +266,15 @@ module dmr_recon
   end
 
   // Check that the sum and the timing delay meet
+  assign sum_flags.pair_out = sum_tag.out_row && sum_tag.pair >= 9'(FIRST_OUT_PAIR) && sum_tag.pair <= 9'(LAST_OUT_PAIR);
+  assign sum_flags.sof = sum_flags.pair_out && sum_tag.top0 && sum_tag.pair == 9'(FIRST_OUT_PAIR);
+  assign sum_flags.eol = sum_flags.pair_out && sum_tag.pair == 9'(LAST_OUT_PAIR);
+  assign sum_flags.eof = sum_flags.pair_out && sum_tag.bottom0 && sum_tag.pair == 9'(LAST_OUT_PAIR);
+
   // A mismatch means that a unit latency in the package differs from its unit.
   always_ff @(posedge clk_out) begin
     if (rst_n === 1'b1 && out_pair && !bypass) begin
-      assert (sum_valid && sum_tag == out_tag)
+      assert (sum_valid && sum_flags == out_flags)
         else $error("reconstruction sum and timing delay arrive apart");
     end
   end
