@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include model/model.mk
+include tests/power/power.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -138,9 +139,9 @@ equiv: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/place/place.v build/equiv $(THREADS)
 
 # Continuous integration
-# The function checks, the flow through placement with its checks, equivalence and the early sign-off.
+# The function checks with coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off.
 ci: model-check
-	signoff run signoff/dmr.toml --only lock,design,bench -j $(THREADS) --out build/ci/function
+	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	$(MAKE) place check-place check-floorplan check-rules equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/place/place.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
@@ -193,5 +194,6 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 # The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
 # the sign-off command judges it.
 signoff: gds views check-floorplan check-scan xcheck
+	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
 .PHONY: signoff
