@@ -2,17 +2,18 @@ Floorplan and power grid
 ========================
 
 The block is flat, with the eight line-buffer macros around a central
-datapath. The figures below come from the flow of commit 6efb7df (``make
-place`` and the later stages at ``CLS_WINDOW`` 16), as the floorplan, power
-grid and clock-tree scripts print them.
+datapath. The figures below come from the flow of commit 806714f, the RTL
+freeze (``make signoff`` at ``CLS_WINDOW`` 16), as the floorplan, power grid,
+clock-tree and floorplan-check scripts print them.
 
 Die and rows
 ------------
 
-The floorplan script sizes the core from the synthesized cell area (scan
-flops counted at their scan size, taps included) so that the standard cells
-fill 46% of the core less the macros and their 10 um halos. It then sets the
-aspect ratio to 1.5:1.
+The floorplan script sized the core from the synthesized cell area (flops
+counted at their scan size, taps included) so that the standard cells fill
+46% of the core less the macros and their 10 um halos, at an aspect ratio of
+1.5:1. Counting the flops at their unscanned size left placement 1,627
+tracks short of routing capacity (runs/scan-insertion.rst).
 
 .. list-table::
    :header-rows: 1
@@ -20,18 +21,18 @@ aspect ratio to 1.5:1.
    * - figure
      - value
    * - standard cells and taps
-     - 422,662 um2 (12,681 taps)
+     - 416,379 um2 (12,438 taps)
    * - core area free of macros and halos
-     - 925,522 um2
+     - 906,466 um2
    * - utilization
-     - 45.7%
+     - 45.9%
    * - core
-     - 2240.66 x 1496.00 um, 550 rows
+     - 2236.06 x 1490.56 um before the macro offsets, 548 rows
    * - die
-     - 2262.74 x 1517.76 um (1.49:1)
+     - 2258.14 x 1512.32 um (1.49:1)
 
-The outline is frozen at RTL freeze, together with the pins and the macro
-places.
+The outline was frozen at the RTL freeze: flow/settings.tcl holds the core
+width and row count, so a later netlist moves no edge, pin or macro.
 
 Macros
 ------
@@ -57,10 +58,10 @@ straps must cross.
      - write buses of the outer macros. 14 um of rows remain beyond the halo,
        since the tap step drops shorter row areas.
    * - capture strips, above and below the middle row
-     - 94.8 and 97.2 um
+     - 92.1 and 94.4 um
      - capture registers beside each ``dout1`` edge, and datapath
    * - channels between the columns
-     - 94.3 and 98.9 um
+     - 94.3 um each
      - datapath and the south-north buses
    * - centre
      - between the west and east macros
@@ -76,7 +77,7 @@ Density
 -------
 
 The region densities count the one-site padding of the pin-dense cells, which
-applies to 15,284 cells of 268 masters. The central region must stay under
+applies to 14,956 cells of 268 masters. The central region must stay under
 60%.
 
 .. list-table::
@@ -85,13 +86,14 @@ applies to 15,284 cells of 268 masters. The central region must stay under
    * - region
      - density with padding
    * - centre and channels
-     - 56.9%
+     - 57.3%
    * - north strips
-     - 47.3%
+     - 48.5%
    * - south strips
-     - 45.2%
+     - 51.0%
    * - fullest channel mouth
-     - 9.6% (partial blockages of 30% during global placement)
+     - 7.1% (partial blockages of 30% during global placement, cleared
+       after legalisation)
 
 Pins
 ----
@@ -99,7 +101,7 @@ Pins
 The video inputs are on met3 on the west edge beside ``u_y1``, the video
 outputs on met3 on the east edge beside ``u_l1``. The AXI4-Lite port, scan
 ports and resets are on met2 on the south edge, and ``clk`` and ``axi_clk``
-on met4 on the south edge, at x = 738.3 um and 1520.3 um. Each clock pin
+on met4 on the south edge, at x = 738.3 um and 1515.7 um. Each clock pin
 drives a port buffer placed beside it; the ``clk`` trunk goes from there to
 the seven root gates, which stand next to the pin, and to a branch buffer
 that takes the ungated registers.
@@ -107,10 +109,12 @@ that takes the ungated registers.
 Clock tree
 ----------
 
-The branches below the root gates are built separately and then balanced.
-The mean arrivals of the branches lie between 3.248 ns (``u_gate_ylb``, 166
-clock pins) and 3.416 ns (``u_gate_ana``, 866 pins) at the slow corner; 9
-cells were added to balance them.
+The branches below the root gates are built without useful skew and then
+balanced by buffers and delay cells at the roots of the early branches
+(runs/clock-tree-balance.rst). The mean arrivals of the nine branches lie
+between 3.214 ns (``u_gate_cls``, 2,729 clock pins) and 3.381 ns
+(``u_gate_out``, 493 pins) at the slow corner; 9 cells were added to balance
+them.
 
 Power grid
 ----------
@@ -120,5 +124,6 @@ stand between reserved tracks (the grid script stops if a supply shape lands
 on one). Horizontal met5 straps, 1.6 um wide every 27.2 um, follow the chip's
 grid and cross the SRAMs' met4 supply bars, where they join them. The block
 is fed at both ends of every met5 strap, where the chip's straps continue
-(110 feed points on each of VPWR and VGND); signoff/dmr.power.toml lists
-them for the drop analysis.
+(108 feed points on VPWR and 110 on VGND); signoff/dmr.power.toml lists them
+for the drop analysis, and ``make power-sources`` writes it from the grid
+stage.

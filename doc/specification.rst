@@ -552,6 +552,15 @@ met4 supply bars. The static drop limit is 3% on each rail. Each macro's
 power is taken from its Liberty view (about 4.1 mW at 75 MHz), which exceeds
 the 3 mW a macro that the requirements assume.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 806714f, after the idle-power check called for
+the last change (runs/idle-power.rst). The outline, pins and macro places
+were frozen with it. A later RTL change needs a reason from a sign-off
+report, a review row or a failing test, written in its commit and in a run
+record under runs/.
+
 Unit interfaces
 ---------------
 

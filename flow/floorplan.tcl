@@ -65,6 +65,13 @@ set core_width [expr {max(3 * $macro_width + 2 * ($channel_width + $reserved_eve
 set core_width [expr {$macro_width + 2 * ceil(($core_width - $macro_width) / 2 / $site_width) * $site_width}]
 set core_rows [expr {int(ceil(($free_area + $halo_area) / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
+
+# Hold the outline of the RTL freeze
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_rows
+    set core_height [expr {$core_rows * $row_height}]
+    puts [format "floorplan: outline frozen at a core of %.2f um and %d rows" $core_width $core_rows]
+}
 set strip_rows [expr {int(ceil($write_strip / $row_height))}]
 set strip [expr {$strip_rows * $row_height}]
 puts [format "floorplan: standard cells %.0f um2, core %.2f x %.2f um, %d rows" $cell_area $core_width $core_height $core_rows]
