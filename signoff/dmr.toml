@@ -86,4 +86,4 @@ reason = "The register map ignores address bits 1:0, and no register holds a bit
 # Reconstruction output stage
 [[retimed]]
 registers = ["u_recon.*"]
-reason = "The register-by-register comparison finds next states that differ at 389 registers of the timing delay and output stage behind u_gate_out (timing_x3, timing_tag, timing_valid, vout_data). The equivalence check of the routed netlist against the RTL, with scan_en and scan_mode low and the registers not paired by name, proves them equal, so these registers rest on the random runs."
+reason = "The register-by-register comparison finds next states that differ at 301 registers of the timing delay and output stage behind u_gate_out (timing_flags, timing_x3, timing_valid, vout_data), and at 389 before the delay was narrowed. The equivalence tool proves the routed netlist equal to the RTL with scan_en and scan_mode low and the registers not paired by name (make equiv), so these registers rest on the random runs. The cause of the difference in the pairing is not diagnosed."
