@@ -40,8 +40,8 @@ were found while the specification was written.
      - serious
      - Magnitudes are compressed to a leading-one position and a 3-bit
        mantissa; energies and the score use adders only.
-     - Trial synthesis cell counts per unit at several CLS_WINDOW values,
-       in runs/.
+     - Trial synthesis at every window (runs/trial-synthesis.rst):
+       18,154 to 22,498 cells, window 16 chosen.
    * - R4
      - The datapath placed only between the west and east macros sits at
        97% local density while the whole die reads 46%.
@@ -49,8 +49,8 @@ were found while the specification was written.
      - Thin outer write strips, wide capture strips, the datapath spread
        over the centre and both capture strips; region density with
        padding under about 60%.
-     - Floorplan script's region density report and the CI floorplan
-       check; first placement record in runs/.
+     - ``make check-floorplan`` in CI: centre 57.3% with padding at the
+       freeze; runs/first-placement.rst.
    * - R5
      - Reserved met4 tracks over the macros: the macro's own met4 cuts most
        of them, and at least two met4 pins of each macro lie on a reserved
@@ -59,8 +59,9 @@ were found while the specification was written.
      - Blockages outside the SRAM footprints only, x offset modulo 4.6 um
        chosen for the fewest hits, three reported classes; the macro classes
        stay listed as misses.
-     - Rule check on the placed and routed DEF, seen to fail on a wire
-       placed on a reserved track.
+     - ``make check-rules`` and the routed rule check of the route stage,
+       seen to fail on a wire placed on a reserved track; the two macro
+       classes stand in signoff/pending (runs/reserved-pin-access.rst).
    * - R6
      - An asynchronous reset of one domain alone changes registers inside
        the other domain's setup window (a shadow load or a clear then takes
@@ -100,7 +101,8 @@ were found while the specification was written.
      - A run-time copy of the view without the limit for the flow, an SDC
        max transition on those pins, a large buffer at each pin, the pins
        listed under ``[[timing.macro_pin]]``.
-     - Sign-off electrical check with the macro pin list.
+     - Sign-off electrical check, which passes with the 176 pins listed
+       (runs/scan-signoff.rst).
    * - R11
      - Selecting pin-dense cells by pins per site alone ranks scan flops
        below a nand2; the check "no padded cell beside another cell" fails
@@ -116,7 +118,8 @@ were found while the specification was written.
        twice.
      - minor
      - Power and drop take the Liberty figure.
-     - ``macro_power_mw`` in the sign-off report, quoted in the IR record.
+     - ``make idle-power``: 3.98 to 4.00 mW a macro at full rate by the
+       Liberty view, an estimate (runs/idle-power.rst).
    * - R13
      - In scan, the reset synchronizers are in the chains: with ``scan_en``
        low at capture, a shifted 0 in a synchronizer flop clears the core
@@ -124,8 +127,9 @@ were found while the specification was written.
      - serious
      - A ``scan_mode`` input, high through load, capture and unload, makes
        the internal resets follow the reset pins directly.
-     - Scan shift simulation with a capture cycle and zeros loaded into the
-       synchronizers (project script, after the scan stage).
+     - ``make check-scan`` on the routed netlist: a load, capture and
+       unload with the synchronizers at zero and at one
+       (runs/scan-shift-test.rst).
    * - R14
      - Bypass keeps the line-buffer and reconstruction gates open, about a
        quarter of the block, and the idle run mixes bypass and hold into
@@ -135,8 +139,8 @@ were found while the specification was written.
        (bypass delay and output stage) run in bypass; ``u_gate_llb``
        (Y3 and the L cascade), analysis, classifier, shrink and
        reconstruction close. Bypass and hold are measured separately.
-     - Idle-power script on the bench's ``idle`` run, with separate windows
-       for bypass and hold.
+     - ``make idle-power`` with separate bypass and hold windows: 13.7% and
+       3.7% of full load at the freeze (runs/idle-power.rst).
    * - R15
      - A frame can run with registers that were written but never
        committed, because a commit copied the live registers at sof.
@@ -166,3 +170,12 @@ were found while the specification was written.
      - Lines are framed by the pair count from sof alone; ``vin_eol`` is
        checked, and an early ``vin_eof`` is completed with virtual pairs.
      - Bench run ``malformed``.
+   * - R19
+     - With the gates of R14 the routed block still drew 15.5% of its
+       full-load standard-cell power in bypass, because the timing delay
+       that runs in bypass carried every pair's whole tag through 19
+       stages.
+     - serious
+     - The delay carries only the four output flags, cropped at its input.
+     - ``make idle-power``: bypass 13.7% after the change
+       (runs/idle-power.rst).
