@@ -7,3 +7,5 @@ reserved-pin-access,2026-12-22,7ce2e9f,routing,0.22,0.00,0.11,0,0,,"80 to 96 rou
 first-signoff,2026-12-22,037ee21,sign-off,0.572,0.00,0.098,0,0,473661,"29 checks pass; rtl fails on 389 registers of u_recon; the run before failed scan removal by 0.779 ns and nwell.2a at 21 places"
 mouth-clearance,2026-12-22,6efb7df,routing,0.20,0.00,0.08,0,0,,"fullest channel mouth 48.1% before, 10.7% with hard blockages after legalisation"
 scan-signoff,2026-12-23,629e602,sign-off,0.454,0.00,0.089,0,0,474779,"build/flow: SIGNOFF PASS, 30 checks; u_recon listed as retimed after the equivalence proof; IR drop 0.26%; rule 3 stub and macro classes stay pending"
+idle-power,2026-12-23,683d991,sign-off,,,,,,,"bypass standard-cell power 15.5% of full load, over the 15% limit; hold 3.9%"
+signoff-freeze,2026-12-23,9599f82,sign-off,0.748,0.00,0.072,0,0,471124,"RTL freeze 806714f: SIGNOFF PASS, 30 checks; bypass 13.7%, hold 3.7%; IR drop 0.25%; 22,323 cells"

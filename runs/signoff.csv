@@ -7,16 +7,16 @@ dmr,bench_latency_clocks,22
 dmr,bench_sustained_msps,147.7
 dmr,bench_workload_end_ns,418008
 dmr,bench_workload_start_ns,1133.4
-dmr,cell_area_um2,474779
-dmr,core_area_um2,3.35478e+06
-dmr,die_area_um2,3.4343e+06
-dmr,excepted_endpoints,12
+dmr,cell_area_um2,471124
+dmr,core_area_um2,3.33572e+06
+dmr,die_area_um2,3.41503e+06
+dmr,excepted_endpoints,14
 dmr,exceptions,6
-dmr,hold_slack_ns,0.08897
+dmr,hold_slack_ns,0.072234
 dmr,max_delays_ns,4.4
 dmr,period_ns,13.333
-dmr,power_mw,95.0835
-dmr,setup_slack_ns,0.453737
-dmr,synth_cells,22553
-dmr,timed_endpoints,47592
-dmr,wire_length_um,2.02524e+06
+dmr,power_mw,95.5535
+dmr,setup_slack_ns,0.747707
+dmr,synth_cells,22323
+dmr,timed_endpoints,46685
+dmr,wire_length_um,2.05439e+06
