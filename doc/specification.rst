@@ -359,9 +359,27 @@ columns that a line's windows read beyond pair 511 are cropped, the last
 ``K`` columns of each line leave the windows during the next line's first
 steps and are discarded there.
 
-Unit latencies (clocks from input valid to output valid, excluding lookahead)
-are localparams of each unit and are listed in doc/interface.rst once the RTL
-fixes them.
+Unit latencies (clocks from input valid to output valid, lookahead excluded)
+are localparams in dmr_pkg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clocks
+   * - input register to step, step to taps
+     - 2
+   * - ``ANALYSIS_CYCLES`` (taps to subbands, through the L cascade)
+     - 5
+   * - ``CLASSIFIER_CYCLES``
+     - 5
+   * - ``SHRINK_CYCLES``
+     - 2
+   * - ``RECON_CYCLES`` and the output register
+     - 2
+
+With ``W = 16`` the lookahead ``K`` is 6 pairs, and the testbench measures a
+fixed latency of 22 clocks beyond three line periods.
 
 Line buffers and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~
