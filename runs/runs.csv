@@ -9,3 +9,4 @@ mouth-clearance,2026-12-22,6efb7df,routing,0.20,0.00,0.08,0,0,,"fullest channel 
 scan-signoff,2026-12-23,629e602,sign-off,0.454,0.00,0.089,0,0,474779,"build/flow: SIGNOFF PASS, 30 checks; u_recon listed as retimed after the equivalence proof; IR drop 0.26%; rule 3 stub and macro classes stay pending"
 idle-power,2026-12-23,683d991,sign-off,,,,,,,"bypass standard-cell power 15.5% of full load, over the 15% limit; hold 3.9%"
 signoff-freeze,2026-12-23,9599f82,sign-off,0.748,0.00,0.072,0,0,471124,"RTL freeze 806714f: SIGNOFF PASS, 30 checks; bypass 13.7%, hold 3.7%; IR drop 0.25%; 22,323 cells"
+signoff-final,2026-12-23,9d79bd3,sign-off,0.748,0.00,0.072,0,0,471124,"make signoff from the frozen RTL and scripts: SIGNOFF PASS, 31 checks with record; idle power bypass 13.7%, hold 3.7%; scan and four-state checks pass"

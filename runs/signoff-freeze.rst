@@ -65,3 +65,18 @@ mended the first two.
 
 Unchecked: the ``rtl`` check passes only with ``u_recon`` under
 ``[[retimed]]``, whose cause is not diagnosed (signoff/dmr.toml).
+
+Repeat from make
+----------------
+
+``make signoff`` at commit 9d79bd3, after the floorplan script took the frozen
+outline from flow/settings.tcl and the bench gained the bypass check over
+nonzero thresholds, rebuilt the same layout and gave::
+
+    power: bypass standard-cell power is 13.7% of the workload's (limit 15%)
+    power: hold standard-cell power is 3.7% of the workload's (limit 15%)
+    power: PASS idle power
+    SIGNOFF PASS dmr: 31 passed; not applicable: frozen, levels, faults
+
+The record check, which holds the figures to runs/signoff.csv within 2%,
+passed with them.
