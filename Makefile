@@ -197,3 +197,20 @@ signoff: gds views check-floorplan check-scan xcheck
 	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
 .PHONY: signoff
+
+# Rule check on a planted violation
+# A copy of the routed DEF gets one met4 wire on a reserved track in the datapath. The target passes only
+# if the rule check then fails with that wire counted in its flow class.
+PLANTED ?= $(BUILD)/planted
+check-rules-planted: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@mkdir -p $(PLANTED)
+	@PLANT_SOURCE=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def PLANT_DEF=$(PLANTED)/planted.def $(LAYOUT) flow/plant_rule3.tcl > $(PLANTED)/plant.log 2>&1 || { tail -20 $(PLANTED)/plant.log; exit 1; }
+	@grep plant_rule3: $(PLANTED)/plant.log
+	@CHECK_DEF=$(PLANTED)/planted.def $(LAYOUT) flow/check_rules.tcl > $(PLANTED)/rules.log 2>&1; status=$$?; \
+	  grep check_rules: $(PLANTED)/rules.log; \
+	  if [ $$status -ne 0 ] && grep -q '^check_rules: FAIL rule 3 (flow class 1)' $(PLANTED)/rules.log; then \
+	    echo "check_rules: planted wire found in the flow class, exit status $$status"; \
+	  else \
+	    echo "check_rules: planted wire missed, exit status $$status"; exit 1; \
+	  fi
+.PHONY: check-rules-planted

@@ -11,7 +11,8 @@ read_lef $sram_lef
 read_def $layout
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
-set failures 0
+set failures {}
+set open {}
 
 # Collect the shapes of a wire or special wire as {layer x_min y_min x_max y_max}
 # A via counts on each of its metal layers with its own enclosure there, placed where the via's outline lies.
@@ -97,8 +98,13 @@ foreach net $trunk_nets {
 }
 puts "check_rules: rule 1, [llength $trunk_nets] trunk nets ([join [lmap net $trunk_nets { $net getName }] { }]), $unrouted unrouted"
 puts "check_rules: rule 1, $off_layer trunk shapes off $clock_trunk_layers, $stacks within $trunk_pin_reach um of the pins they enter, $registers register clock pins on the trunk"
-if {$off_layer || $registers} { incr failures }
-if {[llength $trunk_nets] < 3} { puts "check_rules: rule 1, trunk not found"; incr failures }
+if {[llength $trunk_nets] < 3} { puts "check_rules: rule 1, trunk not found" }
+if {$off_layer || $registers || [llength $trunk_nets] < 3} {
+    lappend failures "rule 1 ($off_layer trunk shapes off $clock_trunk_layers, $registers register clock pins, [llength $trunk_nets] trunk nets)"
+    puts "check_rules: rule 1 FAIL"
+} else {
+    puts "check_rules: rule 1 held"
+}
 
 # Rule 2: pin-dense cells padded one site each side
 set padded [pin_dense_masters]
@@ -128,13 +134,18 @@ dict for {y cells} $rows {
     }
 }
 puts "check_rules: rule 2, $padded_count pin-dense cells of [llength $padded] masters, $crowded closer than one site to another logic cell [join $examples { }]"
-if {$crowded} { incr failures }
+if {$crowded} {
+    lappend failures "rule 2 ($crowded cells too close)"
+    puts "check_rules: rule 2 FAIL"
+} else {
+    puts "check_rules: rule 2 held"
+}
 
 # Rule 3: reserved met4 tracks and met5
 # Class flow: shapes that the flow added on a reserved track away from the macro pins (must be none).
 # Class stub: wires into a macro pin that sits on a reserved track, within access_gap of the macro's edge,
 # and shapes that reach into a macro's outline, such as pin vias and the grid's vias onto its supply bars.
-# Class macro: the macros' own met4 across reserved tracks.
+# Class macro: reserved tracks inside a macro outline, all of which the SRAM's abstract blocks on met4.
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
 set gap [expr {round(($access_gap + 1.0) * $scale)}]
 set reserved_pins {}
@@ -203,12 +214,89 @@ foreach macro $macros {
 set tracks [llength [reserved_tracks]]
 puts "check_rules: rule 3, $tracks reserved tracks: flow $flow_shapes [join $examples { }]"
 puts "check_rules: rule 3, stub $stub_shapes shapes at [llength $reserved_pins] macro pins on reserved tracks and inside the macros"
-puts "check_rules: rule 3, macro $macro_tracks reserved track crossings by the macros' own met4"
+puts "check_rules: rule 3, macro $macro_tracks reserved track crossings inside the macro outlines"
 puts "check_rules: rule 3, $met5_signals signal shapes on met5"
-if {$flow_shapes || $met5_signals} { incr failures }
 
-if {$failures} {
-    puts "check_rules: FAIL ($failures rules)"
+# Count the reserved tracks that no macro comes near
+set track_layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+set reach [expr {[$track_layer getWidth] / 2 + [$track_layer getSpacing]}]
+set clear 0
+foreach x [reserved_tracks] {
+    set taken 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x + $reach > [$box xMin] && $x - $reach < [$box xMax]} { set taken 1; break }
+    }
+    if {!$taken} { incr clear }
+}
+puts "check_rules: rule 3, $clear of $tracks reserved tracks clear of the macros from the south edge to the north edge"
+
+# Hold the stub and macro classes to their rows in signoff/pending
+# Each class may stay open up to the figure that its row lists, the first number after the key. A missing
+# or unreadable row fails, so that the check never passes a class that nothing lists.
+set pending_file signoff/pending
+proc pending_figure {key} {
+    global pending_file
+    if {![file readable $pending_file]} {
+        puts "check_rules: rule 3, cannot read $pending_file"
+        return ""
+    }
+    set channel [open $pending_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(\S+)} $line -> name figure] || $name ne $key} continue
+        if {[regexp {^[0-9]{1,3}(,[0-9]{3})*$|^[0-9]+$} $figure]} { return [string map {, ""} $figure] }
+        puts "check_rules: rule 3, row $key in $pending_file lists no figure: $line"
+        return ""
+    }
+    puts "check_rules: rule 3, no row $key in $pending_file"
+    return ""
+}
+if {$flow_shapes} { lappend failures "rule 3 (flow class $flow_shapes)" }
+if {$met5_signals} { lappend failures "rule 3 ($met5_signals signal shapes on met5)" }
+set listed_classes {}
+foreach {class count key} [list stub $stub_shapes rule-3-pin-stubs macro $macro_tracks rule-3-macro-metal] {
+    set listed [pending_figure $key]
+    if {$listed eq ""} {
+        lappend failures "rule 3 ($class class $count, no figure in $pending_file)"
+    } elseif {$count > $listed} {
+        lappend failures "rule 3 ($class class $count above the $listed of $key)"
+    } elseif {$count > 0} {
+        lappend listed_classes $class
+        puts "check_rules: rule 3, $class class $count open, row $key in $pending_file lists $listed"
+    }
+}
+if {[llength $listed_classes]} {
+    lappend open "rule 3 ([join $listed_classes {, }] class[expr {[llength $listed_classes] > 1 ? {es} : {}}] listed in $pending_file)"
+}
+if {[lsearch -glob $failures {rule 3 *}] >= 0} {
+    puts "check_rules: rule 3 FAIL"
+} elseif {[llength $listed_classes]} {
+    puts "check_rules: rule 3 OPEN"
+} else {
+    puts "check_rules: rule 3 held"
+}
+
+# Report the verdict
+# Only the classes listed in signoff/pending may stay open, and any other violation gives a nonzero exit status.
+set held {}
+foreach rule {1 2 3} {
+    if {[lsearch -glob [concat $failures $open] "rule $rule *"] < 0} { lappend held $rule }
+}
+set summary $failures
+foreach item $open { lappend summary "OPEN $item" }
+if {[llength $held] == 1} {
+    lappend summary "rule $held held"
+} elseif {[llength $held] > 1} {
+    lappend summary "rules [join [lrange $held 0 end-1] {, }] and [lindex $held end] held"
+}
+if {[llength $failures]} {
+    puts "check_rules: FAIL [join $summary {, }]"
     exit 1
 }
-puts "check_rules: PASS"
+if {[llength $open]} {
+    puts "check_rules: [join $summary {, }]"
+} else {
+    puts "check_rules: PASS [join $summary {, }]"
+}

@@ -1,0 +1,243 @@
+Rule 3 at the SRAMs
+===================
+
+The block holds eight sky130_sram_2kbyte_1rw1r_32x512_8 macros of 683.1 x
+416.54 um in three columns. Rule 3 keeps one met4 track in five free across
+the whole outline. On this die that gives 491 reserved tracks, 4.6 um apart,
+from the kit's first met4 track at x = 0.46 um to x = 2254.46 um. Two classes
+of the routed rule check lie on those tracks at the macros and stay listed in
+signoff/pending as misses of rule 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - row in signoff/pending
+     - figure in the frozen build
+   * - macro: reserved tracks inside a macro outline
+     - ``rule-3-macro-metal``
+     - 1,184 crossings
+   * - stub: routed shapes at macro met4 pins on or beside a reserved track
+     - ``rule-3-pin-stubs``
+     - 518 shapes at 208 pins
+
+This record shows why no layout inside the frozen outline clears either
+class. Figures are from the frozen build in build/base (``eco/eco.def``)
+unless a row says otherwise. The rule check prints for that DEF::
+
+    check_rules: rule 3, stub 518 shapes at 208 macro pins on reserved tracks and inside the macros
+    check_rules: rule 3, macro 1184 reserved track crossings inside the macro outlines
+    check_rules: rule 3, 47 of 491 reserved tracks clear of the macros from the south edge to the north edge
+    check_rules: OPEN rule 3 (stub, macro classes listed in signoff/pending), rules 1 and 2 held
+
+Macro columns and free tracks
+-----------------------------
+
+The core is 2237.90 x 1490.56 um (548 rows, the frozen width of 2236.06 um
+plus the east column's offset of four sites) in a die of 2258.14 x 1512.32
+um. The macros are upright (R0, MX, MY or R180), because their met4 supply
+bars must cross the horizontal met5 straps (doc/floorplan.rst, Macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - four macros stacked
+     - 1,666.16 um, more than the core height of 1,490.56 um
+   * - three macros stacked
+     - 1,249.62 um, leaving 240.94 um for the two write strips and the two
+       capture strips
+   * - macros over any one x position
+     - three at most
+   * - x width covered by eight footprints
+     - at least 3 x 683.1 = 2,049.3 um (91.6% of the core width)
+   * - die width outside the footprints
+     - 208.8 um, room for about 45 reserved tracks
+
+The bound on the covered width holds for any arrangement, staggered or not.
+Footprints that overlap in x at most three deep can be sorted into three
+sets whose members do not overlap in x, and one of the sets must take three
+of the eight macros. The frozen floorplan meets the bound exactly, with
+columns at x = 10.12, 787.52 and 1564.92 um.
+
+A reserved track is free when no macro outline comes within 0.45 um of it
+(half of met4's minimum width of 0.3 um plus its spacing of 0.3 um) and no
+macro met4 crosses it. The following tracks run free from the south edge to
+the north edge, and they are the ones that the chip's apron buses can use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range of the tracks (um)
+     - tracks
+     - place
+   * - 0.46 to 9.66
+     - 3
+     - west margin
+   * - 695.06 to 787.06
+     - 21
+     - west channel
+   * - 1472.46 to 1564.46
+     - 21
+     - east channel
+   * - 2249.86 to 2254.46
+     - 2
+     - east margin
+   * - total
+     - 47 of 491
+     -
+
+Turned by 90 degrees, a macro is 416.54 um wide and 683.1 um tall. Two then
+fit in the core's height, and four columns would cover 1,666.2 um. That
+floorplan was not tried, because its met4 supply bars would run parallel to
+the met5 straps, and the macro places are frozen with the outline.
+Each turned macro would still cover about 90 reserved tracks, so it would
+lower the figures without clearing them.
+
+Basis of the 1,184 crossings
+----------------------------
+
+The rule check counts the reserved tracks whose x lies inside a macro
+outline, 148 for each macro. The kit's abstract blocks met4 over 281,064 um2
+of the 284,538 um2 outline in one unbroken x range (0.62 to 682.48 um), so
+the figure rests on the LEF obstruction, which matches the outline. The
+macro's GDS draws much less met4 (layer 71/20, the drawing layer of the
+kit's layer map). It has no met4 pin layer (71/16), because its pins are
+drawn on 71/20 with labels on 71/5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - basis
+     - crossings
+     - per macro
+   * - outline (the rule check's macro class)
+     - 1,184
+     - 148
+   * - outline plus the spacing rule
+     - 1,184
+     - 148
+   * - LEF met4, pins and obstructions
+     - 1,184
+     - 148
+   * - drawn met4 in the GDS
+     - 772
+     - 100 unmirrored in x (R0, MX), 93 mirrored (MY, R180)
+
+The drawn met4 covers 6,879 um2 (2.4% of the outline) in 485 separate x
+ranges of supply bars, straps and pin stubs, and 174 of the gaps between
+them are wide enough for a track. Even so, each macro's drawn met4 crosses
+93 or more reserved tracks, so no placement clears the macro class. Of the
+491 reserved tracks, 170 clear the drawn met4 of every macro. The 123 beyond
+the free 47 pass over a macro where its GDS has no met4, but the kit's
+abstract blocks them, so the router and a chip-level abstract treat them as
+taken. They are not counted as free.
+
+Stub class
+----------
+
+Each macro has 107 met4 signal pins of 0.38 um width, 72 on its bottom edge
+and 35 on its top edge, and every one is connected in the design. A pin that comes within
+0.45 um of a reserved track takes the track there, because a wire on the
+track could not pass it. Its access wire then lies on the reserved track
+inside the access gap of 4 um. Each pin therefore excludes an x window of
+1.28 um, more than a quarter of the 4.6 um step, and the pin pitch does not
+follow that step.
+
+The attempts so far, from runs/reserved-pin-access.rst and the floorplan
+script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - pins on reserved tracks
+     - stub shapes
+     - router violations
+   * - pins counted when they overlap a track, access gap 4 um
+     - 92
+     - 326
+     - 80 to 96
+   * - the same with an access gap of 10 um
+     - 92
+     - not recorded
+     - 96, then 89 after ``finish_route``, about 50 after routing 55 nets again
+   * - pins counted within the spacing rule, access gap 4 um (frozen build)
+     - 208 (west column 78, east 78, middle pair 52)
+     - 518
+     - 0
+
+The floorplan script tries ten x offsets for each column, 0 to 4.14 um in
+steps of one 0.46 um site. The west column moves with the core's left edge,
+the east column with the core's width, and the middle pair about the centre.
+The frozen build took no offset for the west column (x = 10.12 um), four
+sites for the east column and the middle pair's position at x = 787.52 um.
+Every macro then sits 0.46 um past a reserved track and has 26 pins on
+reserved tracks.
+
+To see whether any other x offset would help, flow/macro_met4.py sweeps a
+macro over one reserved-track step on the 5 nm manufacturing grid, mirrored
+and unmirrored in x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offsets tried
+     - fewest pins on reserved tracks
+     - most
+   * - 920 on the 5 nm grid, unmirrored
+     - 23 (at 1.650 um)
+     - 39
+   * - 920 on the 5 nm grid, mirrored
+     - 23 (at 0.210 um)
+     - 39
+   * - 10 on the 0.46 um site grid, either way
+     - 26
+     - 38
+
+No offset takes a macro below 23 pins, so eight upright macros keep at
+least 184 pins on reserved tracks. The frozen build's 208 pins are the
+least that the site grid allows.
+
+Pin access from the far side or another mirror
+----------------------------------------------
+
+.. This section records the layout attempt in which each pin is reached from
+   the side facing away from its reserved track, or each macro takes a
+   different mirror. Its figures are still to be entered: pins on reserved
+   tracks, stub shapes, router violations, and the rule check's final line.
+
+Not yet recorded.
+
+How the figures were made
+-------------------------
+
+The rule check ran on the frozen build's routed DEF as the ``eco`` target
+runs it, with ``CHECK_DEF=build/base/eco/eco.def``. It exits 0 with the
+final line above. The planted case ran as::
+
+    make -o build/base/eco/eco.odb check-rules-planted BUILD=build/base PLANTED=build/h-rules/planted THREADS=2
+
+It adds one met4 wire on the reserved track at x = 1127.46 um, from y =
+746.16 to 766.16 um in the datapath, and the check then exits 1 with
+``check_rules: FAIL rule 3 (flow class 1), OPEN rule 3 (stub, macro classes
+listed in signoff/pending), rules 1 and 2 held``. The macro and pin figures
+come from::
+
+    $PYTHON_EXE flow/macro_met4.py \
+        --gds $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+        --lef $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+        --tech-lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+        --def build/base/eco/eco.def \
+        --tracks $PDK_ROOT/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+
+The script stops with ``macro_met4: FAIL`` when the cell, the met4 shapes,
+the abstract or the placed macros are missing. It was seen to fail on a
+wrong cell name, on another macro's GDS and on a layer (81/20) that the GDS
+lacks. It repeats the check's count of 208 pins and 1,184 crossings on the
+same DEF.
+
+The turned floorplan and placements off the site grid were not laid out or
+routed. The swept offsets count pins only and say nothing about routing.
+No sign-off ran for this record.
