@@ -198,6 +198,25 @@ signoff: gds views check-floorplan check-scan xcheck
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
 .PHONY: signoff
 
+# SRAM derate margins
+# The routed block is timed with the sign-off run's parasitics at ss with the SRAM's late derate raised,
+# and at ff with its early derate lowered, since its only view is typical.
+# OpenROAD times it, as the sign-off does. The layout tool picks other reference registers for the port
+# budgets and misses the sign-off's worst setup slack by 330 ps, which the script's baseline check catches.
+SIGNOFF_OUT ?= build/signoff/dmr
+SRAM_DERATE ?= $(BUILD)/sram-derate
+SRAM_DERATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+sram-derate:
+	@mkdir -p $(SRAM_DERATE)
+	@for corner in $(SRAM_DERATE_CORNERS); do \
+	  rm -f $(SRAM_DERATE)/$$corner.txt; \
+	  SRAM_DERATE_CORNER=$$corner SRAM_DERATE_OUT=$(SRAM_DERATE) SIGNOFF_OUT=$(SIGNOFF_OUT) openroad -no_splash -exit flow/sram_derate.tcl > $(SRAM_DERATE)/$$corner.log 2>&1; status=$$?; \
+	  grep '^sram_derate:' $(SRAM_DERATE)/$$corner.log; \
+	  test $$status -eq 0 -a -f $(SRAM_DERATE)/$$corner.txt || { tail -5 $(SRAM_DERATE)/$$corner.log; exit 1; }; \
+	done
+	cat $(addprefix $(SRAM_DERATE)/,$(addsuffix .txt,$(SRAM_DERATE_CORNERS))) > $(SRAM_DERATE)/table.txt
+.PHONY: sram-derate
+
 # Rule check on a planted violation
 # A copy of the routed DEF gets one met4 wire on a reserved track in the datapath. The target passes only
 # if the rule check then fails with that wire counted in its flow class.
