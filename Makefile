@@ -176,6 +176,11 @@ power-sources: $(BUILD)/pdn/pdn.odb
 	cp $(BUILD)/pdn/power_sources.toml signoff/dmr.power.toml
 .PHONY: power-sources
 
+# Pin table of the integration notes
+pin-table: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	FINAL_STAGE=$(FINAL_STAGE) PIN_TABLE=doc/pins.csv $(LAYOUT) flow/pin_table.tcl | grep pin_table:
+.PHONY: pin-table
+
 # Hand-off views
 # Liberty at each corner from a session of its own, and the abstract, netlist, parasitics and constraints.
 # The timing views are written from the functional constraints without their port drivers.
@@ -216,6 +221,97 @@ sram-derate:
 	done
 	cat $(addprefix $(SRAM_DERATE)/,$(addsuffix .txt,$(SRAM_DERATE_CORNERS))) > $(SRAM_DERATE)/table.txt
 .PHONY: sram-derate
+
+# Hand-off set
+# The routed database, GDS and views of a build that sign-off has judged, with that run's parasitics, timing
+# and drop reports, the rule lists and the rule check, the scan chains and a manifest. Every view is read back
+# before the manifest is written, and one that is missing or does not read fails the target.
+SIGNOFF_OUT ?= build/signoff/dmr
+HANDOFF ?= $(BUILD)/handoff-set
+HANDOFF_MODES := func scan
+HANDOFF_EXTRACTIONS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_REPORTED := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_REPORTS := effective.sdc setup.rpt hold.rpt max_skew.rpt min_period.rpt min_pulse_width.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt sta.tsv
+handoff_copy = test -s $(1) && cp $(1) $(2) || { echo "handoff: FAIL missing or empty $(1)"; exit 1; }
+handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/checks/$(2).log 2>&1; status=$$?; \
+  grep '^handoff:' $(HANDOFF)/checks/$(2).log; test $$status -eq 0 || { tail -5 $(HANDOFF)/checks/$(2).log; echo "handoff: FAIL $(1) step $(2)"; exit 1; }
+handoff: views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan checks)
+	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,$(HANDOFF)/layout/$(TOP).odb)
+	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def,$(HANDOFF)/layout/$(TOP).def)
+	@$(call handoff_copy,$(BUILD)/gds/$(TOP).gds,$(HANDOFF)/layout/$(TOP).gds)
+	@for view in $(TOP).lef $(TOP)_slow.lib $(TOP)_typical.lib $(TOP)_fast.lib $(TOP).v; do \
+	  $(call handoff_copy,$(BUILD)/handoff/$$view,$(HANDOFF)/views/$$view); \
+	done
+	@for corner in $(HANDOFF_EXTRACTIONS); do \
+	  $(call handoff_copy,$(SIGNOFF_OUT)/parasitics/$$corner.spef,$(HANDOFF)/parasitics/$(TOP)_$$corner.spef); \
+	done
+	@for mode in $(HANDOFF_MODES); do $(call handoff_copy,constraints/$$mode.sdc,$(HANDOFF)/constraints/$$mode.sdc); done
+	@$(call handoff_copy,$(SIGNOFF_OUT)/report.json,$(HANDOFF)/signoff_report.json)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORTED); do \
+	  mkdir -p $(HANDOFF)/timing/$$mode/$$corner; \
+	  for report in $(HANDOFF_REPORTS); do \
+	    test -f $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report || { echo "handoff: FAIL missing $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report"; exit 1; }; \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report $(HANDOFF)/timing/$$mode/$$corner/; \
+	  done; \
+	done; done
+	@for rail in VPWR VGND; do \
+	  for report in log voltage.csv current.csv; do $(call handoff_copy,$(SIGNOFF_OUT)/ir/$$rail.$$report,$(HANDOFF)/ir/); done; \
+	  grep -q 'Worstcase IR drop' $(HANDOFF)/ir/$$rail.log || { echo "handoff: FAIL no drop figure in $(SIGNOFF_OUT)/ir/$$rail.log"; exit 1; }; \
+	  echo "handoff: $$rail $$(grep -E 'Percentage drop' $(HANDOFF)/ir/$$rail.log | tr -s ' ')"; \
+	done
+
+# Rule lists and the rule check of the routed DEF
+	@$(call handoff_step,rules,rules)
+	@CHECK_DEF=$(HANDOFF)/layout/$(TOP).def $(LAYOUT) flow/check_rules.tcl > $(HANDOFF)/rules/check_rules.log 2>&1; status=$$?; \
+	  echo $$status > $(HANDOFF)/rules/check_rules.status; \
+	  grep '^check_rules:' $(HANDOFF)/rules/check_rules.log | tail -1; \
+	  test $$status -eq 0 || { echo "handoff: FAIL the rule check of the routed DEF exited $$status"; exit 1; }
+
+# Scan chains of the routed netlist
+	@python3 tests/scan/scan_chains.py $(HANDOFF)/views/$(TOP).v $(HANDOFF)/checks/chains.svh $(HANDOFF)/scan > $(HANDOFF)/checks/chains.log || { echo "handoff: FAIL scan chain tracing"; exit 1; }
+	@! grep -P '\tbroken\t' $(HANDOFF)/scan/chains.tsv || { echo "handoff: FAIL broken scan chain"; exit 1; }
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/scan/chains.tsv) - 1)) scan chains, $$(($$(wc -l < $(HANDOFF)/scan/chain_order.tsv) - 1)) registers"
+
+# Read-back of the netlist, parasitics and constraints in the timer, with timing at each corner and mode
+	@for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
+	  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner; $(call handoff_step,timing,timing_$${mode}_$$corner); \
+	done; done
+	@{ printf 'mode\tcorner\tsetup_signoff_ns\tsetup_flow_ns\tsetup_tns_flow_ns\thold_signoff_ns\thold_flow_ns\thold_tns_flow_ns\tendpoints_flow\n'; \
+	  cat $(HANDOFF)/timing/*/*/flow_summary.tsv; } > $(HANDOFF)/timing/slack_summary.tsv && rm $(HANDOFF)/timing/*/*/flow_summary.tsv
+
+# Clock insertion delays at each corner, and the pin table
+	@for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	  FINAL_STAGE=$(FINAL_STAGE) LATENCY_CORNER=$${corner%%:*} LATENCY_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    LATENCY_REPORT=$(HANDOFF)/timing/clock_latency_$${corner%%:*}.csv $(LAYOUT) flow/clock_latency.tcl > $(HANDOFF)/checks/clock_latency_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/checks/clock_latency_$${corner%%:*}.log; echo "handoff: FAIL clock latency at $${corner%%:*}"; exit 1; }; \
+	done
+	@{ head -1 $(HANDOFF)/timing/clock_latency_slow.csv; tail -q -n +2 $(addprefix $(HANDOFF)/timing/clock_latency_,$(addsuffix .csv,slow typical fast)); } > $(HANDOFF)/timing/clock_latency.csv
+	@rm $(addprefix $(HANDOFF)/timing/clock_latency_,$(addsuffix .csv,slow typical fast))
+	@sed 's/^/handoff: clock latency /' $(HANDOFF)/timing/clock_latency.csv
+	@FINAL_STAGE=$(FINAL_STAGE) PIN_TABLE=$(HANDOFF)/views/pins.csv $(LAYOUT) flow/pin_table.tcl > $(HANDOFF)/checks/pin_table.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/checks/pin_table.log; echo "handoff: FAIL pin table"; exit 1; }
+	@echo "handoff: $$(grep -c '^[a-z_]*[^,]*,\(input\|output\)' $(HANDOFF)/views/pins.csv) signal pins in views/pins.csv"
+
+# Read-back of the abstract and each timing view, and of the GDS against the DEF
+	@for corner in slow typical fast; do \
+	  export HANDOFF_CORNER=$$corner; $(call handoff_step,abstract,abstract_$$corner); \
+	done
+	@python3 flow/check_gds.py $(HANDOFF)/layout/$(TOP).gds $(HANDOFF)/layout/$(TOP).def > $(HANDOFF)/checks/gds.log 2>&1; status=$$?; \
+	  cat $(HANDOFF)/checks/gds.log; test $$status -eq 0 || { echo "handoff: FAIL GDS read-back"; exit 1; }
+
+# Manifest
+	@cp flow/handoff_readme.rst $(HANDOFF)/README.rst
+	@commit=$$(git rev-parse HEAD); tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo modified); \
+	  cd $(HANDOFF) && { \
+	    printf '# commit %s, tree %s, sign-off run %s\n# sha256\tbytes\tfile\n' $$commit $$tree $(abspath $(SIGNOFF_OUT)); \
+	    find . -type f ! -name manifest.tsv -printf '%P\n' | sort | while read file; do \
+	      printf '%s\t%s\t%s\n' $$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") "$$file"; \
+	    done; \
+	  } > manifest.tsv; \
+	  echo "handoff: PASS, $$(grep -vc '^#' manifest.tsv) files, $$(awk -F'\t' '!/^#/ {total += $$2} END {printf "%.1f MB", total / 1e6}' manifest.tsv), commit $$commit, tree $$tree"
+.PHONY: handoff
 
 # Rule check on a planted violation
 # A copy of the routed DEF gets one met4 wire on a reserved track in the datapath. The target passes only

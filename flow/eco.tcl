@@ -22,6 +22,8 @@ if {[info exists ::env(ECO_SPEF_FOLDER)]} {
     }
 } else {
     extract_parasitics -ext_model_file $rc_rules
+    write_spef $build/eco/extracted.spef
+    read_spef $build/eco/extracted.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -94,7 +96,10 @@ check_placement -verbose
 write_checkpoint_files eco
 
 # Report
+# The timer sees no wires from an extraction until its parasitics are written and read back.
 extract_parasitics -ext_model_file $rc_rules
+write_spef $build/eco/eco.spef
+read_spef $build/eco/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

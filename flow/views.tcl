@@ -24,6 +24,11 @@ source $platform/setRC.tcl
 set_thread_count $threads
 extract_parasitics -ext_model_file $rc_rules
 
+# Bring the extraction into the timer
+# The timer sees no wires from an extraction until its parasitics are written and read back.
+write_spef $build/handoff/${top}_$corner.spef
+read_spef $build/handoff/${top}_$corner.spef
+
 # Write the timing view
 write_timing_model -library_name ${top}_$corner $output/${top}_$corner.lib
 puts "views: $output/${top}_$corner.lib"

@@ -4,6 +4,7 @@ import re
 import sys
 
 netlist_path, include_path = sys.argv[1], sys.argv[2]
+list_folder = sys.argv[3] if len(sys.argv) > 3 else None
 text = open(netlist_path).read()
 
 # Read the cell instances and their pin connections
@@ -17,6 +18,17 @@ for cell, name, body in instance_pattern.findall(text):
     for pin, net in pins.items():
         loads.setdefault(net, []).append((name.strip(), pin))
 print(f"scan_chains: {len(cells)} cells read from {netlist_path}")
+
+# Read the top module's ports and the driver of each net
+top_ports = set()
+for range_text, names in re.findall(r"^\s*(?:input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+    top_ports.update(name.strip() for name in names.split(","))
+output_pins = {"X", "Y", "Q", "Q_N", "GCLK"}
+drivers = {}
+for name, (cell, pins) in cells.items():
+    for pin, net in pins.items():
+        if pin in output_pins:
+            drivers[net] = (name, pin)
 
 scan_registers = [name for name, (cell, pins) in cells.items() if "SCD" in pins]
 
@@ -60,6 +72,23 @@ for index in range(24):
     state = "broken" if members is None else f"{len(members)} registers"
     print(f"scan_chains: chain {index}, {state}")
 
+# Find the clock port of a register
+# The way back passes clock buffers and inverters (input A) and clock gates (input CLK).
+def clock_port(register):
+    net = cells[register][1].get("CLK")
+    for _ in range(64):
+        if net is None:
+            return "none"
+        if net in top_ports:
+            return net
+        if net not in drivers:
+            return "none"
+        name, pin = drivers[net]
+        pins = cells[name][1]
+        net = pins.get("CLK") if pin == "GCLK" else pins.get("A")
+    return "none"
+
+
 # Find the synchronizer flip-flops on the chains
 synchronizers = []
 for index, (members, inversions) in enumerate(chains):
@@ -67,6 +96,24 @@ for index, (members, inversions) in enumerate(chains):
         if re.search(r"_rst_sync\.stage\[\d\]", name):
             synchronizers.append((index, position, name))
             print(f"scan_chains: synchronizer {name} at position {position} of chain {index}")
+
+# Write the chain list
+# chains.tsv has a line a chain and chain_order.tsv a line a register, from scan_in to scan_out.
+if list_folder:
+    with open(f"{list_folder}/chains.tsv", "w") as summary, open(f"{list_folder}/chain_order.tsv", "w") as order:
+        summary.write("chain\tscan_in\tscan_out\tlength\tclock\tinversions\n")
+        order.write("chain\tposition\tregister\tcell\n")
+        for index, (members, inversions) in enumerate(chains):
+            if members is None:
+                summary.write(f"{index}\tscan_in[{index}]\tbroken\t-1\tnone\t0\n")
+                continue
+            last = cells[members[-1]][1]["Q"] if members else f"scan_in[{index}]"
+            port = next_stop(last, 0)
+            clocks = sorted({clock_port(name) for name in members})
+            summary.write(f"{index}\tscan_in[{index}]\t{port[1]}\t{len(members)}\t{','.join(clocks)}\t{inversions}\n")
+            for position, name in enumerate(members):
+                order.write(f"{index}\t{position}\t{name.lstrip(chr(92))}\t{cells[name][0]}\n")
+    print(f"scan_chains: chain list in {list_folder}/chains.tsv and {list_folder}/chain_order.tsv")
 
 # Write the parameters
 with open(include_path, "w") as include:
