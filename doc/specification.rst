@@ -593,6 +593,12 @@ were frozen with it. A later RTL change needs a reason from a sign-off
 report, a review row or a failing test, written in its commit and in a run
 record under runs/.
 
+One change followed the freeze. ``timing_valid`` and ``align_valid`` in
+``u_recon`` became packed vectors, because the sign-off's register-by-register
+comparison with the RTL numbered the elements of these unpacked arrays in the
+opposite order to synthesis and paired each register with the wrong one
+(runs/rtl-pairing.rst). The function is unchanged.
+
 Unit interfaces
 ---------------
 

@@ -56,7 +56,7 @@ module dmr_recon
 
   tag_t align_tag_line [LOOKAHEAD];
   subbands_t align_line [LOOKAHEAD];
-  logic align_valid [CLASSIFIER_CYCLES];
+  logic [CLASSIFIER_CYCLES-1:0] align_valid;
   tag_t align_tag [CLASSIFIER_CYCLES];
   subbands_t align_stage [CLASSIFIER_CYCLES];
 
@@ -78,7 +78,7 @@ module dmr_recon
   flags_t sum_flags;
   flags_t timing_flag_line [TIMING_STEPS];
   logic [19:0] timing_line [TIMING_STEPS];
-  logic timing_valid [TIMING_CYCLES];
+  logic [TIMING_CYCLES-1:0] timing_valid;
   flags_t timing_flags [TIMING_CYCLES];
   logic [19:0] timing_x3 [TIMING_CYCLES];
   flags_t out_flags;

@@ -82,8 +82,3 @@ reason = "Every response is OKAY, as the interface specification's register map 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "The register map ignores address bits 1:0, and no register holds a bit above 11, so write data bits 31:12 and the strobes of bytes 2 and 3 are never read"
-
-# Reconstruction output stage
-[[retimed]]
-registers = ["u_recon.*"]
-reason = "The register-by-register comparison finds next states that differ at 301 registers of the timing delay and output stage behind u_gate_out (timing_flags, timing_x3, timing_valid, vout_data), and at 389 before the delay was narrowed. The equivalence tool proves the routed netlist equal to the RTL with scan_en and scan_mode low and the registers not paired by name (make equiv), so these registers rest on the random runs. The cause of the difference in the pairing is not diagnosed."
