@@ -155,6 +155,22 @@ foreach macro $macros {
         if {[on_reserved_track $x_min $x_max]} { lappend reserved_pins [list $macro {*}$pin] }
     }
 }
+
+# Count the pins on reserved tracks that get a wire
+# A pin whose net reaches no other pin or port (an unread dout bit) is never routed, so it is not counted.
+set wired_pins 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] eq $reserved_layer && [on_reserved_track [$box xMin] [$box xMax]]} { incr wired_pins }
+        }
+    }
+}
+
 proc track_index {x_min x_max} {
     lassign [reserved_track_step] offset step
     set centre [expr {($x_min + $x_max) / 2.0 / $::scale - $offset}]
@@ -175,7 +191,8 @@ proc near_reserved_pin {x_min y_min x_max y_max} {
     return 0
 }
 set flow_shapes 0
-set stub_shapes 0
+set stub_signal_shapes 0
+set stub_grid_shapes 0
 set met5_signals 0
 set examples {}
 foreach net [$block getNets] {
@@ -185,7 +202,7 @@ foreach net [$block getNets] {
         if {$layer eq "met5" && $signal} { incr met5_signals; continue }
         if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
         if {[near_reserved_pin $x_min $y_min $x_max $y_max]} {
-            incr stub_shapes
+            if {$signal} { incr stub_signal_shapes } else { incr stub_grid_shapes }
         } else {
             incr flow_shapes
             if {[llength $examples] < 5} { lappend examples "[$net getName]@[format %.2f [expr {double($x_min) / $scale}]],[format %.2f [expr {double($y_min) / $scale}]]" }
@@ -213,7 +230,8 @@ foreach macro $macros {
 }
 set tracks [llength [reserved_tracks]]
 puts "check_rules: rule 3, $tracks reserved tracks: flow $flow_shapes [join $examples { }]"
-puts "check_rules: rule 3, stub $stub_shapes shapes at [llength $reserved_pins] macro pins on reserved tracks and inside the macros"
+set stub_shapes [expr {$stub_signal_shapes + $stub_grid_shapes}]
+puts "check_rules: rule 3, stub $stub_shapes shapes, $stub_signal_shapes signal shapes at $wired_pins wired macro pins on reserved tracks and $stub_grid_shapes grid shapes"
 puts "check_rules: rule 3, macro $macro_tracks reserved track crossings inside the macro outlines"
 puts "check_rules: rule 3, $met5_signals signal shapes on met5"
 

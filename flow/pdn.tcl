@@ -44,6 +44,48 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Drop the vias on SRAM supply bars at reserved tracks
+# A via4 on a bar within met4's spacing rule of a reserved track puts grid metal on that track, so such bars
+# get none. The macro's met3 rings join its bars, and each supply keeps the vias on its other bar.
+set dropped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply net" }
+        set bars {}
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] eq $reserved_layer} {
+                lappend bars [list [on_reserved_track [$box xMin] [$box xMax]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set kept 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getBottomLayer] getName] ne $reserved_layer} continue
+                foreach bar $bars {
+                    lassign $bar blocked x_min y_min x_max y_max
+                    if {[$box xMax] <= $x_min || [$box xMin] >= $x_max || [$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+                    if {$blocked} {
+                        odb::dbSBox_destroy $box
+                        incr dropped
+                    } else {
+                        incr kept
+                    }
+                    break
+                }
+            }
+        }
+        if {!$kept} { error "pdn: [$inst getName] keeps no [$net getName] via off the reserved tracks" }
+    }
+}
+puts "pdn: $dropped vias left out on SRAM supply bars at reserved tracks"
+
 # Check the straps against the reserved tracks
 set misses 0
 foreach net {VPWR VGND} {

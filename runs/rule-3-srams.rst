@@ -138,7 +138,9 @@ Stub class
 ----------
 
 Each macro has 107 met4 signal pins of 0.38 um width, 72 on its bottom edge
-and 35 on its top edge, and every one is connected in the design. A pin that comes within
+and 35 on its top edge. The 32 dout0 pins, which the design does not read,
+and the unread dout1 bits (12 on a Y macro, 4 on an L macro) are never
+wired. A pin that comes within
 0.45 um of a reserved track takes the track there, because a wire on the
 track could not pass it. Its access wire then lies on the reserved track
 inside the access gap of 4 um. Each pin therefore excludes an x window of
@@ -200,15 +202,177 @@ No offset takes a macro below 23 pins, so eight upright macros keep at
 least 184 pins on reserved tracks. The frozen build's 208 pins are the
 least that the site grid allows.
 
+Grid vias on the SRAM supply bars
+---------------------------------
+
+Each macro has four upright met4 supply bars, 1.74 um wide, with a VGND and
+a VPWR bar near each side edge. Met3 rings inside the macro join the bars of
+each supply. The met5 straps cross every bar, and in the frozen build the
+grid put a via4 on each crossing. The via's met4 enclosure is as wide as the
+bar, so on a bar within 0.45 um of a reserved track it lies on the track. At
+every x offset one VGND bar of each macro lies there, which gave 15 vias per
+macro and 120 of the 518 stub shapes.
+
+The grid script now removes the via4s from every SRAM supply bar that lies
+on a reserved track or within met4's spacing rule of one, once the grid is
+built. It stops with an error if a macro would keep no via4 on VPWR or on
+VGND. In this floorplan it removes the 120 VGND vias and no others, and each
+macro takes VGND through its other bar.
+
+The rule check now reports the stub class as signal shapes and grid shapes,
+and it counts only the wired pins. A pin whose net reaches no other pin or
+port gets no wire. Of the 208 pins on reserved tracks, 84 are such pins: 72
+dout0 pins, which the design never reads, and 12 dout1 pins of unread bits
+(above bit 19 on the Y macros and above bit 27 on the L macros). The class
+total and its row in signoff/pending are compared as before. The rule check
+prints for the new build::
+
+    check_rules: rule 3, stub 406 shapes, 406 signal shapes at 124 wired macro pins on reserved tracks and 0 grid shapes
+    check_rules: OPEN rule 3 (stub, macro classes listed in signoff/pending), rules 1 and 2 held
+
+and the drop analysis of the sign-off gives::
+
+    PASS  grid         7 of 7 items passed, 21 s
+    PASS  ir           2 of 2 items passed, 145 s
+    drop/VGND  0.37283 % (at most 3), 6.71 mV at u_linebuf.u_l1.u_macro (1906.47, 754.99)
+    drop/VPWR  0.25156 % (at most 3), 4.53 mV at clkbuf_2_1_0__1225_ (1095.72, 497.76)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen build (build/base)
+     - vias removed (build/h-pdn)
+   * - stub shapes, signal
+     - 398
+     - 406
+   * - stub shapes, grid
+     - 120
+     - 0
+   * - stub class total
+     - 518
+     - 406
+   * - wired pins on reserved tracks
+     - 124
+     - 124
+   * - static IR drop, VPWR
+     - 0.25% (4.46 mV)
+     - 0.25% (4.53 mV)
+   * - static IR drop, VGND
+     - 0.24% (4.24 mV)
+     - 0.37% (6.71 mV)
+   * - router DRC violations
+     - 0
+     - 0
+   * - worst setup slack, route stage (estimate)
+     - 0.15 ns
+     - 0.18 ns
+   * - worst hold slack, route stage (estimate)
+     - 0.12 ns
+     - 0.12 ns
+
+The VGND drop rises at the macros, which now draw their ground current
+through one bar, and stays far below the limit of 3%. The grid change moves
+global placement a little (legalized HPWL 1,766,882 um against 1,768,714
+um), so the routes at the pins change. That accounts for the eight extra
+signal shapes. Per-pin counts moved in both directions. A rerun of the
+frozen grid through the same stages (in build/h-pdn/control) gave 398 signal
+shapes, 120 grid shapes and a setup slack of 0.15 ns again, exactly as the
+frozen build did.
+
+The build was made with::
+
+    cp -a build/base build/h-pdn
+    make route BUILD=build/h-pdn THREADS=6 -o build/h-pdn/synth/dmr_top.v
+    make eco BUILD=build/h-pdn THREADS=6 -o build/h-pdn/synth/dmr_top.v
+    signoff run signoff/dmr.toml -D build=build/h-pdn --only grid,ir --out build/h-pdn/signoff-ir
+
+The feed points did not change, and the grid stage's power_sources.toml
+matches signoff/dmr.power.toml. The IR drop of the frozen build comes from
+the sign-off run in build/base-signoff on the same eco.def. The slack
+figures are the route stage's own, from the SRAM's typical-only view, and
+no timing sign-off, DRC or LVS ran on the new build. The grid script was
+seen to stop with ``pdn: u_linebuf.u_l0.u_macro keeps no VPWR via off the
+reserved tracks`` when every bar was taken as lying on a reserved track.
+
 Pin access from the far side or another mirror
 ----------------------------------------------
 
-.. This section records the layout attempt in which each pin is reached from
-   the side facing away from its reserved track, or each macro takes a
-   different mirror. Its figures are still to be entered: pins on reserved
-   tracks, stub shapes, router violations, and the rule check's final line.
+Two more attempts were laid out and routed on copies of the frozen build.
+Both kept the outline and the macro orientations.
 
-Not yet recorded.
+First, five ways of changing how the router enters the pins were tried on
+the frozen clock-tree database, each with a copy of the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stub shapes
+     - router violations
+   * - frozen routing stage, repeated
+     - 518
+     - 0
+   * - via-in-pin layers set to met4 for the macro pins
+     - 518
+     - 0
+   * - track blockage run to 0.4 um from the macro edge where a pin has
+       room beside the track's spacing zone
+     - 508
+     - 25 (met4 spacing to the blockage)
+   * - the same, with the router spreading wires off the tracks
+     - 504
+     - 25
+   * - via3 drawn at each pin's end before detailed routing
+     - 520 (the router replaced the drawn vias)
+     - 0
+   * - the 124 macro nets limited to met1 to met3
+     - 532
+     - 0
+
+Second, the floorplan moved each macro column by 0 to 4.6 um in 10 nm steps
+and chose the shift with the fewest supply bars and then the fewest wired
+pins near reserved tracks. A count on the macro's LEF had shown that the
+other mirror of each macro gains at most three wired pins at the site
+offsets and none on the 5 nm grid, so the mirrors stayed. The shifts chosen
+were +1.03 um (west), -3.25 um (east) and +0.03 um (middle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen build
+     - shifted columns
+   * - wired pins on or near reserved tracks (west, east, middle)
+     - 124 (42, 51, 31)
+     - 114 (39, 45, 30)
+   * - stub shapes
+     - 518
+     - 507
+   * - router violations
+     - 0
+     - 0
+   * - worst setup slack after routing (flow estimate)
+     - +0.15 ns
+     - -0.17 ns
+   * - worst hold slack after routing (flow estimate)
+     - +0.12 ns
+     - +0.09 ns
+
+The shifted columns cut 11 shapes and lost 0.32 ns of setup slack on the
+``core_ready`` to ``s_axi_arready`` output budget, which had 0.069 ns at
+global route in the frozen build, so the change was not kept. The router
+enters every such pin the same way: a met4 wire from inside the pin to a
+via3 about 0.2 um outside the macro edge, a met4 piece inside the pin and a
+small patch, three or four shapes a pin. It does not move onto the part of a
+pin that lies outside the track's spacing zone, and a via3 cannot sit wholly
+inside the pin, because its met3 would come within 0.295 um of the macro's
+own met3 at y = 0.62 um, under the 0.3 um rule. The pins stand on a 0.68 um
+grid that does not repeat with the 4.6 um track step, so no offset or mirror
+takes more than about a tenth of the wired pins off the tracks.
+
+The one change kept is the grid's (previous section), which removed the 120
+grid shapes. The class stands at 406 signal shapes at the 124 wired pins.
 
 How the figures were made
 -------------------------
