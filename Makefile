@@ -115,11 +115,13 @@ check-rules: $(BUILD)/place/place.odb
 	CHECK_DEF=$(BUILD)/place/place.def $(LAYOUT) flow/check_rules.tcl | grep check_rules
 
 # Layout picture
-# The picture of the final stage is the one that doc/layout.png shows.
+# The pictures of the final stage are the ones that doc/layout.png and doc/channel.png show.
 STAGE ?= $(FINAL_STAGE)
 picture: $(BUILD)/$(STAGE)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl | grep picture:
+	STAGE=$(STAGE) CHANNEL_PICTURE=$(BUILD)/$(STAGE)/channel.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_channel.tcl | grep picture:
 	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/$(STAGE).png doc/layout.png)
+	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/channel.png doc/channel.png)
 
 FORCE:
 
