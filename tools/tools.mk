@@ -14,6 +14,9 @@ export TRUNK_ROUTING_HOOK = tools/hooks/trunk_layers.tcl
 # Equivalence of a netlist with the RTL: netlist, work folder, threads
 EQUIVALENCE = tools/equiv.sh
 
+# Equivalence of a mutant with the RTL from reset: patch, work folder, threads, budget in seconds
+MUTANT_EQUIVALENCE = tools/mutant_equiv.sh
+
 # Four-state simulation: file list, top
 SIMULATE = $(SIMULATOR) sim
 export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl

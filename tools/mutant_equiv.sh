@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Equivalence of a mutant with the RTL
+
+set -euo pipefail
+patch_file=$(realpath "$1")
+out=$2
+threads=${3:-3}
+budget=${4:-1800}
+views=${BUILD:-build/flow}/views
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+sram=sky130_sram_2kbyte_1rw1r_32x512_8
+repository=$(pwd)
+
+# Work in the real folder, with the inputs one folder below
+rm -rf "$out"
+mkdir -p "$out/inputs" "$out/views" "$out/source" "$out/synth"
+out=$(realpath "$out")
+cp "$views/$sram.lib" "$views/$sram.lef" "$out/views/"
+
+# Apply the mutation to a copy of the sources
+echo "mutant: $(basename "$patch_file") on a copy of the RTL"
+cp -r rtl constraints design.json "$out/source/"
+patch -p1 -d "$out/source" < "$patch_file" > "$out/patch.log" || { cat "$out/patch.log"; exit 1; }
+
+# Synthesize the mutant as the flow does
+echo "mutant: synthesis"
+(cd "$out/source" && gatesyn "$repository/tools/synth.tcl" design.json "$out/synth" "$threads") > "$out/synth.log" 2>&1 \
+  || { tail -20 "$out/synth.log"; exit 1; }
+grep 'synthesis:' "$out/synth.log" | tail -1
+cp "$out/synth/$top.v" "$out/inputs/net.v"
+cp -r "$out/synth/stages" "$out/synth/hints" "$out/inputs/"
+
+# Write the reference of the original RTL
+echo "mutant: reference of $top from the original RTL"
+gatesyn ref --top "$top" --lib "$cells" --lib "$views/$sram.lib" \
+  --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v" $files > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
+cp "$cells" "$out/inputs/cells.lib"
+cp "$views/$sram.lib" "$out/inputs/sram.lib"
+
+# Compare the outputs from reset, with registers free
+# The mutation may make registers constant, which synthesis then removes, so registers are not paired.
+# Both resets are held for 8 clk cycles, the shortest reset that the specification allows.
+# Datapath registers have no reset and hold what they powered up with until valid data reaches them, so
+# their start values are taken as chosen after the reset; without that the proof found no relation.
+cat > "$out/job.yaml" <<YAML
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/net.v', 'inputs/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['inputs/cells.lib', 'inputs/sram.lib']
+registers: free
+mode: reset
+reset: {rst_n: 0, axi_rst_n: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'axi_clk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+threads: $threads
+budget_wall_s: $budget
+hints: ['inputs/stages', 'inputs/hints']
+report_json: report.json
+YAML
+
+# Prove
+echo "mutant: proving, at most $budget s"
+cd "$out"
+set +e
+eqcheck --config job.yaml > eqcheck.log 2>&1
+status=$?
+set -e
+tail -15 eqcheck.log
+if [ $status -ne 0 ]; then
+  echo "mutant: FAIL (exit $status), $(basename "$patch_file") is not proved equal to the RTL"
+  exit 1
+fi
+echo "mutant: PASS, $(basename "$patch_file") changes no output from reset"
