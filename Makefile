@@ -331,3 +331,38 @@ check-rules-planted: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	    echo "check_rules: planted wire missed, exit status $$status"; exit 1; \
 	  fi
 .PHONY: check-rules-planted
+
+# Mutant proofs
+# The two survivors of the mutation check that no port shows are proved equal to the RTL from reset. The
+# third only changes a root clock gate, so the gates are counted in the idle run instead.
+MUTANT_BUILD ?= build/mutants
+MUTANT_BUDGET ?= 1800
+GATE_PATCH ?=
+GATE_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+MUTANT_SURVIVORS := window_valid_stuck1 rest_fraction_bit1
+mutant-proofs: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
+	@status=0; \
+	for survivor in $(MUTANT_SURVIVORS); do \
+	  $(MUTANT_EQUIVALENCE) tests/mutants/$$survivor.patch $(MUTANT_BUILD)/$$survivor $(THREADS) $(MUTANT_BUDGET) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory gate-check || status=1; \
+	exit $$status
+
+# Count the clock gates' edges
+# GATE_PATCH names a mutation to apply to a copy of the RTL first.
+gate-check:
+	@rm -rf $(MUTANT_BUILD)/gates
+	@mkdir -p $(MUTANT_BUILD)/gates
+	@cp -r rtl $(MUTANT_BUILD)/gates/
+	@$(if $(GATE_PATCH),patch -s -p1 -d $(MUTANT_BUILD)/gates < $(GATE_PATCH),true)
+	@{ printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+tb\n'; \
+	  printf -- '-v %s\n' $(GATE_CELL_MODELS)/primitives.v $(GATE_CELL_MODELS)/sky130_fd_sc_hd.v; \
+	  printf '$(MUTANT_BUILD)/gates/%s\n' $(SOURCES); \
+	  printf '%s\n' tb/sram_model.sv tb/dmr_tb.sv tests/gates/dmr_gate_tb.sv; } > $(MUTANT_BUILD)/gates/files.f
+	@echo "gates: idle run on the RTL$(if $(GATE_PATCH), with $(GATE_PATCH))"
+	@$(SIMULATE) -f $(MUTANT_BUILD)/gates/files.f --top dmr_gate_tb --seed 1 --threads 1 +test=idle > $(MUTANT_BUILD)/gates/idle.log 2>&1; \
+	  status=$$?; grep '^gates:' $(MUTANT_BUILD)/gates/idle.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MUTANT_BUILD)/gates/idle.log && grep -q '^GATES PASS' $(MUTANT_BUILD)/gates/idle.log \
+	  || { echo "gates: FAIL (simulator exit $$status)"; exit 1; }
+	@echo "gates: PASS"
+.PHONY: mutant-proofs gate-check

@@ -430,7 +430,8 @@ south edge.
 
 Root clock gates (dmr_clock_gate on sky130_fd_sc_hd__sdlclkp_4, test enable on
 ``scan_en``) stand beside the clock pin. Each gate's enable is a register in
-``u_ctrl``.
+``u_ctrl``. Every root gate is also open while the core reset is low, so that
+the registers behind it see clock edges during the reset.
 
 .. list-table::
    :header-rows: 1
