@@ -123,6 +123,7 @@ report_worst_slack -min
 # Repair timing at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

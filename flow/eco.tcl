@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_EDITS)]} { source $::env(ECO_EDITS) }
 if {[worst_slack -max] < 0} { repair_timing -setup }
 if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0.05 }
+buffer_bare_ports
 set locked {}
 foreach name $unchanged {
     set inst [$block findInst $name]

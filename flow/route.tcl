@@ -18,6 +18,7 @@ global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+buffer_bare_ports
 repair_antennas
 detailed_placement
 check_placement -verbose

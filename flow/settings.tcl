@@ -135,6 +135,29 @@ proc read_flow_constraints {} {
     set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
 }
 
+# Buffer the ports that timing repair left bare
+# Repair can rebuffer a port's net and hang logic straight on the port. Such a port gets a buffer again, so
+# that every port meets buffers, delay cells or inverters alone, which the chip's budgets assume.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set mended 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "CORE_ANTENNACELL"} continue
+            if {![regexp {__(buf|clkbuf|bufinv|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net
+        incr mended
+    }
+    puts "ports: $mended bare ports buffered again"
+}
+
 # Write a checkpoint for the next stage and a DEF for other tools
 proc write_checkpoint_files {stage} {
     global build

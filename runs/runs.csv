@@ -10,3 +10,9 @@ scan-signoff,2026-12-23,629e602,sign-off,0.454,0.00,0.089,0,0,474779,"build/flow
 idle-power,2026-12-23,683d991,sign-off,,,,,,,"bypass standard-cell power 15.5% of full load, over the 15% limit; hold 3.9%"
 signoff-freeze,2026-12-23,9599f82,sign-off,0.748,0.00,0.072,0,0,471124,"RTL freeze 806714f: SIGNOFF PASS, 30 checks; bypass 13.7%, hold 3.7%; IR drop 0.25%; 22,323 cells"
 signoff-final,2026-12-23,9d79bd3,sign-off,0.748,0.00,0.072,0,0,471124,"make signoff from the frozen RTL and scripts: SIGNOFF PASS, 31 checks with record; idle power bypass 13.7%, hold 3.7%; scan and four-state checks pass"
+rtl-pairing,2026-12-23,55f219e,sign-off (rtl only),,,,,,,"routed netlist of the freeze without [[retimed]]: 301 registers differ (mirrored unpacked valid arrays); with them packed: 7,227 of 7,714 proved, 0 differ"
+rule-3-stub-attempts,2026-12-23,d3a2bfa,routing,-0.17,-0.40,0.09,0,0,,"shifted macro columns: stub shapes 518 to 507, setup lost 0.32 ns, not kept; five router pin-access trials 504 to 532 shapes"
+rule-3-grid-vias,2026-12-23,fd91386,routing,0.18,0.00,0.12,0,0,,"grid vias left off SRAM bars at reserved tracks: stub class 518 to 406 (0 grid shapes); IR drop VPWR 0.25%, VGND 0.37%"
+sram-derate,2026-12-23,651dfb4,sign-off parasitics,0.748,,0.072,,,,"frozen build: read paths fail setup at an SRAM late derate of 7.8; no early derate fails hold (estimates)"
+port-buffers-1,2026-12-23,fd91386,sign-off,0.777,0.00,0.110,0,0,464159,"SIGNOFF FAIL: electrical, s_axi_araddr[4] on logic after timing repair"
+port-buffers-3,2026-12-23,90a9d4c,sign-off,0.408,0.00,0.092,0,0,462728,"bare ports buffered again after each repair: SIGNOFF PASS, 30 checks, recorded; stub class 397; idle bypass 14.2%, hold 4.0%"

@@ -7,16 +7,16 @@ dmr,bench_latency_clocks,22
 dmr,bench_sustained_msps,147.7
 dmr,bench_workload_end_ns,418008
 dmr,bench_workload_start_ns,1133.4
-dmr,cell_area_um2,471124
+dmr,cell_area_um2,462728
 dmr,core_area_um2,3.33572e+06
 dmr,die_area_um2,3.41503e+06
-dmr,excepted_endpoints,14
+dmr,excepted_endpoints,12
 dmr,exceptions,6
-dmr,hold_slack_ns,0.072234
+dmr,hold_slack_ns,0.09169
 dmr,max_delays_ns,4.4
 dmr,period_ns,13.333
-dmr,power_mw,95.5535
-dmr,setup_slack_ns,0.747707
-dmr,synth_cells,22323
-dmr,timed_endpoints,46685
-dmr,wire_length_um,2.05439e+06
+dmr,power_mw,92.1363
+dmr,setup_slack_ns,0.407852
+dmr,synth_cells,22381
+dmr,timed_endpoints,46684
+dmr,wire_length_um,1.92938e+06
