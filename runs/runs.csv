@@ -15,4 +15,4 @@ rule-3-stub-attempts,2026-12-23,d3a2bfa,routing,-0.17,-0.40,0.09,0,0,,"shifted m
 rule-3-grid-vias,2026-12-23,fd91386,routing,0.18,0.00,0.12,0,0,,"grid vias left off SRAM bars at reserved tracks: stub class 518 to 406 (0 grid shapes); IR drop VPWR 0.25%, VGND 0.37%"
 sram-derate,2026-12-23,651dfb4,sign-off parasitics,0.748,,0.072,,,,"frozen build: read paths fail setup at an SRAM late derate of 7.8; no early derate fails hold (estimates)"
 port-buffers-1,2026-12-23,fd91386,sign-off,0.777,0.00,0.110,0,0,464159,"SIGNOFF FAIL: electrical, s_axi_araddr[4] on logic after timing repair"
-port-buffers-3,2026-12-23,90a9d4c,sign-off,0.408,0.00,0.092,0,0,462728,"bare ports buffered again after each repair: SIGNOFF PASS, 30 checks, recorded; stub class 397; idle bypass 14.2%, hold 4.0%"
+port-buffers-3,2026-12-23,bbe5cb6,sign-off,0.408,0.00,0.092,0,0,462728,"bare ports buffered again after each repair: SIGNOFF PASS, 30 checks, recorded; stub class 397; idle bypass 14.2%, hold 4.0%"
