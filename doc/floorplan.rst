@@ -70,8 +70,18 @@ straps must cross.
 Each macro's x position modulo 4.6 um (five met4 tracks) is chosen to put
 the fewest met4 signal pins on reserved tracks. At the best offsets 208
 macro pins still lie on reserved tracks (78 in the west column, 78 in the
-east, 52 in the middle pair); they can only be reached on met4, so their
-access stubs are listed as a miss of rule 3 (signoff/pending).
+east, 52 in the middle pair), and 124 of them are wired (the others are
+unread dout bits). They can only be reached on met4, so their access wires
+are listed as a miss of rule 3 (signoff/pending, runs/rule-3-srams.rst).
+
+The picture shows the west channel between the two south macros at their
+top edges, with met4 alone. The thin upright lines every 4.6 um are the
+reserved tracks, the short stubs at the macro edges are the access wires
+into the dout1 pins, and the channel carries the datapath's south-north
+met4 wires between the reserved tracks.
+
+.. image:: channel.png
+   :width: 100%
 
 Density
 -------
@@ -122,7 +132,11 @@ Power grid
 Met1 rails follow the rows. Upright met4 straps, 1.6 um wide every 27.6 um,
 stand between reserved tracks (the grid script stops if a supply shape lands
 on one). Horizontal met5 straps, 1.6 um wide every 27.2 um, follow the chip's
-grid and cross the SRAMs' met4 supply bars, where they join them. The block
+grid and cross the SRAMs' met4 supply bars, where they join them. A bar
+that lies within met4's spacing rule of a reserved track gets no via, since
+the via's met4 would lie on the track. That leaves out one VGND bar of each
+macro, which takes its ground through the other VGND bar and its own met3
+rings. The block
 is fed at both ends of every met5 strap, where the chip's straps continue
 (108 feed points on VPWR and 110 on VGND); signoff/dmr.power.toml lists them
 for the drop analysis, and ``make power-sources`` writes it from the grid

@@ -1,10 +1,80 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four Guyandotte-DMR slices in
-the camera processor. The block is delivered as a hardened macro with its
-views (``make views`` builds them; see the README for the list) and the
-constraints under constraints/.
+Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
+2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
+met5. You place four of them in the camera processor, one per 1,024-column
+stripe. These notes give what the chip needs from the block and what the
+block needs from the chip. Every figure names the run that made it. Figures
+from the release run are marked (release-1.0); its record is
+runs/release-1.0.rst.
+
+Views
+-----
+
+``make handoff`` builds the whole set under ``build/flow/handoff-set`` from a
+build that ``make signoff`` has judged, reads every view back, and writes
+``manifest.tsv`` with the commit and the SHA-256 of each file. The set's own
+README.rst repeats this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner or mode
+     - use
+   * - ``layout/dmr_top.odb``, ``layout/dmr_top.def``
+     - none
+     - routed database, for an ECO in the block's flow or for other tools
+   * - ``layout/dmr_top.gds``
+     - none
+     - mask layout with the standard cells and SRAMs merged
+   * - ``views/dmr_top.lef``
+     - none
+     - abstract for chip placement and routing; the reserved met4 tracks are
+       left open in its obstructions
+   * - ``views/dmr_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ss 1.60 V 100 C, tt 1.80 V 25 C, ff 1.95 V -40 C
+     - timing views, each written in a session with only its corner loaded
+   * - ``views/dmr_top.v``
+     - none
+     - routed netlist with scan, for timing and gate-level simulation
+   * - ``views/pins.csv``
+     - none
+     - every signal pin's edge, layer and position (doc/pins.csv holds the
+       same table)
+   * - ``parasitics/dmr_top_<corner>.spef``
+     - ss, tt, ff
+     - parasitics of the routed netlist, extracted by the sign-off run
+   * - ``constraints/func.sdc``, ``scan.sdc``
+     - func, scan
+     - the block's constraints. The port budgets use the sign-off command's
+       SDC helper; ``timing/<mode>/<corner>/effective.sdc`` has them resolved
+       to a pin of this netlist.
+   * - ``timing/<mode>/<corner>/``
+     - func and scan at ss and ff
+     - the sign-off run's setup, hold, slew, capacitance and fanout reports,
+       and the flow timer's worst paths and clock skew at all three corners
+   * - ``timing/clock_latency.csv``, ``timing/slack_summary.tsv``
+     - each corner
+     - clock insertion delays, and the worst slacks of each mode and corner
+   * - ``ir/VPWR.*``, ``ir/VGND.*``
+     - tt
+     - the sign-off run's static drop of each rail, with the voltage and
+       current of every instance
+   * - ``rules/``
+     - none
+     - the rule script's lists for this kit (pin-dense masters, reserved
+       met4 tracks, clock trunk nets) and the rule check of the routed DEF
+   * - ``scan/chains.tsv``, ``scan/chain_order.tsv``
+     - scan
+     - each chain's ports, length and clock, and its registers in shift
+       order
+
+Use the Liberty views for timing at the chip, and the sign-off reports for
+the block's own figures. The flow's timer can read the functional setup
+slack of the AXI4-Lite outputs up to 0.33 ns worse than the sign-off run,
+because its port budgets take another reference register of the clock tree.
 
 Clocks
 ------
@@ -12,58 +82,198 @@ Clocks
 ``clk`` (75 MHz) and ``axi_clk`` (37.5 MHz) must come from one source, with
 ``axi_clk`` rising on every second rising edge of ``clk``. The block times
 every crossing between them as a synchronous path of one ``clk`` period, so
-the two clock trees must be balanced at the block's pins as they would be for
-one clock. Do not declare the clocks asynchronous or put them in separate
-clock groups. Both pins are on met4 on the south edge; the block's own root
-gates stand next to them, and the trunks inside the block use met3 and met4
-only.
+do not declare them asynchronous or put them in separate clock groups. Both
+pins are on met4 on the south edge (``clk`` at x = 738.30 um, ``axi_clk`` at
+1515.70 um). Each drives a port buffer beside it and a trunk on met3 and met4
+to the root clock gates.
 
-Resets
-------
+Insertion delay from each clock pin to the register and macro clock pins,
+without OCV derates (release-1.0, ``timing/clock_latency.csv``):
 
-``rst_n`` and ``axi_rst_n`` may be asserted at any time and must be held for
-at least 4 ``axi_clk`` cycles. Each is released through the block's own
-two-stage synchronizer. Either may be pulsed alone: a reset of ``clk`` alone
-stops the video and keeps the registers, and a reset of ``axi_clk`` alone
-returns the registers to their defaults, which the video takes at its next
-frame start.
+.. list-table::
+   :header-rows: 1
 
-Video
+   * - corner
+     - ``clk`` fewest, mean, most (ns)
+     - ``axi_clk`` fewest, mean, most (ns)
+     - mean of ``axi_clk`` less mean of ``clk`` (ns)
+   * - ss 1.60 V 100 C
+     - 3.135, 3.318, 3.657
+     - 3.277, 3.294, 3.315
+     - -0.024
+   * - tt 1.80 V 25 C
+     - 1.734, 1.834, 1.996
+     - 1.830, 1.846, 1.855
+     - +0.012
+   * - ff 1.95 V -40 C
+     - 1.155, 1.220, 1.307
+     - 1.215, 1.232, 1.241
+     - +0.012
+
+The two trees inside the block meet within 25 ps at every corner. Your tree
+must therefore deliver both clocks to the block's pins with the same
+insertion delay, within the 0.4 ns setup and 50 ps hold uncertainty that the
+block's constraints assume for skew and jitter together, and with
+``axi_clk`` derived so that its rising edge coincides with a ``clk`` rising
+edge. A skew between the pins adds directly to every ``clk``-to-``axi_clk``
+path in both directions.
+
+Ports
 -----
 
-Each slice receives 1,024 columns: its 960 picture columns and 32 columns
-from each neighbour. The slices at the left and right edges of the picture
-have no neighbour on their outer side; the source must fill that apron by
-whole-sample mirroring about picture column 0 (or 3839), as the interface
-specification's video format requires. Video inputs enter on met3 on the west
-edge and the outputs leave on met3 on the east edge. The input budget is
-6.0 ns of the 13.333 ns period outside the block (the denoise stage abuts)
-and the output budget 6.7 ns (the sharpening stage sits across the die).
+The block takes the part of each budget that the requirements leave inside,
+counted from the mean clock arrival at its registers.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``scan_mode`` must be high through load, capture and unload; it makes the
-internal resets follow the reset pins. ``scan_en`` selects the shift path and
-opens every clock gate. The 24 chains are stitched within one clock domain
-each, with at most 450 flops a chain; shift both clocks at 25 MHz.
+   * - interface
+     - pins
+     - edge and layer
+     - left outside the block
+     - taken inside
+   * - video input
+     - ``vin_*``
+     - west, met3
+     - 6.0 ns input delay (the denoise stage abuts)
+     - the rest of the 13.333 ns period less 0.4 ns uncertainty
+   * - video output
+     - ``vout_*``
+     - east, met3
+     - 6.7 ns output delay (the sharpening stage sits across the die)
+     - the rest of the period less 0.4 ns
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - south, met2
+     - 10.7 ns input and output delay of the 26.666 ns period
+     - the rest of the period less 0.4 ns
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - south, met2
+     - asynchronous assertion
+     - 4.4 ns from the pin to the synchronizers' clear pins
+   * - scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - south, met2
+     - 10 ns of the 40 ns shift period on each side
+     - the rest of the shift period
+   * - clocks
+     - ``clk``, ``axi_clk``
+     - south, met4
+     - the chip's tree
+     - the insertion delay above
+
+Every port has a hold budget of 0 ns outside the block. doc/pins.csv
+(generated by flow/pin_table.tcl from the routed DEF, ``make pin-table``)
+lists each of the 200 signal pins with its edge, layer and position.
 
 Routing over the block
 ----------------------
 
-The block uses met1 to met4 for signals. One met4 track in five, counted from
-the kit's first met4 track, is kept free over the whole block outside the
-SRAM footprints, for the chip's stripe-to-stripe apron buses. Over the
-macros, the macros' own met4 occupies those tracks. Met5 carries only the
-block's power straps, 1.6 um wide at the chip's 27.2 um pitch, which the
-chip's straps continue.
+Signals inside the block use met1 to met4. One met4 track in five, counted
+from the kit's first met4 track at x = 0.46 um, is reserved for the chip's
+stripe-to-stripe apron buses: 491 tracks 4.6 um apart. Outside the SRAM
+outlines the block puts no shape on them. The eight SRAMs stand in three
+columns whose outlines cover 2,049 um of the block's width, and over a macro
+the kit's SRAM abstract blocks met4 across its whole outline. 47 reserved
+tracks therefore run free from the south edge to the north edge
+(runs/rule-3-srams.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - x of the tracks (um)
+     - tracks
+     - place
+   * - 0.46 to 9.66
+     - 3
+     - west margin
+   * - 695.06 to 787.06
+     - 21
+     - west channel
+   * - 1472.46 to 1564.46
+     - 21
+     - east channel
+   * - 2249.86 to 2254.46
+     - 2
+     - east margin
+
+The other 444 tracks are free over the logic but stop at a macro. An apron
+bus that crosses the block from south to north must use the 47 free tracks
+or go round the block. Near the macros' top and bottom edges, the access
+wires into 208 macro met4 pins also lie on reserved tracks (see Open items).
+Met5 carries only the block's power straps, 1.6 um wide at the chip's
+27.2 um pitch.
 
 Power
 -----
 
-The block is fed at both ends of its met5 straps. Each SRAM takes about
-4.1 mW at 75 MHz by its Liberty view (typical corner only, so an estimate),
-which is more than the 3 mW a macro that the requirements assume; the
-block's drop analysis uses the Liberty figure. The static drop limit of 3%
-a rail is shared with the chip's grid above the block, so the chip must keep
-its own drop to the block's feed points within what remains.
+The block's met5 straps run east to west across the whole block, 1.6 um wide
+every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
+block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
+VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
+static drop inside the block is 0.25% on VPWR and 0.24% on VGND
+(release-1.0), so of the 3% limit a rail 2.75% remains for your grid up to
+the feed points. The analysis takes each SRAM at the power of its Liberty
+view, about 4.1 mW at 75 MHz, which is more than the 3 mW a macro that the
+requirements assume. The view is typical only, so these figures are
+estimates.
+
+Test
+----
+
+The 24 scan chains each stay in one clock domain and hold at most 326
+flops (the limit is 500). ``scan/chains.tsv`` lists each chain's
+``scan_in`` and ``scan_out`` bit, length and clock. Shift both clocks at
+25 MHz, with ``axi_clk`` rising with every second ``clk`` edge as in
+function. Hold ``scan_mode`` high through load, capture and unload: it makes
+the internal resets follow the ``rst_n`` and ``axi_rst_n`` pins, so keep both
+pins high unless the pattern tests a reset. ``scan_en`` high selects the
+shift path and opens every clock gate, and low captures. In functional use
+tie ``scan_mode`` and ``scan_en`` low. ``make check-scan`` flushes every
+chain of the routed netlist and runs a load, capture and unload with the
+reset synchronizers at zero and at one.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
+domain. Either may be asserted at any time, and each must be held low for at
+least 4 ``axi_clk`` cycles (8 ``clk`` cycles) with both clocks running. Each
+is released through the block's own two-stage synchronizer, so no order is
+required between them. A reset of ``clk`` alone stops the video at once and
+keeps the registers, and the next frame after release runs with the
+committed registers. A reset of ``axi_clk`` alone returns the registers to
+their defaults, which the video takes at its next frame start, and the video
+continues. While a domain is in reset its ports accept no transfer.
+
+Video
+-----
+
+Each slice receives 1,024 columns, its 960 picture columns and 32 columns
+from each neighbour. The slices at the left and right edges of the picture
+have no neighbour on their outer side. The source must fill that apron by
+whole-sample mirroring about picture column 0 (or 3839), as the interface
+specification's video format requires.
+
+Open items
+----------
+
+These rows stay open in signoff/pending. Every check of the sign-off command
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - figure (release-1.0)
+     - cause
+   * - ``rule-3-macro-metal``
+     - 1,184 reserved-track crossings inside the SRAM outlines
+     - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
+       met4 alone crosses 772 tracks, so no placement clears it
+   * - ``rule-3-pin-stubs``
+     - 518 routed shapes at 208 SRAM met4 pins
+     - those pins lie on or within met4's spacing rule of a reserved track
+       at every x offset and mirror of the macros, and can only be reached
+       on met4
