@@ -2,9 +2,10 @@ Floorplan and power grid
 ========================
 
 The block is flat, with the eight line-buffer macros around a central
-datapath. The figures below come from the flow of commit 806714f, the RTL
-freeze (``make signoff`` at ``CLS_WINDOW`` 16), as the floorplan, power grid,
-clock-tree and floorplan-check scripts print them.
+datapath. The figures below come from the release build (run release-1.0,
+commit dcd5946, ``CLS_WINDOW`` 16), as the floorplan, power grid, clock-tree
+and floorplan-check scripts print them. The outline and the macro places were
+frozen at the RTL freeze (commit 806714f) and have not moved since.
 
 Die and rows
 ------------
@@ -21,11 +22,11 @@ tracks short of routing capacity (runs/scan-insertion.rst).
    * - figure
      - value
    * - standard cells and taps
-     - 416,379 um2 (12,438 taps)
+     - 416,728 um2 (12,438 taps, flops at their scan size)
    * - core area free of macros and halos
      - 906,466 um2
    * - utilization
-     - 45.9%
+     - 46.0%
    * - core
      - 2236.06 x 1490.56 um before the macro offsets, 548 rows
    * - die
@@ -87,7 +88,7 @@ Density
 -------
 
 The region densities count the one-site padding of the pin-dense cells, which
-applies to 14,956 cells of 268 masters. The central region must stay under
+applies to 14,721 cells of 268 masters in the routed block. The central region must stay under
 60%.
 
 .. list-table::
@@ -96,13 +97,13 @@ applies to 14,956 cells of 268 masters. The central region must stay under
    * - region
      - density with padding
    * - centre and channels
-     - 57.3%
+     - 57.8%
    * - north strips
-     - 48.5%
+     - 45.9%
    * - south strips
-     - 51.0%
+     - 46.6%
    * - fullest channel mouth
-     - 7.1% (partial blockages of 30% during global placement, cleared
+     - 9.0% (partial blockages of 30% during global placement, cleared
        after legalisation)
 
 Pins
@@ -122,9 +123,10 @@ Clock tree
 The branches below the root gates are built without useful skew and then
 balanced by buffers and delay cells at the roots of the early branches
 (runs/clock-tree-balance.rst). The mean arrivals of the nine branches lie
-between 3.214 ns (``u_gate_cls``, 2,729 clock pins) and 3.381 ns
-(``u_gate_out``, 493 pins) at the slow corner; 9 cells were added to balance
-them.
+between 3.024 ns (``u_gate_rec``, 2,076 clock pins) and 3.183 ns
+(``u_gate_shr``, 602 pins) at the slow corner with placement parasitics; 6
+cells were added to balance them. doc/integration.rst gives the insertion
+delays of the routed block at each corner.
 
 Power grid
 ----------

@@ -72,9 +72,12 @@ README.rst repeats this table.
        order
 
 Use the Liberty views for timing at the chip, and the sign-off reports for
-the block's own figures. The flow's timer can read the functional setup
-slack of the AXI4-Lite outputs up to 0.33 ns worse than the sign-off run,
-because its port budgets take another reference register of the clock tree.
+the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
+files, can read port slacks differently from the sign-off run, because its
+port budgets may take another reference register of the clock tree. In the
+release build it matched the sign-off's worst setup and hold slack at ss and
+ff within 1 ps in the functional mode, and read 0.12 to 0.32 ns less setup
+slack elsewhere (``timing/slack_summary.tsv``).
 
 Clocks
 ------
@@ -98,19 +101,20 @@ without OCV derates (release-1.0, ``timing/clock_latency.csv``):
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - 3.135, 3.318, 3.657
-     - 3.277, 3.294, 3.315
-     - -0.024
+     - 2.942, 3.102, 3.556
+     - 3.164, 3.179, 3.233
+     - +0.077
    * - tt 1.80 V 25 C
-     - 1.734, 1.834, 1.996
-     - 1.830, 1.846, 1.855
-     - +0.012
+     - 1.617, 1.714, 1.944
+     - 1.779, 1.797, 1.826
+     - +0.083
    * - ff 1.95 V -40 C
-     - 1.155, 1.220, 1.307
-     - 1.215, 1.232, 1.241
-     - +0.012
+     - 1.059, 1.137, 1.260
+     - 1.179, 1.198, 1.213
+     - +0.061
 
-The two trees inside the block meet within 25 ps at every corner. Your tree
+The mean arrivals of the two trees inside the block lie within 85 ps of each
+other at every corner, with ``axi_clk`` the later. Your tree
 must therefore deliver both clocks to the block's pins with the same
 insertion delay, within the 0.4 ns setup and 50 ps hold uncertainty that the
 block's constraints assume for skew and jitter together, and with
@@ -201,7 +205,7 @@ tracks therefore run free from the south edge to the north edge
 The other 444 tracks are free over the logic but stop at a macro. An apron
 bus that crosses the block from south to north must use the 47 free tracks
 or go round the block. Near the macros' top and bottom edges, the access
-wires into 208 macro met4 pins also lie on reserved tracks (see Open items).
+wires into 124 macro met4 pins also lie on reserved tracks (see Open items).
 Met5 carries only the block's power straps, 1.6 um wide at the chip's
 27.2 um pitch.
 
@@ -212,9 +216,9 @@ The block's met5 straps run east to west across the whole block, 1.6 um wide
 every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
-static drop inside the block is 0.25% on VPWR and 0.24% on VGND
-(release-1.0), so of the 3% limit a rail 2.75% remains for your grid up to
-the feed points. The analysis takes each SRAM at the power of its Liberty
+static drop inside the block is 0.25% on VPWR and 0.37% on VGND
+(release-1.0), so of the 3% limit a rail at least 2.63% remains for your grid
+up to the feed points. The analysis takes each SRAM at the power of its Liberty
 view, about 4.1 mW at 75 MHz, which is more than the 3 mW a macro that the
 requirements assume. The view is typical only, so these figures are
 estimates.
@@ -273,7 +277,8 @@ passes.
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - 518 routed shapes at 208 SRAM met4 pins
+     - 397 routed access shapes at 124 SRAM met4 pins
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached
-       on met4
+       on met4. The grid already leaves its vias off the SRAM bars at
+       reserved tracks.

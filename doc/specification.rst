@@ -576,14 +576,15 @@ SRAM timing margin
 
 The SRAM has a typical Liberty view only. Both corners take it with its cell
 delays derated by 10% on each side, and that derate is the rule for timing
-closure. On the routed block, with the sign-off parasitics, the read paths
-keep positive setup slack at ss until the SRAM's late derate reaches 7.8, a
-clock-to-output delay of about 3.2 ns against the view's 0.41 ns. At ff no
-lower early derate, down to zero delay, makes a read path fail hold, because
-read data is launched on the falling edge. Paths into the macros do not
-depend on the delay derate and keep 6.85 ns of setup slack at ss and 0.26 ns
-of hold slack at ff against the view's setup and hold times. These are
-estimates from the typical-only view (run record "SRAM derate margins").
+closure. On the routed block of release 1.0, with the sign-off parasitics,
+the read paths keep positive setup slack at ss until the SRAM's late derate
+reaches 8.1, a clock-to-output delay of about 3.3 ns against the view's
+0.41 ns. At ff no lower early derate, down to zero delay, makes a read path
+fail hold, because read data is launched on the falling edge. Paths into the
+macros do not depend on the delay derate and keep 6.63 ns of setup slack at
+ss and 0.14 ns of hold slack at ff against the view's setup and hold times.
+These are estimates from the typical-only view (run record "SRAM derate
+margins").
 
 RTL freeze
 ----------

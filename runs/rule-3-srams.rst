@@ -372,7 +372,9 @@ grid that does not repeat with the 4.6 um track step, so no offset or mirror
 takes more than about a tenth of the wired pins off the tracks.
 
 The one change kept is the grid's (previous section), which removed the 120
-grid shapes. The class stands at 406 signal shapes at the 124 wired pins.
+grid shapes. The class stood at 406 signal shapes at the 124 wired pins on
+that build, and at 397 on the release build (runs/release-1.0.rst), where
+the packed timing delay and the port buffers moved placement a little.
 
 How the figures were made
 -------------------------

@@ -122,3 +122,31 @@ Not run
   behind the macro that this run does not see.
 - No characterization of the macro at ss or ff exists, so the derates at
   which paths fail cannot be compared with a real corner delay.
+
+Release build
+-------------
+
+The same target ran on the release build (``make sram-derate`` after ``make
+signoff`` at commit dcd5946, run release-1.0). Its baseline again equalled
+the sign-off's worst slacks to the picosecond (setup +0.4079 ns at ss, hold
++0.0917 ns at ff). Worst slack in ns, estimates:
+
+=============  ======  ========  ========  ========  ========  ========  ========
+corner         derate  setup     setup     setup     hold      hold      hold
+                       into      out       block     into      out       block
+=============  ======  ========  ========  ========  ========  ========  ========
+ss_100C_1v60   1.10    6.629     3.061     0.408     0.413     6.983     0.413
+ss_100C_1v60   1.25    6.629     2.995     0.408     0.413     6.983     0.413
+ss_100C_1v60   1.50    6.629     2.886     0.408     0.413     6.983     0.413
+ff_n40C_1v95   0.90    10.712    4.911     1.820     0.137     6.978     0.092
+ff_n40C_1v95   0.75    10.712    4.911     1.820     0.137     6.917     0.092
+ff_n40C_1v95   0.50    10.712    4.911     1.820     0.137     6.816     0.092
+=============  ======  ========  ========  ========  ========  ========  ========
+
+::
+
+    sram_derate: setup late fails from derate 8.099 (passes at 8.098): -0.0003 ns, u_linebuf.u_l2.u_macro/dout1[16] to u_linebuf.u_l2.capture_q[16]$_DFFE_PP_/D
+    sram_derate: hold early passes down to derate 0.000: 0.1372 ns into the macros, 6.6138 ns out of them
+
+The specification's physical section quotes these figures.
+
