@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row below is a fault that was shown with its failing
 case, the fix that the specification adopted, and the test or run that covers
-it. Rows R13 to R17 come from a second reading of the plan; rows from R18 on
-were found while the specification was written.
+it. Rows R13 to R17 come from a second reading of the plan; rows R18 and R19
+were found while the specification was written, and R20 when the power grid
+changed after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -178,4 +179,16 @@ were found while the specification was written.
      - serious
      - The delay carries only the four output flags, cropped at its input.
      - ``make idle-power``: bypass 13.7% after the change
-       (runs/idle-power.rst).
+       (runs/idle-power.rst), 14.2% in the release build
+       (runs/release-1.0.rst).
+   * - R20
+     - The grid change of rule 3 leaves the vias off every SRAM supply bar
+       at a reserved track. At an offset where both bars of one supply sat
+       there, a macro would keep no via on that supply, and with one bar
+       left each macro draws its ground current through it alone.
+     - moderate
+     - The grid stage stops if a macro keeps no via on a supply; the drop
+       is judged with the vias removed.
+     - The grid stage's check (seen to stop on a build where every bar was
+       taken as blocked); sign-off ``grid`` and ``ir``: VGND drop 0.37%
+       against 0.24% before (runs/rule-3-srams.rst, runs/release-1.0.rst).
