@@ -348,21 +348,41 @@ mutant-proofs: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
 	$(MAKE) --no-print-directory gate-check || status=1; \
 	exit $$status
 
-# Count the clock gates' edges
-# GATE_PATCH names a mutation to apply to a copy of the RTL first.
-gate-check:
-	@rm -rf $(MUTANT_BUILD)/gates
-	@mkdir -p $(MUTANT_BUILD)/gates
-	@cp -r rtl $(MUTANT_BUILD)/gates/
-	@$(if $(GATE_PATCH),patch -s -p1 -d $(MUTANT_BUILD)/gates < $(GATE_PATCH),true)
-	@{ printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+tb\n'; \
+# Internal checks of the survivors
+# Each runs a bench run with a checker that looks inside the design, on the RTL or on a copy with
+# CHECK_PATCH applied: gate-check counts the root clock gates' edges in the idle run, and unit-check
+# follows the classifier's valid stream and compares every log unit with the specification in the
+# images run, whose pictures give energies down to a few units.
+CHECK_PATCH ?= $(GATE_PATCH)
+UNIT_RUN ?= images
+internal_check = \
+	rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1) && cp -r rtl $(MUTANT_BUILD)/$(1)/ && \
+	$(if $(CHECK_PATCH),patch -s -p1 -d $(MUTANT_BUILD)/$(1) < $(CHECK_PATCH) &&,) \
+	{ printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+tb\n'; \
 	  printf -- '-v %s\n' $(GATE_CELL_MODELS)/primitives.v $(GATE_CELL_MODELS)/sky130_fd_sc_hd.v; \
-	  printf '$(MUTANT_BUILD)/gates/%s\n' $(SOURCES); \
-	  printf '%s\n' tb/sram_model.sv tb/dmr_tb.sv tests/gates/dmr_gate_tb.sv; } > $(MUTANT_BUILD)/gates/files.f
-	@echo "gates: idle run on the RTL$(if $(GATE_PATCH), with $(GATE_PATCH))"
-	@$(SIMULATE) -f $(MUTANT_BUILD)/gates/files.f --top dmr_gate_tb --seed 1 --threads 1 +test=idle > $(MUTANT_BUILD)/gates/idle.log 2>&1; \
-	  status=$$?; grep '^gates:' $(MUTANT_BUILD)/gates/idle.log; \
-	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MUTANT_BUILD)/gates/idle.log && grep -q '^GATES PASS' $(MUTANT_BUILD)/gates/idle.log \
-	  || { echo "gates: FAIL (simulator exit $$status)"; exit 1; }
-	@echo "gates: PASS"
-.PHONY: mutant-proofs gate-check
+	  printf '$(MUTANT_BUILD)/$(1)/%s\n' $(SOURCES); \
+	  printf '%s\n' tb/sram_model.sv tb/dmr_tb.sv $(2); } > $(MUTANT_BUILD)/$(1)/files.f && \
+	echo "$(1): $(3) run on the RTL$(if $(CHECK_PATCH), with $(CHECK_PATCH))" && \
+	$(SIMULATE) -f $(MUTANT_BUILD)/$(1)/files.f --top $(4) --seed 1 --threads 1 +test=$(3) > $(MUTANT_BUILD)/$(1)/run.log 2>&1; \
+	status=$$?; grep '^$(1):' $(MUTANT_BUILD)/$(1)/run.log; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MUTANT_BUILD)/$(1)/run.log && grep -q '^$(5) PASS' $(MUTANT_BUILD)/$(1)/run.log \
+	  || { echo "$(1): FAIL (simulator exit $$status)"; exit 1; }; \
+	echo "$(1): PASS"
+gate-check:
+	@$(call internal_check,gates,tests/gates/dmr_gate_tb.sv,idle,dmr_gate_tb,GATES)
+unit-check:
+	@$(call internal_check,units,tests/units/dmr_unit_tb.sv,$(UNIT_RUN),dmr_unit_tb,UNITS)
+
+# Survivors against the internal checks
+# Both checks must pass on the RTL, and each survivor must fail the check that is meant to show it.
+SURVIVOR_CHECKS := window_valid_stuck1:unit-check rest_fraction_bit1:unit-check analysis_gate_open:gate-check
+survivor-tests:
+	@$(MAKE) --no-print-directory gate-check unit-check CHECK_PATCH=
+	@for pair in $(SURVIVOR_CHECKS); do \
+	  if $(MAKE) --no-print-directory $${pair#*:} CHECK_PATCH=tests/mutants/$${pair%%:*}.patch; then \
+	    echo "survivors: $${pair%%:*} passed $${pair#*:}, so it is not shown"; exit 1; \
+	  fi; \
+	  echo "survivors: $${pair%%:*} fails $${pair#*:}, as it must"; \
+	done
+	@echo "survivors: PASS"
+.PHONY: mutant-proofs gate-check unit-check survivor-tests
