@@ -170,6 +170,8 @@ Not run
 ``make mutant-proofs`` was not run on the release: its two proofs take up
 to an hour and ended without an answer when they were run on the same RTL
 (tb/README.rst). ``make gate-check`` was run then and passed on the RTL,
-which this release did not change. The CI target (``make ci``) ran
+which this release did not change. ``make survivor-tests``, added after the
+release (commit 9ad6f25), ran on the same RTL: both internal checks pass on
+it and fail on each of the three survivors (tb/README.rst). The CI target (``make ci``) ran
 separately on a clean clone after the release commit. Metal density was not
 checked by the sign-off's DRC deck, as its note says.
