@@ -177,7 +177,7 @@ Routing over the block
 Signals inside the block use met1 to met4. One met4 track in five, counted
 from the kit's first met4 track at x = 0.46 um, is reserved for the chip's
 stripe-to-stripe apron buses: 491 tracks 4.6 um apart. Outside the SRAM
-outlines the block puts no shape on them. The eight SRAMs stand in three
+outlines and away from their pin edges the block puts no shape on them. The eight SRAMs stand in three
 columns whose outlines cover 2,049 um of the block's width, and over a macro
 the kit's SRAM abstract blocks met4 across its whole outline. 47 reserved
 tracks therefore run free from the south edge to the north edge
