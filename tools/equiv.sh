@@ -38,33 +38,11 @@ done
 hints=${hints#, }
 cp "$cells" "$out/inputs/cells.lib"
 
-# Write the job
-cat > "$out/job.yaml" <<YAML
-input_paths:
-  - ['inputs/ref.v', 'inputs/ref.v.boxes']
-  - ['inputs/net.v', 'inputs/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: ['inputs/cells.lib', 'inputs/sram.lib']
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk', 'axi_clk']
-control_rule: off
-constants: {scan_en: 0, scan_mode: 0}
-threads: $threads
-budget_wall_s: 3000
-hints: [$hints]
-YAML
-
-# Prove
-echo "equiv: proving, at most 3000 s"
-cd "$out"
-set +e
-eqcheck --config job.yaml > eqcheck.log 2>&1
-status=$?
-set -e
-tail -15 eqcheck.log
+# Write the job and prove
+source tools/equiv_job.sh
+write_job "$out" "$threads" 3000 "$hints" "mode: replace"
+status=0
+prove_job "$out" equiv || status=$?
 if [ $status -ne 0 ]; then
   echo "equiv: FAIL (exit $status)"
   exit 1

@@ -44,37 +44,17 @@ cp "$views/$sram.lib" "$out/inputs/sram.lib"
 # Both resets are held for 8 clk cycles, the shortest reset that the specification allows.
 # Datapath registers have no reset and hold what they powered up with until valid data reaches them, so
 # their start values are taken as chosen after the reset; without that the proof found no relation.
-cat > "$out/job.yaml" <<YAML
-input_paths:
-  - ['inputs/ref.v', 'inputs/ref.v.boxes']
-  - ['inputs/net.v', 'inputs/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: ['inputs/cells.lib', 'inputs/sram.lib']
+source "$repository/tools/equiv_job.sh"
+write_job "$out" "$threads" "$budget" "'inputs/stages', 'inputs/hints'" "mode: reset
 registers: free
-mode: reset
 reset: {rst_n: 0, axi_rst_n: 0}
 reset_cycles: 8
 unset_registers: chosen_after_reset
-golden_x: free
-coarse_cells: true
-clock: ['clk', 'axi_clk']
-control_rule: off
-constants: {scan_en: 0, scan_mode: 0}
-threads: $threads
-budget_wall_s: $budget
-hints: ['inputs/stages', 'inputs/hints']
-report_json: report.json
-YAML
+report_json: report.json"
 
 # Prove
-echo "mutant: proving, at most $budget s"
-cd "$out"
-set +e
-eqcheck --config job.yaml > eqcheck.log 2>&1
-status=$?
-set -e
-tail -15 eqcheck.log
+status=0
+prove_job "$out" mutant || status=$?
 if [ $status -ne 0 ]; then
   echo "mutant: FAIL (exit $status), $(basename "$patch_file") is not proved equal to the RTL"
   exit 1
