@@ -18,8 +18,13 @@ EQUIVALENCE = tools/equiv.sh
 MUTANT_EQUIVALENCE = tools/mutant_equiv.sh
 
 # Four-state simulation: file list, top
-SIMULATE = $(SIMULATOR) sim
+# simulate_pinned repeats exactly, with one seed and one thread.
+simulate = $(SIMULATOR) sim -f $(1) --top $(2)
+simulate_pinned = $(call simulate,$(1),$(2)) --seed 1 --threads 1
 export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl
+
+# Line of the synthesis log that gives its cell count and layout estimate
+SYNTHESIS_SUMMARY = FLOW-040|synthesis:
 
 # Check that every tool is installed
 tools-check:
