@@ -44,7 +44,7 @@ $(BUILD)/synth/inputs.md5: tools/synth.tcl tools/tools.mk constraints/func.sdc $
 	$(record_inputs)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.md5
 	$(SYNTHESIZE) $(DESIGN) $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	@grep -E 'FLOW-040|synthesis:' $(BUILD)/synth/synth.log
+	@grep -E '$(SYNTHESIS_SUMMARY)' $(BUILD)/synth/synth.log
 synth: $(BUILD)/synth/$(TOP).v
 
 # Floorplan
@@ -155,7 +155,7 @@ xcheck:
 	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))' > build/xcheck/files.f
 	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v >> build/xcheck/files.f
 	@printf '%s\n' tb/sram_model.sv tests/xcheck/dmr_xcheck_tb.sv >> build/xcheck/files.f
-	@$(SIMULATE) -f build/xcheck/files.f --top dmr_xcheck_tb > build/xcheck/xcheck.log 2>&1; status=$$?; grep -E '^xcheck:|ERROR' build/xcheck/xcheck.log; exit $$status
+	@$(call simulate,build/xcheck/files.f,dmr_xcheck_tb) > build/xcheck/xcheck.log 2>&1; status=$$?; grep -E '^xcheck:|ERROR' build/xcheck/xcheck.log; exit $$status
 .PHONY: xcheck
 
 # Scan shift test on the routed netlist
@@ -170,7 +170,7 @@ check-scan: $(SCAN_NETLIST)
 	@printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=#1\n+incdir+$(SCAN_TEST)\n' > $(SCAN_TEST)/files.f
 	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_VIEWS)/verilog/$(SRAM).v >> $(SCAN_TEST)/files.f
 	@printf '%s\n' $(SCAN_NETLIST) tests/scan/dmr_scan_tb.sv >> $(SCAN_TEST)/files.f
-	@$(SIMULATE) -f $(SCAN_TEST)/files.f --top dmr_scan_tb > $(SCAN_TEST)/scan.log 2>&1; status=$$?; grep -E '^scan:' $(SCAN_TEST)/scan.log; exit $$status
+	@$(call simulate,$(SCAN_TEST)/files.f,dmr_scan_tb) > $(SCAN_TEST)/scan.log 2>&1; status=$$?; grep -E '^scan:' $(SCAN_TEST)/scan.log; exit $$status
 .PHONY: check-scan
 
 # Feed points of the supplies for the sign-off's drop analysis
@@ -363,7 +363,7 @@ internal_check = \
 	  printf '$(MUTANT_BUILD)/$(1)/%s\n' $(SOURCES); \
 	  printf '%s\n' tb/sram_model.sv tb/dmr_tb.sv $(2); } > $(MUTANT_BUILD)/$(1)/files.f && \
 	echo "$(1): $(3) run on the RTL$(if $(CHECK_PATCH), with $(CHECK_PATCH))" && \
-	$(SIMULATE) -f $(MUTANT_BUILD)/$(1)/files.f --top $(4) --seed 1 --threads 1 +test=$(3) > $(MUTANT_BUILD)/$(1)/run.log 2>&1; \
+	$(call simulate_pinned,$(MUTANT_BUILD)/$(1)/files.f,$(4)) +test=$(3) > $(MUTANT_BUILD)/$(1)/run.log 2>&1; \
 	status=$$?; grep '^$(1):' $(MUTANT_BUILD)/$(1)/run.log; \
 	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(MUTANT_BUILD)/$(1)/run.log && grep -q '^$(5) PASS' $(MUTANT_BUILD)/$(1)/run.log \
 	  || { echo "$(1): FAIL (simulator exit $$status)"; exit 1; }; \
