@@ -17,3 +17,4 @@ sram-derate,2026-12-23,651dfb4,sign-off parasitics,0.748,,0.072,,,,"frozen build
 port-buffers-1,2026-12-23,fd91386,sign-off,0.777,0.00,0.110,0,0,464159,"SIGNOFF FAIL: electrical, s_axi_araddr[4] on logic after timing repair"
 port-buffers-3,2026-12-23,bbe5cb6,sign-off,0.408,0.00,0.092,0,0,462728,"bare ports buffered again after each repair: SIGNOFF PASS, 30 checks, recorded; stub class 397; idle bypass 14.2%, hold 4.0%"
 release-1.0,2026-12-23,dcd5946,sign-off,0.408,0.00,0.092,69,0,462728,"clean clone: make signoff SIGNOFF PASS in 31 checks, signoff --release PASS with nothing open; overflow is the incremental global route after repair, detailed route ended at 0 violations; rule 3 stub 397 and macro 1,184 open; idle bypass 14.2%, hold 4.0%; IR 0.25%/0.37%; hand-off set 110 files"
+mutant-survivors,2026-12-23,9ad6f25,function,,,,,,,"proofs of survivors 4 and 15 ended without an answer (exit 2) at up to 1,800 s; make survivor-tests shows all three with internal checks (827 valid edges out of step, 546 log conversions off, analysis gate open)"
