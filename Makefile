@@ -332,6 +332,23 @@ check-rules-planted: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	  fi
 .PHONY: check-rules-planted
 
+# A second copy gets one via4 of the power grid back on an SRAM supply bar at a reserved track, where the grid
+# script leaves its vias out. The target passes only if the rule check then fails in the grid part of its stub
+# class, with the signal part still within its figure.
+PLANTED_VIA ?= $(BUILD)/planted-via
+check-rules-planted-via: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@mkdir -p $(PLANTED_VIA)
+	@PLANT_SOURCE=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def PLANT_DEF=$(PLANTED_VIA)/planted.def $(LAYOUT) flow/plant_rule3_via.tcl > $(PLANTED_VIA)/plant.log 2>&1 || { tail -20 $(PLANTED_VIA)/plant.log; exit 1; }
+	@grep plant_rule3: $(PLANTED_VIA)/plant.log
+	@CHECK_DEF=$(PLANTED_VIA)/planted.def $(LAYOUT) flow/check_rules.tcl > $(PLANTED_VIA)/rules.log 2>&1; status=$$?; \
+	  grep check_rules: $(PLANTED_VIA)/rules.log; \
+	  if [ $$status -ne 0 ] && grep -q '^check_rules: FAIL rule 3 (stub class grid part 1 above the 0 of rule-3-pin-stubs), OPEN' $(PLANTED_VIA)/rules.log; then \
+	    echo "check_rules: planted via found in the grid part of the stub class, exit status $$status"; \
+	  else \
+	    echo "check_rules: planted via missed, exit status $$status"; exit 1; \
+	  fi
+.PHONY: check-rules-planted-via
+
 # Mutant proofs
 # The two survivors of the mutation check that no port shows are proved equal to the RTL from reset. The
 # third only changes a root clock gate, so the gates are counted in the idle run instead.

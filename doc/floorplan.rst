@@ -45,8 +45,7 @@ middle column ``u_y3`` (north) and ``u_l3`` (south) above and below the
 datapath. The Y cascade therefore runs up the west side into the north row,
 next to the video input on the west edge, and the L cascade runs down the east
 side into the south row. Every macro is unrotated or mirrored (R0, MX, MY,
-R180), because its supply bars are upright met4 that the horizontal met5
-straps must cross.
+R180), so that its upright met4 supply bars cross the horizontal met5 straps.
 
 .. list-table::
    :header-rows: 1
@@ -75,14 +74,56 @@ east, 52 in the middle pair), and 124 of them are wired (the others are
 unread dout bits). They can only be reached on met4, so their access wires
 are listed as a miss of rule 3 (signoff/pending, runs/rule-3-srams.rst).
 
-The picture shows the west channel between the two south macros at their
-top edges, with met4 alone. The thin upright lines every 4.6 um are the
-reserved tracks, the short stubs at the macro edges are the access wires
-into the dout1 pins, and the channel carries the datapath's south-north
-met4 wires between the reserved tracks.
+The picture shows met4 alone in the capture strip between ``u_l1`` (below)
+and ``u_l0`` (above) in the east column, from x = 1641 to 1866 um. Standard
+cells are not drawn. The white upright lines, 4.6 um apart, are the reserved
+tracks, and the cyan on them is the flow's routing blockage. The blockage
+stops at the macro outlines, and 4 um short of them where a connected macro
+pin lies on or beside the track. Each white box marks an access wire that
+lies on a reserved track, with its net in red: nine into the ``wmask0[0]``
+and ``din0`` pins on the top edge of ``u_l1`` and two into the ``dout1[4]``
+and ``dout1[8]`` pins on the bottom edge of ``u_l0``. The grey upright wires
+are the other met4 signal wires, all between the reserved tracks, and the
+grey horizontal lines are the macro edges and their 10 um halos. The short
+grey marks along the edges are the macros' met4 pins.
 
 .. image:: channel.png
    :width: 100%
+
+Turned by 90 degrees, two macros would fit in a column and four columns
+would free more reserved tracks, but no turned macro can join both of its
+supplies to the grid. Its supply bars (1.74 um wide) would run east to west
+beside the met5 straps (1.6 um wide every 27.2 um, with each VGND strap 13.6
+um from the VPWR straps on either side). A bar meets a strap only where
+their centres lie within 1.67 um, so a vccd1 and a vssd1 bar would have to
+lie 13.6 um apart, modulo 27.2 um, to within 3.34 um. In the kit's abstract
+they lie 3.40 um apart at each end of the macro and 675.24 um apart across
+it (22.44 um modulo 27.2 um), which misses by 10.2 and 8.84 um, so one
+supply of every turned macro would stay unconnected. Rule 3 keeps met5 at
+the chip's pitch, so the straps cannot move. You can weigh the trade in the
+table below (run record "Rule 3 at the SRAMs", section Turned macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - upright (this floorplan)
+     - turned by 90 degrees (not laid out)
+   * - columns
+     - 3, of 3, 2 and 3 macros
+     - 4, of 2 macros each
+   * - x covered by the macros
+     - 2,049.3 um
+     - 1,666.16 um
+   * - reserved tracks free from the south edge to the north edge
+     - 47 of 491
+     - 131 of 491
+   * - reserved-track crossings inside the macro outlines
+     - 1,184
+     - 720
+   * - supplies of each macro joined to the met5 straps
+     - both
+     - one at most
 
 Density
 -------

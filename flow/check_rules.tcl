@@ -250,39 +250,49 @@ foreach x [reserved_tracks] {
 puts "check_rules: rule 3, $clear of $tracks reserved tracks clear of the macros from the south edge to the north edge"
 
 # Hold the stub and macro classes to their rows in signoff/pending
-# Each class may stay open up to the figure that its row lists, the first number after the key. A missing
-# or unreadable row fails, so that the check never passes a class that nothing lists.
+# The macro row gives its figure as the first number after the key. The stub row begins with
+# "N signal shapes and N grid shapes", and each part is held to its own figure, so that grid shapes that come
+# back fail even where fewer signal shapes keep the class total down. A missing or unreadable row fails, so
+# that the check never passes a class that nothing lists.
 set pending_file signoff/pending
-proc pending_figure {key} {
+set number {[0-9]{1,3}(?:,[0-9]{3})+|[0-9]+}
+proc pending_figures {key form} {
     global pending_file
     if {![file readable $pending_file]} {
         puts "check_rules: rule 3, cannot read $pending_file"
-        return ""
+        return {}
     }
     set channel [open $pending_file]
     set lines [split [read $channel] \n]
     close $channel
     foreach line $lines {
-        if {![regexp {^(\S+)\s+(\S+)} $line -> name figure] || $name ne $key} continue
-        if {[regexp {^[0-9]{1,3}(,[0-9]{3})*$|^[0-9]+$} $figure]} { return [string map {, ""} $figure] }
-        puts "check_rules: rule 3, row $key in $pending_file lists no figure: $line"
-        return ""
+        if {![regexp {^(\S+)\s+(.*)$} $line -> name text] || $name ne $key} continue
+        set match [regexp -inline -- $form $text]
+        if {[llength $match]} { return [lmap figure [lrange $match 1 end] { string map {, ""} $figure }] }
+        puts "check_rules: rule 3, row $key in $pending_file does not begin with its figures: $line"
+        return {}
     }
     puts "check_rules: rule 3, no row $key in $pending_file"
-    return ""
+    return {}
 }
 if {$flow_shapes} { lappend failures "rule 3 (flow class $flow_shapes)" }
 if {$met5_signals} { lappend failures "rule 3 ($met5_signals signal shapes on met5)" }
+set stub_listed [pending_figures rule-3-pin-stubs "^($number) signal shapes and ($number) grid shapes(?:\[ ,;\]|$)"]
+set macro_listed [pending_figures rule-3-macro-metal "^($number)(?:\[ ,;\]|$)"]
 set listed_classes {}
-foreach {class count key} [list stub $stub_shapes rule-3-pin-stubs macro $macro_tracks rule-3-macro-metal] {
-    set listed [pending_figure $key]
+foreach {class count key listed} [list \
+    "stub class signal part" $stub_signal_shapes rule-3-pin-stubs [lindex $stub_listed 0] \
+    "stub class grid part" $stub_grid_shapes rule-3-pin-stubs [lindex $stub_listed 1] \
+    "macro class" $macro_tracks rule-3-macro-metal [lindex $macro_listed 0]] {
     if {$listed eq ""} {
-        lappend failures "rule 3 ($class class $count, no figure in $pending_file)"
+        lappend failures "rule 3 ($class $count, no figure in $pending_file)"
     } elseif {$count > $listed} {
-        lappend failures "rule 3 ($class class $count above the $listed of $key)"
+        lappend failures "rule 3 ($class $count above the $listed of $key)"
     } elseif {$count > 0} {
-        lappend listed_classes $class
-        puts "check_rules: rule 3, $class class $count open, row $key in $pending_file lists $listed"
+        if {[lindex $class 0] ni $listed_classes} { lappend listed_classes [lindex $class 0] }
+        puts "check_rules: rule 3, $class $count open, row $key in $pending_file lists $listed"
+    } else {
+        puts "check_rules: rule 3, $class $count held, row $key in $pending_file lists $listed"
     }
 }
 if {[llength $listed_classes]} {

@@ -88,12 +88,62 @@ the north edge, and they are the ones that the chip's apron buses can use:
      - 47 of 491
      -
 
-Turned by 90 degrees, a macro is 416.54 um wide and 683.1 um tall. Two then
-fit in the core's height, and four columns would cover 1,666.2 um. That
-floorplan was not tried, because its met4 supply bars would run parallel to
-the met5 straps, and the macro places are frozen with the outline.
-Each turned macro would still cover about 90 reserved tracks, so it would
-lower the figures without clearing them.
+Turned macros
+-------------
+
+Turned by 90 degrees (R90, R270 or either mirrored), a macro is 416.54 um
+wide and 683.1 um tall. Two then fit in the core's height (1,366.2 of
+1,490.56 um), and four columns cover 4 x 416.54 = 1,666.16 um of x. The free
+tracks are counted as above, with every macro outline kept 0.45 um clear of
+a free track. With the west column at x = 10.12 um and the others at 617.32,
+1224.52 and 1828.04 um (channels of 190.66, 190.66 and 186.98 um, all on the
+site grid), 131 tracks run free: 3 in the west margin, 42, 42 and 41 in the
+three channels and 3 in the east margin. The other site offsets of the three
+columns east of the first give 128 to 131. Each turned macro spans 90
+reserved tracks there (90 or 91 at other offsets). Its met4 signal pins move
+to its east and west edges, within 1.06 um of the edge, and at these column
+positions none of them comes within 0.45 um of a reserved track.
+
+The turned floorplan fails at the grid. The macro's met4 supply bars, 1.74
+um wide, then run east to west beside the met5 straps, at the same heights
+in every turned orientation. At each end of the macro a vssd1 and a vccd1
+bar lie 3.40 um apart (centre to centre), and a vssd1 bar lies 675.24 um
+from the vccd1 bar at the far end. The grid script draws the met5 straps 1.6
+um wide every 27.2 um, with each VGND strap 13.6 um from the VPWR straps on
+either side (VPWR at y = 10.88 um and VGND at 24.48 um, modulo 27.2 um, in
+the routed DEF). A bar meets a strap only where their centres lie within
+1.67 um, so a vccd1 bar under a VPWR strap and a vssd1 bar under a VGND
+strap must lie 13.6 um apart, modulo 27.2 um, to within 3.34 um. The two
+kinds of pair lie 3.40 and 22.44 um apart modulo 27.2 um, which misses by
+10.2 and 8.84 um. At every y position one supply of each macro would
+therefore stay unconnected. Rule 3 holds met5 to the chip's pitch, and the
+abstract blocks met4 over the whole outline, so no other metal can join the
+bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - upright (frozen floorplan)
+     - turned by 90 degrees (not laid out)
+   * - columns
+     - 3, of 3, 2 and 3 macros
+     - 4, of 2 macros each
+   * - x covered by the macros
+     - 2,049.3 um
+     - 1,666.16 um
+   * - reserved tracks free from the south edge to the north edge
+     - 47 of 491
+     - 131 of 491
+   * - macro class (reserved tracks inside the outlines)
+     - 1,184
+     - 720
+   * - macro met4 pins within 0.45 um of a reserved track
+     - 208, of which 124 are wired
+     - none
+   * - supplies of each macro joined to the met5 straps
+     - both
+     - one at most
 
 Basis of the 1,184 crossings
 ----------------------------
@@ -376,6 +426,37 @@ grid shapes. The class stood at 406 signal shapes at the 124 wired pins on
 that build, and at 397 on the release build (runs/release-1.0.rst), where
 the packed timing delay and the port buffers moved placement a little.
 
+Stub class in two parts
+-----------------------
+
+The rule check used to hold the stub class to its total, so grid shapes
+that came back could pass unseen wherever the signal shapes fell by as
+many. It now reads the row ``rule-3-pin-stubs`` as "397 signal shapes and 0
+grid shapes" and holds each part to its own figure. On the release build's
+routed DEF it prints::
+
+    check_rules: rule 3, stub class signal part 397 open, row rule-3-pin-stubs in signoff/pending lists 397
+    check_rules: rule 3, stub class grid part 0 held, row rule-3-pin-stubs in signoff/pending lists 0
+    check_rules: OPEN rule 3 (stub, macro classes listed in signoff/pending), rules 1 and 2 held
+
+The other lines and the exit status (0) are as before, and the planted
+wire of ``make check-rules-planted`` still fails the check in the flow class
+on the release build. The new target ``make check-rules-planted-via``
+copies the routed DEF and puts one VGND via4 back on the vssd1 bar of
+``u_linebuf.u_l0.u_macro`` at x = 2244.92 to 2246.66 um, which lies on the
+reserved track at x = 2245.26 um. The planted via is a copy of the grid's
+kept via on the macro's other vssd1 bar (``via5_6_1740_1600_1_1_1600_1600``
+at y = 1466.08 um), moved across to the blocked bar. The check then exits 1
+with::
+
+    check_rules: FAIL rule 3 (stub class grid part 1 above the 0 of rule-3-pin-stubs), OPEN rule 3 (stub, macro classes listed in signoff/pending), rules 1 and 2 held
+
+On the same planted DEF, with the row raised to 398 signal shapes as if the
+signal shapes had fallen by one, the check as it was before exited 0 with
+``stub class 398 open``, and the check now exits 1 in the grid part. With
+the row in its old wording the check now exits 1 (``row rule-3-pin-stubs in
+signoff/pending does not begin with its figures``).
+
 How the figures were made
 -------------------------
 
@@ -404,6 +485,14 @@ wrong cell name, on another macro's GDS and on a layer (81/20) that the GDS
 lacks. It repeats the check's count of 208 pins and 1,184 crossings on the
 same DEF.
 
-The turned floorplan and placements off the site grid were not laid out or
-routed. The swept offsets count pins only and say nothing about routing.
-No sign-off ran for this record.
+The planted via ran as::
+
+    make -o build/flow/eco/eco.odb check-rules-planted-via PLANTED_VIA=build/h-findings/planted-via THREADS=4
+
+The turned figures are arithmetic on the kit's abstract (the vccd1 and
+vssd1 met4 port rectangles and the met4 signal pins), on the grid script's
+strap width, pitch and offset, and on the strap positions in the release
+build's routed DEF. The free tracks and crossings follow the rule check's
+own rules. The turned floorplan and placements off the site grid were not
+laid out or routed. The swept offsets count pins only and say nothing about
+routing. No sign-off ran for this record.
