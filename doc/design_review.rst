@@ -6,7 +6,10 @@ cases through it. Each row below is a fault that was shown with its failing
 case, the fix that the specification adopted, and the test or run that covers
 it. Rows R13 to R17 come from a second reading of the plan; rows R18 and R19
 were found while the specification was written, and R20 when the power grid
-changed after the RTL freeze.
+changed after the RTL freeze. Rows R21 to R27 come from the review of the
+release 1.1 change (MOIRE_COUNT as an ECO, eco/README.rst), which was given
+the requirements, the interface, the specification and the plan of the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +195,71 @@ changed after the RTL freeze.
      - The grid stage's check (seen to stop on a build where every bar was
        taken as blocked); sign-off ``grid`` and ``ir``: VGND drop 0.37%
        against 0.24% before (runs/rule-3-srams.rst, runs/release-1.0.rst).
+   * - R21
+     - The derivation copies the registers' data cones only. Where synthesis
+       moved an enable into a fine-grained clock gate, MOIRE_COUNT would copy
+       the running count on every clock and read 0 after every frame; the
+       same gap can hide or invent a change in a gated start register (the
+       read-data flops).
+     - serious
+     - Registers are compared by the value that they take on their next
+       edge, with every clock gate on the way counted in. A changed register
+       keeps its start clock, and the derivation stops where the start gate
+       would hold a register that the new design loads. New registers are
+       clocked through the matching start gate or a copy of the new one.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database against the
+       resynthesized patched RTL; the bench's MOIRE_COUNT reads on the ECO
+       netlist (``gatesim``).
+   * - R22
+     - The plan counts on the score stream's tag (``out_row`` and the pair
+       number). Release 1.0 reads no such tag bit after the classifier, so
+       synthesis removed them; the patched netlist brought back 76 tag
+       registers through the analysis and classifier.
+     - serious
+     - Each lane's hit bit travels with the shrunk and summed pair to the
+       output stage and is counted with ``vout_valid``, so no tag is needed
+       and only output samples count. The ECO adds 52 registers.
+     - Synthesis of the patched RTL (runs/eco-moire-count.rst); bench checks
+       of every frame's count.
+   * - R23
+     - The ECO's placement and routing could break the manufacturability
+       rules: new pin-dense cells legalized without padding, new wires on a
+       reserved met4 track.
+     - moderate
+     - The ECO stage pads the pin-dense masters before legalizing, routes
+       with the release's track obstructions in the database, and runs the
+       rule check on its routed DEF.
+     - The rule check of the ECO stage and of the release 1.1 hand-off.
+   * - R24
+     - No run sets the field's upper bits: bit 21 needs 2,185 lines of hits,
+       and the test frames have 16 lines, so a mutant that shortens the
+       counter survives.
+     - moderate
+     - None in the bench, whose runs must stay within the sign-off's time
+       for all runs. The counter is one adder of uniform bits.
+     - Listed as a weakness (README); the sign-off mutation count shows
+       whether a drawn mutant reaches those bits.
+   * - R25
+     - The reset tests of the plan leave out ``rst_n`` in the cycle of the
+       ``vout_eof`` pair and the one after, ``axi_rst_n`` across a take, both
+       resets together and a read in the first cycle after each release.
+     - minor
+     - The bench's resets run covers them (tb/README.rst).
+     - Bench run ``resets``.
+   * - R26
+     - The plan's frame-boundary argument is wrong: score elements of a
+       frame follow its take, and 66 clocks is when a sof is accepted, not
+       when scores start.
+     - minor
+     - With the hit bits carried to the output, only output pairs count,
+       and the argument is no longer needed. The interface gives the rule.
+     - Bench checks of every frame's count, frames back to back in the
+       ``workload`` run.
+   * - R27
+     - Random simulation can show that two cones differ but not that they
+       are equal; a change seen only on a read of one address could be
+       missed.
+     - minor
+     - The derivation simulates 16,384 random values a leaf; the ID bits
+       (a read of address 0) were found. The equivalence proof is the check.
+     - Sign-off ``equiv`` on the ECO database.

@@ -259,7 +259,7 @@ OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
 =======  ===============  ======  ===========  ======================================================
 offset   name             access  reset        bits
 =======  ===============  ======  ===========  ======================================================
-0x00     ID               R       0x444D5201   block identifier and version
+0x00     ID               R       0x444D5202   block identifier and version (0x444D5201 in release 1.0)
 0x04     CTRL             RW      0            [0] BYPASS, [1] HOLD
 0x08     COMMIT           W       0            [0] write 1 to commit the live registers; reads 0
 0x0C     STATUS           R/W1C   0            sticky error bits, below
@@ -272,13 +272,54 @@ offset   name             access  reset        bits
 0x28     FRAME_COUNT      R       0            [15:0] frames completed since reset, wraps
 0x2C     LINE_COUNT       R       0            [11:0] lines ``H`` of the last frame
 0x30     CONFIG           R       ``W``        [4:0] CLS_WINDOW
+0x34     MOIRE_COUNT      R       0            [21:0] moire samples of the last output frame (added in
+                                               release 1.1)
 =======  ===============  ======  ===========  ======================================================
 
 Reads of CTRL and the thresholds return the live registers, not the
 committed bank or the shadows. FRAME_COUNT and LINE_COUNT are updated when a
 frame's eof is accepted (held frames count too). All registers of the
-``clk`` domain (STATUS, FRAME_COUNT, LINE_COUNT) reset with ``rst_n``; all
-others with ``axi_rst_n``.
+``clk`` domain (STATUS, FRAME_COUNT, LINE_COUNT, MOIRE_COUNT) reset with
+``rst_n``; all others with ``axi_rst_n``.
+
+MOIRE_COUNT
+~~~~~~~~~~~
+
+Added in release 1.1. MOIRE_COUNT gives the number of output samples of the
+last output frame (pairs 16 to 495 of every output row, both lanes) whose
+classifier score, the largest of the lane's three orientation scores, is at
+least 128. Firmware can read a whole frame's figure at any time while the
+next frame is processed.
+
+The count is taken on the ``clk`` edge that ends the cycle in which the
+frame's ``vout_eof`` pair is on the output ports, so the ``vout_eof`` pair's own
+samples are counted. From that edge until the next frame's ``vout_eof`` pair,
+MOIRE_COUNT holds the frame's count. FRAME_COUNT and LINE_COUNT change
+earlier, when the input eof is accepted, so all three describe the same frame
+only from the take of a frame's count until the next frame's input eof.
+
+==================================  =========================================================
+frame or event                      MOIRE_COUNT afterwards
+==================================  =========================================================
+filtered frame                      its count, taken with its ``vout_eof`` pair
+bypass frame                        0, taken with its ``vout_eof`` pair, since a bypass frame
+                                    treats no sample as moire
+held frame                          unchanged: a held frame has no output and no ``vout_eof``
+frame refused (VBLANK_SHORT)        unchanged
+frame of fewer than 8 lines         the count of its output samples whose scores reach 128;
+                                    like the data, the scores of such a frame are not
+                                    specified
+``rst_n`` low, alone or with        0 from the first ``clk`` edge of the reset until the next
+``axi_rst_n``                       ``vout_eof`` pair; a frame that the reset cuts off is
+                                    never counted
+``axi_rst_n`` low, alone            unchanged; video and counting go on, and the first read
+                                    after the release returns the count of the last frame
+                                    output, including one that ended during the reset
+==================================  =========================================================
+
+The field holds the 3,931,200 samples of a frame of 4,095 lines, the most
+that LINE_COUNT reports. Frames of more than 4,093 lines are outside what the
+pipeline's line numbers define, and their counts are not specified.
 
 =====  ==============  ==================================================
 bit    STATUS name     set when
@@ -325,4 +366,12 @@ cycle later                                        next cycle sets the bit again
 ``vin_sof`` during the end-of-frame replay         the replay completes; that frame is ignored (VBLANK_SHORT)
 a request while ``rst_n`` or ``axi_rst_n`` is low  not accepted; see the reset table in the specification
 CTRL.HOLD and CTRL.BYPASS both set                 HOLD wins: the frame is not processed
+a read of MOIRE_COUNT on the ``axi_clk`` edge on     the read returns the previous frame's count; a read on the
+which a frame's count is taken (added in 1.1)      next ``axi_clk`` edge returns the new one. A count taken on a
+                                                   ``clk`` edge between two ``axi_clk`` edges is read on the next
+                                                   ``axi_clk`` edge
+``rst_n`` low in mid-frame (added in 1.1)          the frame is cut off and never counted; MOIRE_COUNT reads 0
+                                                   after the release until the next frame's ``vout_eof`` pair,
+                                                   also where the reset comes in the cycle of the ``vout_eof``
+                                                   pair or just after it
 =================================================  ============================================================

@@ -258,6 +258,14 @@ In a bypass frame ``y = x(m)``, taken from the stored ``x(n-3)``, through a
 delay that equals the filtered path, so that the output timing of bypass and
 filtered frames is the same.
 
+Moire statistic
+~~~~~~~~~~~~~~~
+
+Added in release 1.1. A lane of an output pair is a moire sample when its
+score, the largest of its three orientation scores, is at least 128 (bit 7
+of that score is set). MOIRE_COUNT (doc/interface.rst) counts the moire
+samples of each output frame. In a bypass frame no sample is a moire sample.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
@@ -601,6 +609,11 @@ comparison with the RTL numbered the elements of these unpacked arrays in the
 opposite order to synthesis and paired each register with the wrong one
 (runs/rtl-pairing.rst). The function is unchanged.
 
+Release 1.1 changes the released design by an ECO on its routed database
+(eco/README.rst). Its RTL change (the moire statistic, ``u_moire``, the hit
+bits of ``u_shrink`` and ``u_recon`` and the new ID) stands as a patch in
+eco/, and the committed RTL stays at release 1.0.
+
 Unit interfaces
 ---------------
 
@@ -639,7 +652,10 @@ Arrays are packed as ``[lane][orientation]`` with lane 0 and orientation LH
      - the sb stream of the same column, delayed to the score stream's cycle (``al_`` prefix)
    * - shrunk
      - ``u_shrink`` to ``u_recon``
-     - ``sh_ll2``, ``sh_d1``, ``sh_d2`` of the shrunk details, ``sh_valid``, ``sh_tag``
+     - ``sh_ll2``, ``sh_d1``, ``sh_d2`` of the shrunk details, ``sh_valid``, ``sh_tag``, and from release 1.1 ``sh_hit[1:0]``, the moire sample bit of each lane
+   * - hit (release 1.1)
+     - ``u_recon`` to ``u_moire``
+     - ``vout_hit[1:0]``, the moire sample bits of the pair on the outputs (0 in bypass frames), with ``vout_valid`` and ``vout_eof``
 
 The unit latencies ``ANALYSIS_CYCLES`` (ytap valid to the sb valid that it
 causes), ``CLASSIFIER_CYCLES`` (sb to score), ``SHRINK_CYCLES`` (aligned to
