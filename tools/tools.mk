@@ -22,7 +22,6 @@ MUTANT_EQUIVALENCE = tools/mutant_equiv.sh
 simulate = $(SIMULATOR) sim -f $(1) --top $(2)
 simulate_pinned = $(call simulate,$(1),$(2)) --seed 1 --threads 1
 export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl
-export NET_LAYER_HOOK = tools/hooks/net_layers.tcl
 
 # Line of the synthesis log that gives its cell count and layout estimate
 SYNTHESIS_SUMMARY = FLOW-040|synthesis:
