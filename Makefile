@@ -141,21 +141,26 @@ equiv: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/place/place.v build/equiv $(THREADS)
 
 # Continuous integration
-# The function checks with coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off.
+# The function checks with coverage and mutants of release 1.0 and of the patched sources of release 1.1, the
+# flow through placement with its checks, equivalence and the early sign-off.
 ci: model-check
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+	$(MAKE) eco-model-check
+	signoff run signoff/dmr_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco-function
 	$(MAKE) place check-place check-floorplan check-rules equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/place/place.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
 
 # Four-state check of the control outputs after reset
 KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+# XCHECK_NETLIST names a netlist to check in place of the RTL.
+XCHECK ?= build/xcheck
 xcheck:
-	@mkdir -p build/xcheck
-	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))' > build/xcheck/files.f
-	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v >> build/xcheck/files.f
-	@printf '%s\n' tb/sram_model.sv tests/xcheck/dmr_xcheck_tb.sv >> build/xcheck/files.f
-	@$(call simulate,build/xcheck/files.f,dmr_xcheck_tb) > build/xcheck/xcheck.log 2>&1; status=$$?; grep -E '^xcheck:|ERROR' build/xcheck/xcheck.log; exit $$status
+	@mkdir -p $(XCHECK)
+	@$(if $(XCHECK_NETLIST),printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n%s\n' $(XCHECK_NETLIST),python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))') > $(XCHECK)/files.f
+	@printf -- '-v %s\n' $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v >> $(XCHECK)/files.f
+	@printf '%s\n' tb/sram_model.sv tests/xcheck/dmr_xcheck_tb.sv >> $(XCHECK)/files.f
+	@$(call simulate,$(XCHECK)/files.f,dmr_xcheck_tb) $(if $(XCHECK_NETLIST),+netlist) > $(XCHECK)/xcheck.log 2>&1; status=$$?; grep -E '^xcheck:|ERROR' $(XCHECK)/xcheck.log; exit $$status
 .PHONY: xcheck
 
 # Scan shift test on the routed netlist
@@ -200,9 +205,11 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 # Whole sign-off
 # The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
 # the sign-off command judges it.
+# Release 1.1 follows as the ECO on that database, with its own checks and sign-off.
 signoff: gds views check-floorplan check-scan xcheck
 	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
+	$(MAKE) eco-signoff ECO_RELEASE=$(BUILD)
 .PHONY: signoff
 
 # SRAM derate margins
@@ -403,3 +410,6 @@ survivor-tests:
 	done
 	@echo "survivors: PASS"
 .PHONY: mutant-proofs gate-check unit-check survivor-tests
+
+# Release 1.1
+include eco/eco.mk

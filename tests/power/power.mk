@@ -6,7 +6,8 @@ POWER_JOBS ?= 2
 POWER_WINDOWS := workload bypass hold
 POWER_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 POWER_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-POWER_BENCH := $(wildcard tb/*.sv tb/*.svh) tests/power/dmr_power_tb.sv
+POWER_TB ?= tb
+POWER_BENCH := $(wildcard $(POWER_TB)/*.sv $(POWER_TB)/*.svh) tests/power/dmr_power_tb.sv
 
 # Pick the layout
 # The routed design is taken when the flow has one newer than its placement. The flow's files are only
@@ -41,9 +42,9 @@ power-copy:
 
 # List the gate-level sources
 $(POWER_WORK)/files.f: $(POWER_LAYOUT).v tests/power/power.mk
-	@printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+tb\n' > $@
+	@printf -- '-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+$(POWER_TB)\n' > $@
 	@printf -- '-v %s\n' $(POWER_CELL_MODELS)/primitives.v $(POWER_CELL_MODELS)/sky130_fd_sc_hd.v >> $@
-	@printf '%s\n' tb/sram_model.sv $(POWER_LAYOUT).v tb/dmr_tb.sv tests/power/dmr_power_tb.sv >> $@
+	@printf '%s\n' $(POWER_TB)/sram_model.sv $(POWER_LAYOUT).v $(POWER_TB)/dmr_tb.sv tests/power/dmr_power_tb.sv >> $@
 
 # Time the windows
 # A first run of each bench test without a dump gives the times that the bench prints around its windows.

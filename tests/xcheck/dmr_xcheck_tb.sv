@@ -85,12 +85,18 @@ module dmr_xcheck_tb;
     axi_clk <= ~axi_clk;
   end
 
+  // Leave out the scan outputs of a netlist
+  // After the scan stage each scan output carries the last register of its chain, a data register without a
+  // reset value, so +netlist checks the functional control outputs alone.
+  logic [23:0] scan_checked;
+  assign scan_checked = $test$plusargs("netlist") ? '0 : scan_out;
+
   // Check the control outputs on every clk edge once reset has acted
   always @(negedge clk) begin
     if (checking) begin
       checked++;
       if ($isunknown({vout_valid, vout_sof, vout_eol, vout_eof, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                      s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rresp, scan_out})) begin
+                      s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rresp, scan_checked})) begin
         unknowns++;
         if (unknowns <= 5) begin
           $display("xcheck: unknown control output at time %0t: vout %b%b%b%b axi %b%b%b%b%b", $time,
