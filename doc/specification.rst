@@ -469,6 +469,10 @@ the registers behind it see clock edges during the reset.
      - bypass and timing delay, output stage
      - every active frame
 
+From release 1.1, ``u_moire`` (the MOIRE_COUNT counters) sits behind
+``u_gate_out`` and a gate of its own, which opens for a moire sample, the
+take of a frame's count and the core reset.
+
 A frame is active from the edge that accepts its sof to 64 clocks after its
 last replay step. The input register, the frame control, the register
 shadows and the whole ``axi_clk`` domain are not behind a root gate.

@@ -58,7 +58,11 @@ row R22). The change therefore carries each lane's hit to the output:
   the running count plus the ``vout_eof`` pair's own hits, and the running
   count clears. Both reset synchronously on their own clock edge from the
   core reset, as the other ``clk`` registers that the ``axi_clk`` domain
-  reads do.
+  reads do. Their clock passes a gate of their own (``dmr_clock_gate``,
+  test enable on ``scan_en``) that opens for a hit, the take and the core
+  reset, because the output gate runs in bypass frames too: with plain
+  enables synthesis inferred no gate, and the bypass power of the ECO build
+  rose to 15.3% of full load against the limit of 15%.
 * ``dmr_regs`` gets a 22-bit input, a read-mux entry at index 0x0D and the
   new ID. The read of MOIRE_COUNT is a ``clk`` to ``axi_clk`` path of one
   ``clk`` period, as the reads of FRAME_COUNT and LINE_COUNT are.

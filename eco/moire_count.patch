@@ -1,5 +1,5 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 05:52:30.063576999 +0000
+--- a/design.json	2026-12-23 07:23:57.653731327 +0000
 +++ b/design.json	2026-12-23 05:52:57.408846364 +0000
 @@ -17,6 +17,7 @@
      "rtl/dmr_classifier.sv",
@@ -11,13 +11,14 @@ diff -ruN a/design.json b/design.json
    "inc": [],
 diff -ruN a/rtl/dmr_moire.sv b/rtl/dmr_moire.sv
 --- a/rtl/dmr_moire.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/dmr_moire.sv	2026-12-23 05:58:55.661919453 +0000
-@@ -0,0 +1,42 @@
++++ b/rtl/dmr_moire.sv	2026-12-23 07:23:57.860681404 +0000
+@@ -0,0 +1,56 @@
 +// Moire sample count
 +
 +module dmr_moire (
 +  input  logic        clk,
 +  input  logic        rst_n,
++  input  logic        scan_en,
 +  input  logic        vout_valid,
 +  input  logic        vout_eof,
 +  input  logic [1:0]  vout_hit,
@@ -25,6 +26,8 @@ diff -ruN a/rtl/dmr_moire.sv b/rtl/dmr_moire.sv
 +);
 +
 +  logic        take;
++  logic        count_enable;
++  logic        count_clk;
 +  logic [21:0] next_count;
 +  logic [21:0] running_count;
 +
@@ -32,10 +35,21 @@ diff -ruN a/rtl/dmr_moire.sv b/rtl/dmr_moire.sv
 +  assign take = vout_valid & vout_eof;
 +  assign next_count = running_count + 22'(vout_hit[0]) + 22'(vout_hit[1]);
 +
++  // Gate the counters' clock
++  // The output gate runs in bypass frames too, so the counters get a gate of their own that opens for a hit,
++  // the take and the core reset.
++  assign count_enable = take | (vout_hit != 2'b00) | ~rst_n;
++
++  dmr_clock_gate u_gate (
++    .clk         (clk),
++    .enable      (count_enable),
++    .test_enable (scan_en),
++    .gated_clk   (count_clk)
++  );
++
 +  // Count the frame's moire samples
-+  // Both counts reset on this clock's edge only, since MOIRE_COUNT feeds the axi_clk domain, and both load
-+  // only with an enable, so that synthesis can gate their clocks in bypass frames.
-+  always_ff @(posedge clk) begin
++  // Both counts reset on this clock's edge only, since MOIRE_COUNT feeds the axi_clk domain.
++  always_ff @(posedge count_clk) begin
 +    if (!rst_n) begin
 +      running_count <= '0;
 +    end else if (take) begin
@@ -46,7 +60,7 @@ diff -ruN a/rtl/dmr_moire.sv b/rtl/dmr_moire.sv
 +  end
 +
 +  // Take the count with the frame's last output pair
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge count_clk) begin
 +    if (!rst_n) begin
 +      moire_count <= '0;
 +    end else if (take) begin
@@ -56,7 +70,7 @@ diff -ruN a/rtl/dmr_moire.sv b/rtl/dmr_moire.sv
 +
 +endmodule
 diff -ruN a/rtl/dmr_recon.sv b/rtl/dmr_recon.sv
---- a/rtl/dmr_recon.sv	2026-12-23 05:52:30.057538692 +0000
+--- a/rtl/dmr_recon.sv	2026-12-23 07:23:57.650736830 +0000
 +++ b/rtl/dmr_recon.sv	2026-12-23 05:59:06.026139994 +0000
 @@ -30,6 +30,7 @@
    input  logic [1:0][17:0] sh_ll2,
@@ -110,7 +124,7 @@ diff -ruN a/rtl/dmr_recon.sv b/rtl/dmr_recon.sv
      if (out_pair) begin
        vout_data <= bypass ? timing_x3[TIMING_CYCLES-1] : sum_pixel;
 diff -ruN a/rtl/dmr_regs.sv b/rtl/dmr_regs.sv
---- a/rtl/dmr_regs.sv	2026-12-23 05:52:30.057590058 +0000
+--- a/rtl/dmr_regs.sv	2026-12-23 07:23:57.650879717 +0000
 +++ b/rtl/dmr_regs.sv	2026-12-23 05:52:57.405717455 +0000
 @@ -43,7 +43,8 @@
    input  logic              core_ready,
@@ -142,7 +156,7 @@ diff -ruN a/rtl/dmr_regs.sv b/rtl/dmr_regs.sv
      endcase
    end
 diff -ruN a/rtl/dmr_shrink.sv b/rtl/dmr_shrink.sv
---- a/rtl/dmr_shrink.sv	2026-12-23 05:52:30.057682982 +0000
+--- a/rtl/dmr_shrink.sv	2026-12-23 07:23:57.651079642 +0000
 +++ b/rtl/dmr_shrink.sv	2026-12-23 05:58:55.846044476 +0000
 @@ -18,7 +18,8 @@
    output tag_t sh_tag,
@@ -191,8 +205,8 @@ diff -ruN a/rtl/dmr_shrink.sv b/rtl/dmr_shrink.sv
        sh_d1 <= shrunk1;
        sh_d2 <= shrunk2;
 diff -ruN a/rtl/dmr_top.sv b/rtl/dmr_top.sv
---- a/rtl/dmr_top.sv	2026-12-23 05:52:30.057774724 +0000
-+++ b/rtl/dmr_top.sv	2026-12-23 05:59:06.026719358 +0000
+--- a/rtl/dmr_top.sv	2026-12-23 07:23:57.651231967 +0000
++++ b/rtl/dmr_top.sv	2026-12-23 07:23:57.861252213 +0000
 @@ -87,6 +87,7 @@
    logic [6:0] status;
    logic [15:0] frame_count;
@@ -238,7 +252,7 @@ diff -ruN a/rtl/dmr_top.sv b/rtl/dmr_top.sv
      .ytap_valid (ytap_valid),
      .ytap_tag   (ytap_tag),
      .ytap_x3    (ytap_x3),
-@@ -394,7 +400,18 @@
+@@ -394,7 +400,19 @@
      .vout_data  (vout_data),
      .vout_sof   (vout_sof),
      .vout_eol   (vout_eol),
@@ -251,6 +265,7 @@ diff -ruN a/rtl/dmr_top.sv b/rtl/dmr_top.sv
 +  dmr_moire u_moire (
 +    .clk         (clk_out),
 +    .rst_n       (core_reset_n),
++    .scan_en     (scan_en),
 +    .vout_valid  (vout_valid),
 +    .vout_eof    (vout_eof),
 +    .vout_hit    (vout_hit),
