@@ -244,7 +244,12 @@ HANDOFF_REPORTS := effective.sdc setup.rpt hold.rpt max_skew.rpt min_period.rpt 
 handoff_copy = test -s $(1) && cp $(1) $(2) || { echo "handoff: FAIL missing or empty $(1)"; exit 1; }
 handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/checks/$(2).log 2>&1; status=$$?; \
   grep '^handoff:' $(HANDOFF)/checks/$(2).log; test $$status -eq 0 || { tail -5 $(HANDOFF)/checks/$(2).log; echo "handoff: FAIL $(1) step $(2)"; exit 1; }
-handoff: views
+# make handoff builds the set of the latest release, 1.1, from the ECO build (eco/eco.mk), and make
+# handoff-1.0 the set of release 1.0 from the release build. Both run the recipe below on their own folders.
+handoff: eco-handoff
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-set
+handoff-set: views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan checks)
 	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,$(HANDOFF)/layout/$(TOP).odb)
@@ -320,7 +325,7 @@ handoff: views
 	    done; \
 	  } > manifest.tsv; \
 	  echo "handoff: PASS, $$(grep -vc '^#' manifest.tsv) files, $$(awk -F'\t' '!/^#/ {total += $$2} END {printf "%.1f MB", total / 1e6}' manifest.tsv), commit $$commit, tree $$tree"
-.PHONY: handoff
+.PHONY: handoff handoff-1.0 handoff-set
 
 # Rule check on a planted violation
 # A copy of the routed DEF gets one met4 wire on a reserved track in the datapath. The target passes only

@@ -83,7 +83,7 @@ eco-checks: eco-views
 eco-signoff: eco-checks
 	signoff run signoff/dmr_eco.toml -j $(THREADS) -D build=$(ECO_BUILD) -D release=$(ECO_RELEASE) --out $(ECO_SIGNOFF_OUT)
 eco-handoff: eco-views
-	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF=$(ECO_BUILD)/handoff-set
+	$(ECO_MAKE) handoff-set SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF=$(ECO_BUILD)/handoff-set
 .PHONY: eco-gds eco-views eco-checks eco-signoff eco-handoff
 
 # Reference model checks of the patched model

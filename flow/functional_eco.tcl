@@ -541,8 +541,100 @@ proc route_changed {snapshot extra_nets pass} {
         puts "eco: stopped after global routing"
         exit
     }
+    set changed_boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set frozen [freeze_macro_nets $touched $changed_boxes]
     route_until_clean
+    thaw_macro_nets $frozen
     return [dict size $touched]
+}
+
+# Hold the wires into the macros' pins on reserved tracks while the router works
+# The router reroutes neighbours to clear its violations, and a wire into an SRAM pin on a reserved track
+# that it reroutes can take more pieces of that track. Each such net that the pass does not change, and that
+# runs over no cell that the pass placed, gets its wire detached and its shapes as special wires, which the
+# router keeps clear of; afterwards the special wires go and the wire comes back.
+proc freeze_macro_nets {touched changed_boxes} {
+    global reserved_layer
+    set block [ord::get_db_block]
+    set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bins {}
+    foreach box $changed_boxes {
+        lassign $box x_min y_min x_max y_max
+        for {set bx [expr {($x_min - $margin) / $bin}]} {$bx <= ($x_max + $margin) / $bin} {incr bx} {
+            for {set by [expr {($y_min - $margin) / $bin}]} {$by <= ($y_max + $margin) / $bin} {incr by} {
+                dict lappend bins "$bx $by" [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+            }
+        }
+    }
+    set frozen {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[dict exists $touched [$net getName]]} continue
+        set macro_net 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro_net 1 }
+        }
+        if {!$macro_net} continue
+        set wire [$net getWire]
+        set on_track 0
+        set over_change 0
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set x_min [$shape xMin]
+            set y_min [$shape yMin]
+            set x_max [$shape xMax]
+            set y_max [$shape yMax]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $reserved_layer && [on_reserved_track $x_min $x_max]} { set on_track 1 }
+            for {set bx [expr {$x_min / $bin}]} {$bx <= $x_max / $bin && !$over_change} {incr bx} {
+                for {set by [expr {$y_min / $bin}]} {$by <= $y_max / $bin && !$over_change} {incr by} {
+                    if {![dict exists $bins "$bx $by"]} continue
+                    foreach box [dict get $bins "$bx $by"] {
+                        lassign $box box_x_min box_y_min box_x_max box_y_max
+                        if {$x_max >= $box_x_min && $x_min <= $box_x_max && $y_max >= $box_y_min && $y_min <= $box_y_max} { set over_change 1 }
+                    }
+                }
+            }
+            if {$over_change} break
+        }
+        if {!$on_track || $over_change} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { error "eco: [$net getName] has a via that is no technology via" }
+                set box [$via getBBox]
+                set x [expr {[$shape xMin] - [$box xMin]}]
+                set y [expr {[$shape yMin] - [$box yMin]}]
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend frozen $net $wire $swire
+    }
+    puts "eco: [expr {[llength $frozen] / 3}] macro nets held while routing"
+    return $frozen
+}
+proc thaw_macro_nets {frozen} {
+    foreach {net wire swire} $frozen {
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        $wire attach $net
+    }
 }
 
 # Route in detail until no violation is left
