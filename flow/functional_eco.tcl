@@ -409,6 +409,48 @@ foreach inst $registers {
     [$inst findITerm SCE] connect [nearest_leaf $scan_enable_nets $inst]
 }
 
+# Buffer the outputs of new clock gates
+# A gate drives its registers through clock buffers of at most clock_buffer_loads sinks each, placed among
+# them, since the gate alone leaves their clock slew over the limit.
+set clock_buffer_master sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_loads 24
+set clock_buffers 0
+foreach gate $added {
+    set gclk [$gate findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    set net [$gclk getNet]
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $gclk]
+    if {[llength $sinks] <= 4} continue
+    set sinks [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $sinks]
+    set count [expr {int(ceil(double([llength $sinks]) / $clock_buffer_loads))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set group [lrange $sinks [expr {$index * [llength $sinks] / $count}] [expr {($index + 1) * [llength $sinks] / $count - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign [[$sink getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name eco_clock_buffer_$clock_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer_master] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        incr clock_buffers
+    }
+}
+puts "eco: $clock_buffers clock buffers added behind the new clock gates"
+
 # Stitch the new registers into one chain of their clock domain
 # The chain nearest to them that stays within the limit takes them, each ahead of its nearest member.
 set chain_of {}
