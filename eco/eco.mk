@@ -30,11 +30,24 @@ $(ECO_BUILD)/views/$(SRAM).lib $(ECO_BUILD)/views/$(SRAM).lef: $(ECO_RELEASE)/vi
 	@mkdir -p $(ECO_BUILD)/views
 	cp $(ECO_RELEASE)/views/$(SRAM).lib $(ECO_RELEASE)/views/$(SRAM).lef $(ECO_BUILD)/views/
 
+# Choices of release 1.0's operators
+# Release 1.0's RTL is synthesized again with the release's script, which also records how each operator was
+# built. The netlist must equal release 1.0's, or the record would describe another build.
+ECO_CHOICES := $(ECO_BUILD)/release-synth/choices.txt
+$(ECO_BUILD)/release-synth/inputs.md5: tools/synth.tcl tools/eco_synth.tcl tools/tools.mk constraints/func.sdc $(DESIGN) $(SOURCES) $(ECO_BUILD)/views/$(SRAM).lib $(ECO_BUILD)/views/$(SRAM).lef FORCE
+	$(record_inputs)
+$(ECO_CHOICES): $(ECO_BUILD)/release-synth/inputs.md5 $(ECO_RELEASE)/synth/$(TOP).v
+	ECO_SYNTH_MODE=record ECO_SYNTH_CHOICES=$@.new $(ECO_SYNTHESIZE) $(DESIGN) $(ECO_BUILD)/release-synth $(THREADS) > $(ECO_BUILD)/release-synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/release-synth/synth.log; exit 1)
+	@cmp -s $(ECO_BUILD)/release-synth/$(TOP).v $(ECO_RELEASE)/synth/$(TOP).v || { echo "eco: FAIL the recorded synthesis differs from release 1.0's netlist"; exit 1; }
+	@mv $@.new $@
+	@echo "eco: choices of release 1.0's operators recorded, its netlist rebuilt the same"
+
 # Synthesis of the patched RTL
-$(ECO_BUILD)/synth/inputs.md5: tools/synth.tcl tools/tools.mk constraints/func.sdc $(ECO_SOURCE)/design.json $(ECO_RTL_PATCH) $(SOURCES) $(ECO_BUILD)/views/$(SRAM).lib $(ECO_BUILD)/views/$(SRAM).lef FORCE
+# Its operators are built as release 1.0's where the text is the same.
+$(ECO_BUILD)/synth/inputs.md5: tools/synth.tcl tools/eco_synth.tcl tools/tools.mk constraints/func.sdc $(ECO_SOURCE)/design.json $(ECO_RTL_PATCH) $(SOURCES) $(ECO_BUILD)/views/$(SRAM).lib $(ECO_BUILD)/views/$(SRAM).lef $(ECO_CHOICES) FORCE
 	$(record_inputs)
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.md5
-	$(SYNTHESIZE) $(ECO_SOURCE)/design.json $(ECO_BUILD)/synth $(THREADS) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
+	ECO_SYNTH_MODE=like ECO_SYNTH_CHOICES=$(ECO_CHOICES) $(ECO_SYNTHESIZE) $(ECO_SOURCE)/design.json $(ECO_BUILD)/synth $(THREADS) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
 	@grep -E '$(SYNTHESIS_SUMMARY)' $(ECO_BUILD)/synth/synth.log
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 

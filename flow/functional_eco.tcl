@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+
 # Lock the start cells, so that legalisation moves only new and resized cells
 proc lock_start_cells {} {
     global before
@@ -40,12 +41,13 @@ proc unlock_start_cells {} {
 }
 
 # Repair and legalise with the start cells locked
+# Slew and capacitance keep a margin of 30%: at 20% one new net read 0.78 ns at sign-off against 0.75.
 # The hold margin covers the flow timer's difference from the sign-off's at the fast corner (0.02 ns was
 # seen) and no more, since every path of the start within the margin would get hold buffers too.
 set eco_hold_margin 0.04
 proc repair_locked {} {
     global eco_hold_margin
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 30 -cap_margin 30
     if {[worst_slack -max] < 0} { repair_timing -setup }
     if {[worst_slack -min] < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
     buffer_bare_ports
@@ -265,6 +267,92 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# Keep new cells from under the held SRAM wires
+# The wires of the SRAM nets that reach a reserved track are held while the router works (see below). Where
+# such a wire runs on li1 or met1, or drops a via onto them, a new cell under it can have its pins shut in
+# (a22o_1/B2 was), so the free sites under each of those shapes, with a margin, get placement blockages
+# until the new cells stand. Sites of start cells and macros are left out of them, since the legaliser
+# refuses a fixed cell under a blockage.
+proc is_macro_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+proc held_wire_blockages {occupied} {
+    global reserved_layer
+    set block [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set row_y {}
+    foreach row [$block getRows] { lappend row_y [lindex [$row getOrigin] 1] }
+    set row_y [lsort -integer -unique $row_y]
+    # Occupied x ranges in each row, and the macros' outlines
+    set taken {}
+    set macro_boxes {}
+    foreach inst $occupied {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+    }
+    set blockages {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || ![is_macro_net $net]} continue
+        set on_track 0
+        set low_boxes {}
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set low [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+            } else {
+                set low [[$shape getTechLayer] getName]
+                if {$low eq $reserved_layer && [on_reserved_track [$shape xMin] [$shape xMax]]} { set on_track 1 }
+            }
+            if {$low in {li1 met1}} { lappend low_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+        }
+        if {!$on_track} continue
+        foreach box $low_boxes {
+            lassign $box x_min y_min x_max y_max
+            set x_min [expr {$x_min - $margin}]
+            set x_max [expr {$x_max + $margin}]
+            foreach y $row_y {
+                if {$y + $row_height <= $y_min - $margin || $y >= $y_max + $margin} continue
+                set cuts {}
+                if {[dict exists $taken $y]} {
+                    foreach range [dict get $taken $y] {
+                        if {[lindex $range 1] > $x_min && [lindex $range 0] < $x_max} { lappend cuts $range }
+                    }
+                }
+                foreach macro $macro_boxes {
+                    lassign $macro macro_x_min macro_y_min macro_x_max macro_y_max
+                    if {$macro_y_max > $y && $macro_y_min < $y + $row_height} { lappend cuts [list $macro_x_min $macro_x_max] }
+                }
+                set x $x_min
+                foreach range [lsort -integer -index 0 $cuts] {
+                    lassign $range cut_min cut_max
+                    if {$cut_min > $x} { lappend blockages [odb::dbBlockage_create $block $x $y [expr {min($cut_min, $x_max)}] [expr {$y + $row_height}]] }
+                    set x [expr {max($x, $cut_max)}]
+                    if {$x >= $x_max} break
+                }
+                if {$x < $x_max} { lappend blockages [odb::dbBlockage_create $block $x $y $x_max [expr {$y + $row_height}]] }
+            }
+        }
+    }
+    return $blockages
+}
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { lappend occupied $inst }
+}
+set held_wire_blockages [held_wire_blockages $occupied]
+puts "eco: [llength $held_wire_blockages] placement blockages over free sites under held SRAM wires"
+
 # Spread the new cells among the locked start cells
 # The means alone pile cells of one cone onto a few sites and stretch a chain of them between its far ends.
 lock_start_cells
@@ -356,16 +444,24 @@ set scan_enable_nets [lsort -unique $scan_enable_nets]
 # Leaves that clock port registers take no new sink, so that the port registers keep their clock arrival,
 # and no leaf takes more than leaf_new_loads new sinks, so that every leaf keeps close to its delay.
 set leaf_new_loads 4
+# A register drives a port where its output reaches one through buffers and inverters alone.
 proc drives_port {inst} {
     set q [$inst findITerm Q]
     if {$q eq "NULL" || [$q getNet] eq "NULL"} { return 0 }
-    set net [$q getNet]
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {[regexp {__(buf|clkbuf)_} [[$load getMaster] getName]] && [[$load getFirstOutput] getNet] ne "NULL"
-            && [llength [[[$load getFirstOutput] getNet] getBTerms]]} { return 1 }
+    set nets [list [$q getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[llength [$net getBTerms]]} { return 1 }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv|bufbuf|dlygate|clkdlybuf)} [[$load getMaster] getName]]} continue
+                set output [$load getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+        set nets $next
     }
     return 0
 }
@@ -409,24 +505,36 @@ foreach inst $registers {
     [$inst findITerm SCE] connect [nearest_leaf $scan_enable_nets $inst]
 }
 
-# Buffer the outputs of new clock gates
-# A gate drives its registers through clock buffers of at most clock_buffer_loads sinks each, placed among
-# them, since the gate alone leaves their clock slew over the limit.
-set clock_buffer_master sky130_fd_sc_hd__clkbuf_16
-set clock_buffer_loads 24
-set clock_buffers 0
+# Split the loads of new clock gates among copies of the gate
+# A gate that drives more than clock_gate_loads registers is copied, each copy with the gate's clock, enable
+# and test enable, and drives a group of neighbouring registers from their middle. A gate alone left their
+# clock slew at 1.03 ns, clock buffers behind it put them 1.3 ns after the mean of the tree, and copies for
+# 11 registers each left 166 ps at tt.
+set clock_gate_loads 6
+set gate_copies 0
+# Groups come from halving the registers across the longer side of their box until each holds at most
+# limit.
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex [[$sink getInst] getLocation] 0 }]
+    set ys [lmap sink $sinks { lindex [[$sink getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
 foreach gate $added {
     set gclk [$gate findITerm GCLK]
     if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
     set net [$gclk getNet]
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $gclk]
-    if {[llength $sinks] <= 4} continue
-    set sinks [lsort -command {apply {{a b} {
-        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} $sinks]
-    set count [expr {int(ceil(double([llength $sinks]) / $clock_buffer_loads))}]
+    if {[llength $sinks] <= $clock_gate_loads} continue
+    set groups [split_sinks $sinks $clock_gate_loads]
+    set count [llength $groups]
     for {set index 0} {$index < $count} {incr index} {
-        set group [lrange $sinks [expr {$index * [llength $sinks] / $count}] [expr {($index + 1) * [llength $sinks] / $count - 1}]]
+        set group [lindex $groups $index]
         set sum_x 0
         set sum_y 0
         foreach sink $group {
@@ -434,22 +542,122 @@ foreach gate $added {
             incr sum_x $x
             incr sum_y $y
         }
-        set name eco_clock_buffer_$clock_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer_master] $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        foreach sink $group {
-            $sink disconnect
-            $sink connect $output
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_gclk]
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {$pin eq "GCLK"} {
+                    [$copy findITerm GCLK] connect $output
+                } else {
+                    [$copy findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $output
+            }
+            lappend added $copy
+            incr gate_copies
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend added $buffer
-        incr clock_buffers
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
     }
 }
-puts "eco: $clock_buffers clock buffers added behind the new clock gates"
+puts "eco: $gate_copies copies of new clock gates added, at most $clock_gate_loads registers a gate"
+
+# Relay the clock to new sinks far from their leaf
+# A gate's tree stands among the registers that it clocked in release 1.0, and new registers that their
+# logic pulls elsewhere would hang on the end of a long leaf wire, which broke the clock slew limit at the
+# leaf's own registers (244 ps at tt). Such sinks, farther than eco_relay_reach from every start sink of
+# their leaf, take the clock from a pair of buffers: the first beside the buffer ahead of the leaf's, fed from
+# the net ahead of that one, drives the long wire, and the second, among the sinks, drives them. A single
+# buffer beside the leaf's left 295 ps at the far sinks. Fed two levels up, the pair comes close to the
+# leaf's arrival, and the tree's own nets keep their load.
+set eco_relay_reach 150.0
+set relay_master sky130_fd_sc_hd__clkbuf_16
+set relay_reach [expr {round($eco_relay_reach * [$block getDbUnitsPerMicron])}]
+set relays 0
+proc buffer_input {inst} {
+    if {$inst eq "NULL" || ![regexp {__clkbuf_|__buf_} [[$inst getMaster] getName]]} { return "NULL" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "NULL" }
+    return [$input getNet]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+foreach leaf_name [dict keys $new_loads] {
+    set leaf [$block findNet $leaf_name]
+    set driver [net_driver $leaf]
+    set start_sinks {}
+    set new_sinks {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[lsearch -exact $added [$iterm getInst]] >= 0} { lappend new_sinks $iterm } else { lappend start_sinks $iterm }
+    }
+    if {$driver eq "NULL" || ![llength $start_sinks]} continue
+    set far {}
+    foreach iterm $new_sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest -1
+        foreach sink $start_sinks {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $relay_reach} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set parent [buffer_input $driver]
+    if {$parent eq "NULL"} {
+        puts "eco: [llength $far] new sinks of $leaf_name lie far from it, but its driver is no buffer"
+        continue
+    }
+    set feed $parent
+    set feed_place [$driver getLocation]
+    set grandparent [buffer_input [net_driver $parent]]
+    if {$grandparent ne "NULL"} {
+        set feed $grandparent
+        set feed_place [[net_driver $parent] getLocation]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name eco_clock_relay_$relays
+    set first [odb::dbInst_create $block [[ord::get_db] findMaster $relay_master] ${name}_a]
+    set second [odb::dbInst_create $block [[ord::get_db] findMaster $relay_master] ${name}_b]
+    set trunk [odb::dbNet_create $block ${name}_trunk]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$first findITerm A] connect $feed
+    [$first findITerm X] connect $trunk
+    [$second findITerm A] connect $trunk
+    [$second findITerm X] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $first setLocation {*}$feed_place
+    $second setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    foreach inst [list $first $second] {
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+    }
+    incr relays
+    puts "eco: $name takes [llength $far] new sinks of $leaf_name from [$feed getName]"
+}
+puts "eco: $relays clock relays added"
 
 # Stitch the new registers into one chain of their clock domain
 # The chain nearest to them that stays within the limit takes them, each ahead of its nearest member.
@@ -512,7 +720,9 @@ foreach inst $registers {
     foreach member $members {
         if {[lsearch -exact $registers $member] >= 0} continue
         set position [lsearch -exact $members $member]
-        if {$position > 0 && [regexp $synchronizer_first_stage [[lindex $members [expr {$position - 1}]] getName]]} continue
+        # The chain's first register takes its data from scan_in; a new register there would be a port register.
+        if {$position == 0} continue
+        if {[regexp $synchronizer_first_stage [[lindex $members [expr {$position - 1}]] getName]]} continue
         lassign [$member getLocation] member_x member_y
         set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -590,19 +800,36 @@ proc route_changed {snapshot extra_nets pass} {
         set box [$inst getBBox]
         lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set frozen [freeze_macro_nets $touched $changed_boxes]
-    route_until_clean
-    thaw_macro_nets $frozen
+    lassign [freeze_macro_nets $touched $changed_boxes] frozen over
+    if {[llength $over]} {
+        if {[catch {route_until_clean 1 0} violations]} {
+            puts "eco: the router stopped with held wires over placed cells: $violations"
+            set violations 1
+        }
+        if {$violations} {
+            puts "eco: $violations violations with every macro net held; the [expr {[llength $over] / 3}] over placed cells are let go"
+            thaw_macro_nets $over
+            set over {}
+            route_until_clean 3 1
+        }
+    } else {
+        route_until_clean 3 1
+    }
+    thaw_macro_nets [concat $frozen $over]
     return [dict size $touched]
 }
 
 # Hold the wires into the macros' pins on reserved tracks while the router works
 # The router reroutes neighbours to clear its violations, and a wire into an SRAM pin on a reserved track
 # that it reroutes can take more pieces of that track. Each such net that the pass does not change, and that
-# runs over no cell that the pass placed, gets its wire detached and its shapes as special wires, which the
-# router keeps clear of; afterwards the special wires go and the wire comes back.
+# reaches a reserved track, gets its wire detached and its shapes as special wires, which the
+# router keeps clear of; afterwards the special wires go and the wire comes back. Wires that run over a
+# placed cell on li1 or met1, or drop a via onto them there, are held too, since such a wire left free was
+# rerouted onto more of a reserved track; they may stand in the way of the cell's pins, so if the router
+# cannot clear its violations with them held, they are let go and the router is called again.
 proc freeze_macro_nets {touched changed_boxes} {
     global reserved_layer
+    set access_layers {li1 met1}
     set block [ord::get_db_block]
     set bin [expr {20 * [$block getDbUnitsPerMicron]}]
     set margin [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -616,9 +843,13 @@ proc freeze_macro_nets {touched changed_boxes} {
         }
     }
     set frozen {}
+    set over {}
+    set free {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        if {[dict exists $touched [$net getName]]} continue
+        if {[dict exists $touched [$net getName]]} {
+            continue
+        }
         set macro_net 0
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} { set macro_net 1 }
@@ -636,6 +867,14 @@ proc freeze_macro_nets {touched changed_boxes} {
             set x_max [$shape xMax]
             set y_max [$shape yMax]
             if {![$shape isVia] && [[$shape getTechLayer] getName] eq $reserved_layer && [on_reserved_track $x_min $x_max]} { set on_track 1 }
+            # Only shapes that reach down to li1 or met1 can stand in the way of a new cell's pin access.
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set low [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+            } else {
+                set low [[$shape getTechLayer] getName]
+            }
+            if {$low ni $access_layers} continue
             for {set bx [expr {$x_min / $bin}]} {$bx <= $x_max / $bin && !$over_change} {incr bx} {
                 for {set by [expr {$y_min / $bin}]} {$by <= $y_max / $bin && !$over_change} {incr by} {
                     if {![dict exists $bins "$bx $by"]} continue
@@ -647,7 +886,8 @@ proc freeze_macro_nets {touched changed_boxes} {
             }
             if {$over_change} break
         }
-        if {!$on_track || $over_change} continue
+        if {!$on_track} continue
+        if {$over_change} { lappend free [$net getName] }
         set swire [odb::dbSWire_create $net ROUTED]
         set iterator [odb::dbWireShapeItr]
         set shape [odb::dbShape]
@@ -666,10 +906,14 @@ proc freeze_macro_nets {touched changed_boxes} {
         }
         $wire detach
         $net setSpecial
-        lappend frozen $net $wire $swire
+        if {$over_change} {
+            lappend over $net $wire $swire
+        } else {
+            lappend frozen $net $wire $swire
+        }
     }
-    puts "eco: [expr {[llength $frozen] / 3}] macro nets held while routing"
-    return $frozen
+    puts "eco: [expr {([llength $frozen] + [llength $over]) / 3}] macro nets held while routing; [llength $free] of them run over placed cells: [join $free {, }]"
+    return [list $frozen $over]
 }
 proc thaw_macro_nets {frozen} {
     foreach {net wire swire} $frozen {
@@ -680,20 +924,22 @@ proc thaw_macro_nets {frozen} {
 }
 
 # Route in detail until no violation is left
-# A further call goes on from the wires of the last, so up to three calls are made.
-proc route_until_clean {} {
+# A further call goes on from the wires of the last, up to calls calls. Where must_clear is 0, the violations
+# left are returned.
+proc route_until_clean {calls must_clear} {
     global build signal_layers
     set bottom [lindex [split $signal_layers -] 0]
     set top_layer [lindex [split $signal_layers -] 1]
-    for {set call 1} {$call <= 3} {incr call} {
+    for {set call 1} {$call <= $calls} {incr call} {
         detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
             -output_drc $build/functional/drc.rpt -droute_end_iter 64 -verbose 1
         set report [open $build/functional/drc.rpt]
         set violations [regexp -all {violation type} [read $report]]
         close $report
         puts "eco: detailed routing call $call leaves $violations violations"
-        if {$violations == 0} return
+        if {$violations == 0} { return 0 }
     }
+    if {!$must_clear} { return $violations }
     error "eco: detailed routing left $violations violations"
 }
 
@@ -716,6 +962,29 @@ lock_start_cells
 repair_locked
 incr rerouted [route_changed $snapshot {} 2]
 
+# Repair once more on the wires of the second pass
+# A repair buffer of the second pass can stand far from its driver, whose new wire then breaks the slew
+# limit (0.76 ns against 0.75 on an o22ai_1). Only a pass that changes a cell is routed.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/functional/pass2.spef
+read_spef $build/functional/pass2.spef
+# A pass that adds buffers is extracted and repaired again, up to twice.
+for {set round 1} {$round <= 2} {incr round} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    lock_start_cells
+    repair_locked
+    if {$snapshot eq [cell_snapshot]} {
+        global_route -end_incremental
+        puts "eco: pass 3 round $round changes no cell"
+        break
+    }
+    incr rerouted [route_changed $snapshot {} 3]
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build/functional/pass3.spef
+    read_spef $build/functional/pass3.spef
+}
+
 # Repair the antennas of the rerouted nets
 set cells [llength [$block getInsts]]
 repair_antennas
@@ -726,7 +995,7 @@ if {[llength [$block getInsts]] > $cells} {
     lock_start_cells
     detailed_placement
     unlock_start_cells
-    route_changed $snapshot {} 3
+    route_changed $snapshot {} 4
 }
 # Route again the nets that reach onto a reserved track
 # The router may take a reserved track where the flow's blockage stops short of a macro for the macro's own
@@ -768,24 +1037,30 @@ proc reserved_track_intruders {} {
     }
     return $intruders
 }
+# The blockages of every round stay until the last, so that a net that moves to another piece of track is
+# kept off both.
 set intruders [reserved_track_intruders]
-for {set round 1} {[llength $intruders] && $round <= 3} {incr round} {
-    set names [lmap {net boxes} $intruders { $net getName }]
-    puts "eco: [llength $names] nets reach onto a reserved track: [join $names { }]"
-    set layer [[ord::get_db_tech] findLayer $reserved_layer]
-    set blockages {}
+set blockages {}
+set layer [[ord::get_db_tech] findLayer $reserved_layer]
+set scale [$block getDbUnitsPerMicron]
+for {set round 1} {[llength $intruders] && $round <= 4} {incr round} {
+    set names {}
     foreach {net boxes} $intruders {
+        set places [lmap box $boxes { format (%.2f,%.2f) [expr {double([lindex $box 0]) / $scale}] [expr {double([lindex $box 1]) / $scale}] }]
+        lappend names [$net getName]
+        puts "eco: [$net getName] reaches onto a reserved track at [join $places { }] um"
         foreach box $boxes {
             lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
         }
     }
     set snapshot [cell_snapshot]
     global_route -start_incremental
-    route_changed $snapshot $names [expr {3 + $round}]
-    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    route_changed $snapshot $names [expr {4 + $round}]
     set intruders [reserved_track_intruders]
 }
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 if {[llength $intruders]} { error "eco: [expr {[llength $intruders] / 2}] nets still reach onto a reserved track" }
+foreach blockage $held_wire_blockages { odb::dbBlockage_destroy $blockage }
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -20,3 +20,24 @@ dmr,setup_slack_ns,0.407852
 dmr,synth_cells,22381
 dmr,timed_endpoints,46684
 dmr,wire_length_um,1.92938e+06
+dmr-eco,bench_idle_bypass_end_ns,279334
+dmr-eco,bench_idle_bypass_start_ns,1133.4
+dmr-eco,bench_idle_end_ns,697062
+dmr-eco,bench_idle_hold_start_ns,280187
+dmr-eco,bench_latency_clocks,22
+dmr-eco,bench_sustained_msps,147.7
+dmr-eco,bench_workload_end_ns,418008
+dmr-eco,bench_workload_start_ns,1133.4
+dmr-eco,cell_area_um2,466273
+dmr-eco,core_area_um2,3.33572e+06
+dmr-eco,die_area_um2,3.41503e+06
+dmr-eco,excepted_endpoints,12
+dmr-eco,exceptions,6
+dmr-eco,hold_slack_ns,0.079992
+dmr-eco,max_delays_ns,4.4
+dmr-eco,period_ns,13.333
+dmr-eco,power_mw,92.4035
+dmr-eco,setup_slack_ns,0.40784
+dmr-eco,synth_cells,22598
+dmr-eco,timed_endpoints,46924
+dmr-eco,wire_length_um,1.96249e+06

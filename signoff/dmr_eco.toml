@@ -27,7 +27,7 @@ keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = [
     # New registers, and the clock gate and buffers of u_moire, which join the clock tree
     "u_moire.*", "u_recon.sum_hit*", "u_recon.vout_hit*", "u_shrink.product_hit*", "u_shrink.sh_hit*",
-    "eco_u_moire_u_gate_u_cell", "eco_clock_buffer_*",
+    "eco_u_moire_u_gate_u_cell", "eco_u_moire_u_gate_u_cell_*", "eco_clock_relay_*",
     # Start cells removed: the read-data multiplexer of u_regs and its buffers, which drive nothing after the change
     "load_slew8934", "load_slew8957", "load_slew8970", "load_slew8980", "load_slew8985", "load_slew8986", "load_slew8987", "load_slew9004",
     "load_slew9013", "load_slew9025", "rebuffer2591", "rebuffer2708", "rebuffer2709", "rebuffer2828", "rebuffer2829", "rebuffer2834",
@@ -43,14 +43,15 @@ except = [
     "u_regs._0558_", "u_regs._0563_", "u_regs._0565_", "u_regs._0571_", "u_regs._0573_", "u_regs._0574_", "u_regs._0576_", "u_regs._0577_",
     "u_regs._0578_", "u_regs._0579_", "u_regs._0580_", "u_regs._0581_", "u_regs._0582_", "u_regs._0583_", "u_regs._0584_", "u_regs._0585_",
 ]
-reason = "The new registers (u_moire and the hit registers of u_recon and u_shrink) join the clock tree at its leaves, those of u_moire through their own clock gate and two clock buffers. The listed start cells are the read-data multiplexer of u_regs and the repair buffers on its nets, which the new multiplexer replaces and which drive nothing after the change, so the ECO removes them."
+reason = "The new registers (u_moire and the hit registers of u_recon and u_shrink) join the clock tree at its leaves, those of u_moire through their own clock gate and its copies, and new registers far from their leaf through a clock relay beside the leaf's buffer. The listed start cells are the read-data multiplexer of u_regs and the repair buffers on its nets, which the new multiplexer replaces and which drive nothing after the change, so the ECO removes them."
 
 # Budget of the change
-# The patch holds 297 cells; repair of the new nets adds buffers. 500 cells are 2.2% of the 22,389 that
-# synthesis gave release 1.0.
+# The patch holds 276 cells; repair of the new nets adds buffers, and the counter's clock adds copies of its
+# gate and a relay pair. 550 cells are 2.5% of the 22,381 that synthesis gave release 1.0. The budget was 500
+# until the clock of the counter needed its gate copies and relays (runs/eco-moire-count.rst).
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 550
 
 [[goal]]
 figure = "cells_resized"
