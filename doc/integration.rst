@@ -5,14 +5,36 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
-block needs from the chip. Every figure names the run that made it. Figures
-from the release run are marked (release-1.0); its record is
-runs/release-1.0.rst.
+block needs from the chip, for release 1.1. Every figure names the run that
+made it. Figures from the release run are marked (release-1.1); its record
+is runs/release-1.1.rst, and runs/release-1.0.rst holds release 1.0's.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one register more, made as an ECO on
+release 1.0's routed database (runs/eco-moire-count.rst):
+
+- ``ID`` (0x00) reads 0x444D5202; release 1.0 reads 0x444D5201.
+- ``MOIRE_COUNT`` (0x34, read only, bits 21:0) gives the number of output
+  samples of the last completed output frame whose classifier score is at
+  least 128. It is taken with the frame's ``vout_eof`` pair, reads 0 after
+  a bypassed frame, keeps its value over a held frame and over an
+  ``axi_rst_n`` reset alone, and clears with ``rst_n`` (doc/interface.rst,
+  section MOIRE_COUNT).
+
+The outline, the pins and their positions, the power grid and feed points,
+the constraints and the reserved tracks are those of release 1.0, and so
+are the abstract's pins and the timing views' arcs. What changed in the
+views is listed with each figure below: the clock insertion delays, the
+scan chain that took the new registers, and the static drop. Take every
+view from the release 1.1 set (``make handoff``, ``build/eco/handoff-set``);
+``make handoff-1.0`` builds release 1.0's.
 
 Views
 -----
 
-``make handoff`` builds the whole set under ``build/flow/handoff-set`` from a
+``make handoff`` builds the whole set under ``build/eco/handoff-set`` from a
 build that ``make signoff`` has judged, reads every view back, and writes
 ``manifest.tsv`` with the commit and the SHA-256 of each file. The set's own
 README.rst repeats this table.
