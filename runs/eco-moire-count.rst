@@ -12,24 +12,26 @@ Deriving the change
 -------------------
 
 The patched RTL was synthesized with the release's synthesis script
-(``make eco-synth``): 22,628 cells against release 1.0's 22,389, with 7,764
-registers against 7,712. eco/derive_patch.py then simulated the start
-database's netlist (30,290 cells, scan and repair included, ``scan_en`` held
-low) and the new netlist on 16,384 random values a leaf, seeded by each
-leaf's name::
+(``make eco-synth``), its operators built as in release 1.0: release 1.0's RTL
+was synthesized again with the same script, which recorded how each operator
+was built and gave a netlist equal to release 1.0's (``cmp``), and the patched
+RTL's synthesis followed that record (tools/eco_synth.tcl). It gave 22,606
+cells against release 1.0's 22,381, with 7,764 registers against 7,712.
+eco/derive_patch.py then simulated the start database's netlist (30,290
+cells, scan and repair included, ``scan_en`` held low) and the new netlist on
+16,384 random values a leaf, seeded by each leaf's name::
 
-    derive: start netlist 30290 cells, changed RTL 22628 cells
+    derive: start netlist 30290 cells, changed RTL 22606 cells
     derive: 7712 registers compared, 22 changed, 52 new
 
 The 22 changed registers are ``u_regs.s_axi_rdata[21:0]``: bits 21 to 0 take
-MOIRE_COUNT at index 0x0D, and bits 1 and 0 also the new ID. In the new
-netlist they lost their fine-grained clock gate (the read data is muxed on
-the handshake instead), so the comparison counts each register's clock
-gates into the value that it takes; every changed register keeps its start
+MOIRE_COUNT at index 0x0D, and bits 1 and 0 also the new ID.
+The comparison counts each register's clock gates into the value that it
+takes (design review, row R21); every changed register keeps its start
 gate, which already holds it whenever the new design holds it. The 52 new
 registers are ``u_moire.running_count`` and ``moire_count`` (44),
 ``u_shrink.product_hit`` and ``sh_hit``, and ``u_recon.sum_hit`` and
-``vout_hit``. Their fan-in cones were copied from the new netlist (245 logic
+``vout_hit``. Their fan-in cones were copied from the new netlist (224 logic
 cells) and every net whose values equal a start net's was taken from the
 start instead.
 
@@ -44,21 +46,86 @@ The change in the layout
 ------------------------
 
 flow/functional_eco.tcl (``make eco-functional``) read the release
-database, added the 297 cells (the 52 registers as their scan twins),
-reconnected the 22 data pins and removed the start logic that then drove
-nothing: the old read-data multiplexer of ``u_regs`` (79 cells) and the
-repair buffers on its nets (51). The new cells were placed at the mean of the
+database, added the 276 cells of the patch (the 52 registers as their scan
+twins), reconnected the 22 data pins and removed the start logic that then
+drove nothing: the old read-data multiplexer of ``u_regs`` and the repair
+buffers on its nets, 104 cells. Before the new cells were placed, the free
+sites under the li1 and met1 wires of the 119 SRAM nets that reach a reserved
+track got 2,487 placement blockages, so that no new cell stands where a held
+wire would shut in its pins. The new cells were placed at the mean of the
 pins they join, spread by an incremental global placement among the locked
-start cells and legalized with the rule-2 padding; 36 that fell into the band
+start cells and legalized with the rule-2 padding; 30 that fell into the band
 of the register port's pins at the south edge were lifted out of it first.
+
 Each new register's clock pin joined the nearest leaf of its gate's tree
 (``u_gate_out`` for ``u_moire`` and ``vout_hit``, ``u_gate_rec`` and
-``u_gate_shr`` for the others) that clocks no port register, at most four new
-sinks a leaf, over 15 leaves. The 52 registers went into the chain of
-``scan_out[18]``, each ahead of its nearest member, which made that chain 378
-registers long (the others keep 326).
+``u_gate_shr`` for the others) that clocks no register reaching a port
+through buffers or inverters, at most four new sinks a leaf, over 4 leaves.
+The ``u_moire`` clock gate was copied 7 times, one gate for each 6 of its 44
+registers, each at the middle of its group. The 10 new sinks of
+``u_gate_out``'s leaf 8, which lie 800 um south of that tree among the
+register port's logic, take the clock from a relay pair: the first buffer
+stands beside the buffer two levels up and is fed from the net ahead of it,
+the second stands among the sinks. The 52 registers went into the chain of
+``scan_out[18]``, each ahead of its nearest member but never at a chain's
+head, which made that chain 378 registers long (the others keep 326).
 
-FIGURES
+Repair of slew, capacitance (both with 30% margins) and hold (margin
+0.04 ns) ran with the start cells locked after placement, after the first
+route on its extracted wires, and twice more on the wires of the passes
+before. Each route pass destroyed the wires of the nets whose cells changed
+and held the SRAM nets' wires as special wires; one net that the router put
+on a reserved track was routed again twice with those pieces blocked.
+
+Against the start database, as sign-off's ``frozen`` and ``goals`` count
+them: 498 cells added, 104 removed, none resized and none moved, and 1,471
+nets whose wiring differs (the ECO routed 937 again; the rest are nets whose
+pins or neighbours changed). The rule check of the routed DEF stayed at 397
+stub shapes and 1,184 macro crossings.
+
+Before and after
+----------------
+
+Both columns are sign-off figures, of signoff/dmr.toml on the release 1.0
+build and of signoff/dmr_eco.toml on the ECO, from the runs of runs/signoff.csv.
+Power and IR rest on the SRAM's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO (release 1.1)
+   * - setup slack, func, ss
+     - +0.408 ns
+     - +0.408 ns
+   * - hold slack, ff
+     - +0.092 ns
+     - +0.080 ns
+   * - setup slack, scan shift, ss
+     - +14.917 ns
+     - +14.864 ns
+   * - clock skew, ss; port skew
+     - 0.612 ns; 0.454 ns
+     - 1.067 ns; 0.901 ns (the ``u_moire`` registers behind their gates)
+   * - worst clock-pin slew, tt
+     - 132 ps
+     - 139 ps
+   * - cells placed; cell area
+     - 30,282; 462,728 um2
+     - 30,680; 466,273 um2
+   * - wire length
+     - 1,929,380 um
+     - 1,962,492 um
+   * - power at the workload (estimate)
+     - 92.14 mW (clock 14.55 mW)
+     - 92.40 mW (clock 14.73 mW)
+   * - idle power, bypass and hold (``make idle-power``)
+     - 14.2%, 4.0%
+     - 14.4%, 4.1%
+   * - static IR drop, VPWR and VGND (estimate)
+     - 0.25%, 0.37%
+     - 0.26%, 0.37%
 
 What failed on the way
 ----------------------
@@ -156,3 +223,19 @@ change that the next run made.
        stopped
      - dropped; new sinks far from their leaf take the clock from a relay
        buffer beside the leaf's buffer, fed from the net ahead of it
+   * - relay beside the leaf's buffer, gate copies of 11 registers
+     - sign-off FAIL only in clocks: 295 ps at tt at the far end of the
+       relay's 800 um wire; slew 0.78 ns on a repair buffer's new net
+     - a relay pair, the first beside the buffer ahead of the leaf's and
+       fed two levels up, the second among the sinks; repair margins of
+       30% and a repair pass on the wires of the pass before, repeated
+   * - relay pair, gate copies of 11 registers
+     - sign-off FAIL only in clocks: 166 ps at tt at the ``u_moire``
+       registers (the copies' outputs 0.17 to 0.19 ns); cells added 498
+     - tried: the registers moved halfway to their group's middle, which
+       gave 173 ps and 514 cells; kept: one gate for each 6 registers, and
+       the cell budget raised from 500 to 550
+   * - one gate for each 6 registers
+     - SIGNOFF PASS, 31 checks, 498 cells added; recorded in
+       runs/signoff.csv
+     - none
