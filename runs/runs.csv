@@ -18,3 +18,7 @@ port-buffers-1,2026-12-23,fd91386,sign-off,0.777,0.00,0.110,0,0,464159,"SIGNOFF 
 port-buffers-3,2026-12-23,bbe5cb6,sign-off,0.408,0.00,0.092,0,0,462728,"bare ports buffered again after each repair: SIGNOFF PASS, 30 checks, recorded; stub class 397; idle bypass 14.2%, hold 4.0%"
 release-1.0,2026-12-23,dcd5946,sign-off,0.408,0.00,0.092,69,0,462728,"clean clone: make signoff SIGNOFF PASS in 31 checks, signoff --release PASS with nothing open; overflow is the incremental global route after repair, detailed route ended at 0 violations; rule 3 stub 397 and macro 1,184 open; idle bypass 14.2%, hold 4.0%; IR 0.25%/0.37%; hand-off set 110 files"
 mutant-survivors,2026-12-23,9ad6f25,function,,,,,,,"proofs of survivors 4 and 15 ended without an answer (exit 2) at up to 1,800 s; make survivor-tests shows all three with internal checks (827 valid edges out of step, 546 log conversions off, analysis gate open)"
+eco-stubs,2026-12-23,a5fa0f6,ECO route,,,,,0,,"rule check FAIL: stub class 404 then 402 against 397, SRAM wires over new cells rerouted; held wires and placement blockages decided"
+eco-equiv,2026-12-23,a5fa0f6,sign-off,,,,,0,,"SIGNOFF FAIL: equiv 152 registers undecided (multipliers), clocks (u_moire 1.3 ns late, slew 244 ps); four times the time-outs gave the same; operator choices of release 1.0 decided"
+eco-relay,2026-12-23,816cf6e,sign-off,0.408,0.00,0.080,0,0,466273,"ECO SIGNOFF PASS, 31 checks, recorded; 498 cells added, 104 removed; gate copies of 6 registers and a clock relay pair"
+release-1.1,2026-12-23,cb37a2d,sign-off,0.408,0.00,0.080,0,0,466273,"clean clone: make signoff SIGNOFF PASS for dmr (31 checks) and dmr-eco (32 checks); hand-off set 110 files; rule 3 stub 397 and macro 1,184 open; idle bypass 14.4%, hold 4.1%"
