@@ -51,6 +51,9 @@ tree clean``.
 Not run
 -------
 
-``make sram-derate``, ``make mutant-proofs`` and ``make picture`` were not
-run on release 1.1; doc/layout.png shows release 1.0. CI (``bash .ci/run``
+``make sram-derate`` and ``make mutant-proofs`` were not run on release
+1.1. ``make picture BUILD=build/eco STAGE=functional FINAL_STAGE=functional``
+ran after the release on this build and drew doc/layout.png and
+doc/channel.png from the ECO database (11 access wires of 11 nets on reserved
+tracks in the channel window). CI (``bash .ci/run``
 with an empty HOME) passed on a clean clone of cb37a2d in a separate run.
