@@ -17,6 +17,7 @@
     "rtl/dmr_classifier.sv",
     "rtl/dmr_shrink.sv",
     "rtl/dmr_recon.sv",
+    "rtl/dmr_moire.sv",
     "rtl/dmr_top.sv"
   ],
   "inc": [],

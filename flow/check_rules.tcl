@@ -249,12 +249,12 @@ foreach x [reserved_tracks] {
 }
 puts "check_rules: rule 3, $clear of $tracks reserved tracks clear of the macros from the south edge to the north edge"
 
-# Hold the stub and macro classes to their rows in signoff/pending
+# Hold the stub and macro classes to their rows in the list of open items
 # The macro row gives its figure as the first number after the key. The stub row begins with
 # "N signal shapes and N grid shapes", and each part is held to its own figure, so that grid shapes that come
 # back fail even where fewer signal shapes keep the class total down. A missing or unreadable row fails, so
 # that the check never passes a class that nothing lists.
-set pending_file signoff/pending
+set pending_file tb/pending
 set number {[0-9]{1,3}(?:,[0-9]{3})+|[0-9]+}
 proc pending_figures {key form} {
     global pending_file
@@ -307,7 +307,7 @@ if {[lsearch -glob $failures {rule 3 *}] >= 0} {
 }
 
 # Report the verdict
-# Only the classes listed in signoff/pending may stay open, and any other violation gives a nonzero exit status.
+# Only the classes listed in tb/pending may stay open, and any other violation gives a nonzero exit status.
 set held {}
 foreach rule {1 2 3} {
     if {[lsearch -glob [concat $failures $open] "rule $rule *"] < 0} { lappend held $rule }

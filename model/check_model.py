@@ -29,6 +29,15 @@ OTHER_ERROR_MAX = {4: 64, 8: 32, 12: 32, 16: 32}
 
 CHECK_SET = "t1"
 
+# Shares of a region's samples that MOIRE_COUNT takes in, implied by the score bounds above
+# A beat's mean of at least 192 with no score above 255 puts at least (192 - 127) / 128 of its samples
+# at 128 or more; a 95th percentile of at most 48 in each of three orientations leaves at most 15%.
+BEAT_COUNTED_MIN = (BEAT_SCORE_MIN - 127) / 128
+OTHER_COUNTED_MAX = 3 * 0.05
+
+# A frame of this many lines at the highest score wraps the 22-bit count
+WRAP_LINES = 4370
+
 
 class Failure(Exception):
     pass
@@ -222,12 +231,50 @@ def check_case_files(cases, fault):
     return f"{count} expected output files match"
 
 
+def check_moire_count(cases, fault):
+    """MOIRE_COUNT agrees with the score bounds, counts 0 in bypass and wraps at 2^22."""
+    lowest_beat, highest_other = 1.0, 0.0
+    for window in model.WINDOWS:
+        counts = []
+        for name, frame, regions in [(name, frame, []) for name, frame in random_frames()] + list(cases):
+            _, signals = model.run_frame(frame, window=window, signals=True, fault=fault)
+            counted = model.moire_samples(signals)
+            count = model.moire_count(frame, window=window, signals=signals)
+            samples = frame.shape[0] * model.OUT_COLUMNS
+            require(0 <= count <= samples, f"{name}, CLS_WINDOW {window}: count {count} outside 0 to {samples}")
+            require(model.moire_count(frame, bypass=True, window=window) == 0,
+                    f"{name}, CLS_WINDOW {window}: bypass counts moire samples")
+            counts.append(f"{name} {count}")
+            for region in regions:
+                share = region_view(counted, region).mean()
+                if region.kind == "moire":
+                    lowest_beat = min(lowest_beat, share)
+                    require(share >= BEAT_COUNTED_MIN, f"CLS_WINDOW {window}, {region.name}: {share:.2f} of the"
+                            f" samples counted, below {BEAT_COUNTED_MIN:.2f}")
+                else:
+                    highest_other = max(highest_other, share)
+                    require(share <= OTHER_COUNTED_MAX, f"CLS_WINDOW {window}, {region.name}: {share:.2f} of the"
+                            f" samples counted, above {OTHER_COUNTED_MAX:.2f}")
+        print(f"  CLS_WINDOW {window}: " + ", ".join(counts))
+
+    # Wrap the count with a frame of scores at 255
+    score = np.full((WRAP_LINES, model.COLUMNS), 255, dtype=np.int16)
+    signals = {"score": [model.Plane(score, np.ones(model.COLUMNS, dtype=bool))] * 3}
+    wrapped = model.moire_count(None, signals=signals)
+    expected = WRAP_LINES * model.OUT_COLUMNS - (1 << model.MOIRE_COUNT_BITS)
+    require(wrapped == expected, f"{WRAP_LINES} lines at score 255 count {wrapped}, expected {expected}")
+    print(f"  {WRAP_LINES} lines at score 255: count {wrapped} after the wrap at 2^{model.MOIRE_COUNT_BITS}")
+    return (f"lowest beat share counted {lowest_beat:.2f} (bound {BEAT_COUNTED_MIN:.2f}), highest texture or edge"
+            f" share {highest_other:.2f} (bound {OTHER_COUNTED_MAX:.2f})")
+
+
 CHECKS = (
     ("transparency", check_transparency),
     ("identities and mirroring", check_identities),
     ("classifier separation", check_classifier),
     ("shrinkage", check_shrinkage),
     ("test case files", check_case_files),
+    ("moire count", check_moire_count),
 )
 
 

@@ -30,6 +30,7 @@ module dmr_recon
   input  logic [1:0][17:0] sh_ll2,
   input  logic [1:0][2:0][13:0] sh_d1,
   input  logic [1:0][2:0][17:0] sh_d2,
+  input  logic [1:0] sh_hit,
 
   // Line-buffer taps
   input  logic ytap_valid,
@@ -41,7 +42,8 @@ module dmr_recon
   output logic [19:0] vout_data,
   output logic vout_sof,
   output logic vout_eol,
-  output logic vout_eof
+  output logic vout_eof,
+  output logic [1:0] vout_hit
 );
 
   localparam int LOOKAHEAD = CLS_WINDOW / 4;
@@ -65,6 +67,7 @@ module dmr_recon
   logic sum_valid;
   tag_t sum_tag;
   logic [1:0][9:0] sum_pixel;
+  logic [1:0] sum_hit;
 
   // Output flags of a pair
   typedef struct packed {
@@ -178,6 +181,7 @@ module dmr_recon
     if (sh_valid) begin
       sum_tag <= sh_tag;
       sum_pixel <= pixel;
+      sum_hit <= sh_hit;
     end
   end
 
@@ -256,6 +260,16 @@ module dmr_recon
       vout_sof <= out_pair && out_flags.sof;
       vout_eol <= out_pair && out_flags.eol;
       vout_eof <= out_pair && out_flags.eof;
+    end
+  end
+
+  // Mark the moire samples of the output pair
+  // A bypass frame treats no sample as moire, and its sum register holds the last filtered frame's values.
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      vout_hit <= 2'b00;
+    end else begin
+      vout_hit <= (out_pair && !bypass) ? sum_hit : 2'b00;
     end
   end
 

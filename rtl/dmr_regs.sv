@@ -43,7 +43,8 @@ module dmr_regs #(
   input  logic              core_ready,
   input  logic [6:0]        status,
   input  logic [15:0]       frame_count,
-  input  logic [11:0]       line_count
+  input  logic [11:0]       line_count,
+  input  logic [21:0]       moire_count
 );
 
   // Register offsets, as word indices
@@ -60,8 +61,9 @@ module dmr_regs #(
   localparam logic [5:0] FRAME_COUNT_INDEX = 6'h0A;
   localparam logic [5:0] LINE_COUNT_INDEX = 6'h0B;
   localparam logic [5:0] CONFIG_INDEX = 6'h0C;
+  localparam logic [5:0] MOIRE_COUNT_INDEX = 6'h0D;
 
-  localparam logic [31:0] BLOCK_ID = 32'h444D_5201;
+  localparam logic [31:0] BLOCK_ID = 32'h444D_5202;
   localparam logic [4:0] WINDOW_SIZE = 5'(CLS_WINDOW);
 
   logic              port_open;
@@ -214,6 +216,7 @@ module dmr_regs #(
       FRAME_COUNT_INDEX: read_value[15:0] = frame_count;
       LINE_COUNT_INDEX: read_value[11:0] = line_count;
       CONFIG_INDEX: read_value[4:0] = WINDOW_SIZE;
+      MOIRE_COUNT_INDEX: read_value[21:0] = moire_count;
       default: read_value = '0;
     endcase
   end

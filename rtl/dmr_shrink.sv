@@ -18,7 +18,8 @@ module dmr_shrink
   output tag_t sh_tag,
   output logic [1:0][17:0] sh_ll2,
   output logic [1:0][2:0][13:0] sh_d1,
-  output logic [1:0][2:0][17:0] sh_d2
+  output logic [1:0][2:0][17:0] sh_d2,
+  output logic [1:0] sh_hit
 );
 
   logic product_valid;
@@ -34,6 +35,8 @@ module dmr_shrink
   logic [1:0][2:0][18:0] reduced2;
   logic [1:0][2:0][13:0] shrunk1;
   logic [1:0][2:0][17:0] shrunk2;
+  logic [1:0] lane_hit;
+  logic [1:0] product_hit;
 
   // Count the stages
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,10 +59,18 @@ module dmr_shrink
     end
   end
 
+  // Mark the lanes whose largest score is at least 128
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_hit[lane] = cls_score[lane][0][7] | cls_score[lane][1][7] | cls_score[lane][2][7];
+    end
+  end
+
   // Register the amounts and the details
   always_ff @(posedge clk) begin
     if (cls_valid) begin
       product_tag <= cls_tag;
+      product_hit <= lane_hit;
       product_ll2 <= al_ll2;
       product_d1 <= al_d1;
       product_d2 <= al_d2;
@@ -99,6 +110,7 @@ module dmr_shrink
   always_ff @(posedge clk) begin
     if (product_valid) begin
       sh_tag <= product_tag;
+      sh_hit <= product_hit;
       sh_ll2 <= product_ll2;
       sh_d1 <= shrunk1;
       sh_d2 <= shrunk2;

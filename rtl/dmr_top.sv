@@ -87,6 +87,7 @@ module dmr_top
   logic [6:0] status;
   logic [15:0] frame_count;
   logic [11:0] line_count;
+  logic [21:0] moire_count;
   logic bypass;
   logic filter_en;
   logic [1:0][2:0][11:0] threshold;
@@ -140,6 +141,8 @@ module dmr_top
   logic [1:0][17:0] sh_ll2;
   logic [1:0][2:0][13:0] sh_d1;
   logic [1:0][2:0][17:0] sh_d2;
+  logic [1:0] sh_hit;
+  logic [1:0] vout_hit;
 
   // Synchronize the resets
   dmr_reset_sync u_rst_sync (
@@ -240,7 +243,8 @@ module dmr_top
     .core_ready          (core_ready),
     .status              (status),
     .frame_count         (frame_count),
-    .line_count          (line_count)
+    .line_count          (line_count),
+    .moire_count         (moire_count)
   );
 
   // Control the frames
@@ -361,7 +365,8 @@ module dmr_top
     .sh_tag    (sh_tag),
     .sh_ll2    (sh_ll2),
     .sh_d1     (sh_d1),
-    .sh_d2     (sh_d2)
+    .sh_d2     (sh_d2),
+    .sh_hit    (sh_hit)
   );
 
   // Reconstruct and send the output
@@ -387,6 +392,7 @@ module dmr_top
     .sh_ll2     (sh_ll2),
     .sh_d1      (sh_d1),
     .sh_d2      (sh_d2),
+    .sh_hit     (sh_hit),
     .ytap_valid (ytap_valid),
     .ytap_tag   (ytap_tag),
     .ytap_x3    (ytap_x3),
@@ -394,7 +400,19 @@ module dmr_top
     .vout_data  (vout_data),
     .vout_sof   (vout_sof),
     .vout_eol   (vout_eol),
-    .vout_eof   (vout_eof)
+    .vout_eof   (vout_eof),
+    .vout_hit   (vout_hit)
+  );
+
+  // Count the moire samples of each frame
+  dmr_moire u_moire (
+    .clk         (clk_out),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .vout_valid  (vout_valid),
+    .vout_eof    (vout_eof),
+    .vout_hit    (vout_hit),
+    .moire_count (moire_count)
   );
 
   // Tie off the scan outputs until the scan stage rewires them
