@@ -6,8 +6,6 @@ SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
-# The ECO's synthesis: the same script, which records its operators' choices or follows recorded ones
-ECO_SYNTHESIZE = $(SYNTHESIS_TOOL) tools/eco_synth.tcl
 LAYOUT = $(LAYOUT_TOOL) -exit
 
 # Hooks that the layout scripts source where the layout tool has commands of its own
