@@ -3,6 +3,7 @@
 include tools/tools.mk
 include model/model.mk
 include tests/power/power.mk
+include tests/moire/moire.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -48,10 +49,10 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.md5
 synth: $(BUILD)/synth/$(TOP).v
 
 # Floorplan
-$(BUILD)/floorplan/inputs.md5: flow/floorplan.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/synth/$(TOP).v $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM).lib FORCE
+$(BUILD)/floorplan/inputs.md5: flow/floorplan.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc doc/pins.csv $(BUILD)/synth/$(TOP).v $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM).lib FORCE
 	$(record_inputs)
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.md5
-	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan/floorplan.log; exit 1)
+	PIN_TABLE=doc/pins.csv $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan/floorplan.log; exit 1)
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 # Scan flip-flops
@@ -141,12 +142,11 @@ equiv: $(BUILD)/place/place.odb
 	$(EQUIVALENCE) $(BUILD)/place/place.v build/equiv $(THREADS)
 
 # Continuous integration
-# The function checks with coverage and mutants of release 1.0 and of the patched sources of release 1.1, the
-# flow through placement with its checks, equivalence and the early sign-off.
+# The function checks with coverage and mutants, the counter test, the flow through placement with its
+# checks, equivalence and the early sign-off.
 ci: model-check
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
-	$(MAKE) eco-model-check
-	signoff run signoff/dmr_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco-function
+	$(MAKE) moire-check moire-check-mutant
 	$(MAKE) place check-place check-floorplan check-rules equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/place/place.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
@@ -205,11 +205,9 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 # Whole sign-off
 # The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
 # the sign-off command judges it.
-# Release 1.1 follows as the ECO on that database, with its own checks and sign-off.
-signoff: gds views check-floorplan check-scan xcheck
+signoff: gds views check-floorplan check-pins check-scan xcheck
 	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
-	$(MAKE) eco-signoff ECO_RELEASE=$(BUILD)
 .PHONY: signoff
 
 # SRAM derate margins
@@ -244,12 +242,7 @@ HANDOFF_REPORTS := effective.sdc setup.rpt hold.rpt max_skew.rpt min_period.rpt 
 handoff_copy = test -s $(1) && cp $(1) $(2) || { echo "handoff: FAIL missing or empty $(1)"; exit 1; }
 handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/checks/$(2).log 2>&1; status=$$?; \
   grep '^handoff:' $(HANDOFF)/checks/$(2).log; test $$status -eq 0 || { tail -5 $(HANDOFF)/checks/$(2).log; echo "handoff: FAIL $(1) step $(2)"; exit 1; }
-# make handoff builds the set of the latest release, 1.1, from the ECO build (eco/eco.mk), and make
-# handoff-1.0 the set of release 1.0 from the release build. Both run the recipe below on their own folders.
-handoff: eco-handoff
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff-set
-handoff-set: views
+handoff: views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan checks)
 	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,$(HANDOFF)/layout/$(TOP).odb)
@@ -325,7 +318,7 @@ handoff-set: views
 	    done; \
 	  } > manifest.tsv; \
 	  echo "handoff: PASS, $$(grep -vc '^#' manifest.tsv) files, $$(awk -F'\t' '!/^#/ {total += $$2} END {printf "%.1f MB", total / 1e6}' manifest.tsv), commit $$commit, tree $$tree"
-.PHONY: handoff handoff-1.0 handoff-set
+.PHONY: handoff
 
 # Rule check on a planted violation
 # A copy of the routed DEF gets one met4 wire on a reserved track in the datapath. The target passes only
@@ -360,6 +353,32 @@ check-rules-planted-via: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	    echo "check_rules: planted via missed, exit status $$status"; exit 1; \
 	  fi
 .PHONY: check-rules-planted-via
+
+# Pin table check
+# The routed design must keep the outline and signal pins of doc/pins.csv, so that it stays a drop-in
+# replacement of the last release. The table gives no outline, so the frozen die size is given here.
+PIN_DIE_UM ?= 2258.14 1512.32
+check-pins: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	CHECK_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def PIN_TABLE=doc/pins.csv PIN_DIE_UM="$(PIN_DIE_UM)" $(LAYOUT) flow/check_pins.tcl | grep check_pins
+.PHONY: check-pins
+
+# A copy of the routed DEF gets one signal pin moved by one track along its edge. The target passes only
+# if the pin check then fails with that pin's centre as its one difference.
+PLANTED_PIN ?= $(BUILD)/planted-pin
+MOVED_PIN := s_axi_rdata[0]
+check-pins-planted: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@mkdir -p $(PLANTED_PIN)
+	@PLANT_PIN='$(MOVED_PIN)' PLANT_SOURCE=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def PLANT_DEF=$(PLANTED_PIN)/planted.def $(LAYOUT) flow/plant_pin.tcl > $(PLANTED_PIN)/plant.log 2>&1 || { tail -20 $(PLANTED_PIN)/plant.log; exit 1; }
+	@grep plant_pin: $(PLANTED_PIN)/plant.log
+	@CHECK_DEF=$(PLANTED_PIN)/planted.def PIN_TABLE=doc/pins.csv PIN_DIE_UM="$(PIN_DIE_UM)" $(LAYOUT) flow/check_pins.tcl > $(PLANTED_PIN)/pins.log 2>&1; status=$$?; \
+	  grep check_pins: $(PLANTED_PIN)/pins.log; \
+	  if [ $$status -ne 0 ] && grep -qF 'check_pins: FAIL $(MOVED_PIN) centre ' $(PLANTED_PIN)/pins.log && \
+	    grep -qx 'check_pins: FAIL 1 difference from doc/pins.csv' $(PLANTED_PIN)/pins.log; then \
+	    echo "check_pins: moved pin $(MOVED_PIN) found, exit status $$status"; \
+	  else \
+	    echo "check_pins: moved pin $(MOVED_PIN) missed, exit status $$status"; exit 1; \
+	  fi
+.PHONY: check-pins-planted
 
 # Mutant proofs
 # The two survivors of the mutation check that no port shows are proved equal to the RTL from reset. The
@@ -415,6 +434,3 @@ survivor-tests:
 	done
 	@echo "survivors: PASS"
 .PHONY: mutant-proofs gate-check unit-check survivor-tests
-
-# Release 1.1
-include eco/eco.mk

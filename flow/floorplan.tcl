@@ -249,22 +249,33 @@ foreach clock_port {clk axi_clk} {
 }
 
 # Place the other pins
-# Video enters on the west edge beside the west macro and leaves on the east edge; the register port, scan
-# and resets come up the two southern channels.
-set west_low [expr {$south_y + $macro_height + $macro_halo}]
-set west_high [expr {$middle_y - $macro_halo}]
-set east_low [expr {$middle_y + $macro_height + $macro_halo}]
-set east_high [expr {$north_y - $macro_halo}]
-proc port_names {args} { return [lmap port [get_ports $args] { get_name $port }] }
-set south_west_mouth [dict get $clock_x clk]
-set south_east_mouth [dict get $clock_x axi_clk]
-set_io_pin_constraint -pin_names [port_names vin_*] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [port_names vout_*] -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names [port_names rst_n scan_*] \
-    -region bottom:[expr {$south_west_mouth - 120}]-[expr {$south_west_mouth + 120}]
-set_io_pin_constraint -pin_names [port_names axi_rst_n s_axi_*] \
-    -region bottom:[expr {$south_east_mouth - 120}]-[expr {$south_east_mouth + 120}]
-place_pins -hor_layers met3 -ver_layers met2
+# The block replaces release 1.1 in place, so every signal pin takes the layer and centre that the released
+# pin table gives. Each shape reaches from the die edge to twice its centre's distance from it, at the
+# width that the release used on its layer.
+set pin_width {met2 0.14 met3 0.30 met4 0.60}
+set pin_table [open $::env(PIN_TABLE)]
+set pins_placed 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+    if {[llength [split $line ,]] != 6} { error "floorplan: unparsed pin table line '$line'" }
+    lassign [split $line ,] name direction edge layer x y
+    if {[$block findBTerm $name] eq "NULL"} { error "floorplan: the pin table names $name, which the netlist lacks" }
+    set width [dict get $pin_width $layer]
+    switch $edge {
+        west - east { set size [list [expr {2.0 * min($x, $die_width - $x)}] $width] }
+        south - north { set size [list $width [expr {2.0 * min($y, $die_height - $y)}]] }
+        default { error "floorplan: pin $name on edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr pins_placed
+}
+close $pin_table
+set signal_ports 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$pins_placed != $signal_ports} { error "floorplan: the pin table places $pins_placed of $signal_ports signal pins" }
+puts "floorplan: $pins_placed pins placed as in $::env(PIN_TABLE)"
 
 # Report the floorplan
 set free [expr {$core_width * $core_height}]

@@ -16,3 +16,8 @@ gds = "$build/gds/dmr_top.gds"
 [[rebuilt]]
 committed = "signoff/dmr.power.toml"
 built = "$build/pdn/power_sources.toml"
+
+# Power of the workload, at most release 1.1's sign-off figure of 92.40 mW
+[[goal]]
+figure = "power_mw"
+max = 92.40
