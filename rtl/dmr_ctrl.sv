@@ -8,6 +8,7 @@ module dmr_ctrl
   // Frame control resets at once, the registers that feed the axi_clk domain on the next edge.
   input  logic              reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic              scan_en,
 
   // Video input
   input  logic              vin_valid,
@@ -127,6 +128,37 @@ module dmr_ctrl
   logic [6:0]        clear_pulse;
   logic              open_next;
   logic              open_filtered_next;
+  logic              shadow_load;
+  logic              clk_shadow;
+  logic              clk_step;
+  logic              clk_count;
+
+  // Gate the clocks of the shadows, the step and the frame counters
+  // These groups load at a sof, with a step or at a frame's end, so each stands behind a gate of its own and
+  // draws no clock in hold frames and blanking. Every register keeps its own enable, so the gates change no
+  // function. Each gate is open while the core reset is low, for the counters' synchronous reset.
+  assign shadow_load = start & load_request;
+
+  dmr_clock_gate u_gate_shadow (
+    .clk         (clk),
+    .enable      (shadow_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_shadow)
+  );
+
+  dmr_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (issue | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_step)
+  );
+
+  dmr_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (frame_end | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
 
   // Register the video inputs
   always_ff @(posedge clk or negedge reset_n) begin
@@ -143,8 +175,12 @@ module dmr_ctrl
     end
   end
 
+  // Load the data of valid pairs only
+  // A pair's data is read only when its valid bit is set, so the register holds in blanking and hold frames.
   always_ff @(posedge clk) begin
-    in_data <= vin_data;
+    if (vin_valid) begin
+      in_data <= vin_data;
+    end
   end
 
   // Pick the settings of a starting frame
@@ -331,9 +367,15 @@ module dmr_ctrl
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       step_valid <= 1'b0;
-      step_tag <= '0;
     end else begin
       step_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk_step or negedge reset_n) begin
+    if (!reset_n) begin
+      step_tag <= '0;
+    end else begin
       if (issue) begin
         step_tag.pair <= pair_now;
         step_tag.ll1_top <= (line_now == 12'd1);
@@ -347,7 +389,7 @@ module dmr_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_step) begin
     if (issue) begin
       step_data <= issue_virtual ? '0 : in_data;
     end
@@ -369,12 +411,12 @@ module dmr_ctrl
   end
 
   // Load the shadows at an armed sof
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk_shadow or negedge reset_n) begin
     if (!reset_n) begin
       bypass <= 1'b0;
       shadow_hold <= 1'b0;
       threshold <= '0;
-    end else if (start && load_request) begin
+    end else if (shadow_load) begin
       bypass <= committed_bypass;
       shadow_hold <= committed_hold;
       threshold <= committed_threshold;
@@ -391,17 +433,21 @@ module dmr_ctrl
     if (!reset_n) begin
       clear_seen <= '0;
       status <= '0;
-      frame_count <= '0;
-      line_count <= '0;
       core_ready <= 1'b0;
     end else begin
       clear_seen <= clear_request;
       status <= (status & ~clear_pulse) | event_flags;
       core_ready <= 1'b1;
-      if (frame_end) begin
-        frame_count <= frame_count + 16'd1;
-        line_count <= lines_in_frame;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_count) begin
+    if (!reset_n) begin
+      frame_count <= '0;
+      line_count <= '0;
+    end else if (frame_end) begin
+      frame_count <= frame_count + 16'd1;
+      line_count <= lines_in_frame;
     end
   end
 

@@ -8,6 +8,7 @@ module dmr_regs #(
   // The handshake resets at once, the registers that feed the clk domain on the next edge.
   input  logic              axi_reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic              scan_en,
 
   // AXI4-Lite slave
   // Address bits 1:0, data bits 31:12 and their strobes are ignored by every register.
@@ -86,6 +87,9 @@ module dmr_regs #(
   logic              live_bypass;
   logic              live_hold;
   logic [1:0][2:0][11:0] live_threshold;
+  logic              commit_now;
+  logic              clk_live;
+  logic              clk_commit;
 
   // Accept nothing while either domain is in reset
   // core_ready is launched on a clk edge between axi_clk edges, so its path to the ready pins is the tightest of the port.
@@ -104,6 +108,26 @@ module dmr_regs #(
   assign write_index = address_held ? held_address : s_axi_awaddr[7:2];
   assign write_data = data_held ? held_data : s_axi_wdata[11:0];
   assign write_strobe = data_held ? held_strobe : s_axi_wstrb[1:0];
+
+  // Gate the clocks of the live and committed registers
+  // Both banks load only on a write, so they draw no clock while the port is idle. Every register keeps its
+  // own enable, so the gates change no function. Each gate is open while this domain's reset is low, for the
+  // banks' synchronous reset.
+  assign commit_now = write_now & (write_index == COMMIT_INDEX) & write_strobe[0] & write_data[0];
+
+  dmr_clock_gate u_gate_live (
+    .clk         (axi_clk),
+    .enable      (write_now | ~axi_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_live)
+  );
+
+  dmr_clock_gate u_gate_commit (
+    .clk         (axi_clk),
+    .enable      (commit_now | ~axi_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_commit)
+  );
 
   // Hold an address or data that arrives first
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
@@ -141,7 +165,7 @@ module dmr_regs #(
   assign s_axi_bresp = 2'b00;
 
   // Write the live registers
-  always_ff @(posedge axi_clk) begin
+  always_ff @(posedge clk_live) begin
     if (!axi_reset_n) begin
       live_bypass <= 1'b0;
       live_hold <= 1'b0;
@@ -168,13 +192,13 @@ module dmr_regs #(
 
   // Commit the live registers and toggle the flag
   // The bank and the flag feed the clk domain, so they reset on this clock's edge only.
-  always_ff @(posedge axi_clk) begin
+  always_ff @(posedge clk_commit) begin
     if (!axi_reset_n) begin
       committed_bypass <= 1'b0;
       committed_hold <= 1'b0;
       committed_threshold <= '0;
       commit_toggle <= 1'b0;
-    end else if (write_now && write_index == COMMIT_INDEX && write_strobe[0] && write_data[0]) begin
+    end else if (commit_now) begin
       committed_bypass <= live_bypass;
       committed_hold <= live_hold;
       committed_threshold <= live_threshold;

@@ -217,6 +217,7 @@ module dmr_top
   ) u_regs (
     .axi_clk             (axi_clk),
     .axi_reset_n         (register_reset_n),
+    .scan_en             (scan_en),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
     .s_axi_awaddr        (s_axi_awaddr),
@@ -251,6 +252,7 @@ module dmr_top
   dmr_ctrl u_ctrl (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .vin_valid           (vin_valid),
     .vin_data            (vin_data),
     .vin_sof             (vin_sof),
