@@ -90,13 +90,21 @@ $(POWER_WINDOWS:%=$(POWER_WORK)/%/dump.vcd): $(POWER_WORK)/%/dump.vcd: $(POWER_W
 
 # Take the power of each window
 # The power step writes a copy of the dump with the pins declared, which is removed whatever the outcome.
-$(POWER_WINDOWS:%=$(POWER_WORK)/%/power.json): $(POWER_WORK)/%/power.json: $(POWER_WORK)/%/dump.vcd $(POWER_LAYOUT).odb tests/power/power.tcl constraints/func.sdc flow/settings.tcl
-	@rm -f $(dir $@)power.json $(dir $@)macros.json $(dir $@)annotation.rpt
+$(POWER_WINDOWS:%=$(POWER_WORK)/%/power.json): $(POWER_WORK)/%/power.json: $(POWER_WORK)/%/dump.vcd $(POWER_LAYOUT).odb tests/power/power.tcl constraints/func.sdc flow/settings.tcl \
+  tests/power/breakdown.tcl flow/rules.tcl
+	@rm -f $(dir $@)power.json $(dir $@)macros.json $(dir $@)annotation.rpt $(dir $@)breakdown.tsv
 	@BUILD=$(POWER_FLOW) POWER_WINDOW=$* POWER_LAYOUT=$(POWER_LAYOUT).odb POWER_VCD=$< POWER_REPORTS=$(dir $@) \
 	  $(LAYOUT) tests/power/power.tcl > $(dir $@)power.log 2>&1; status=$$?; \
 	  rm -f $(dir $@)pins.vcd; \
 	  test $$status -eq 0 || { tail -20 $(dir $@)power.log; echo "power: FAIL the power of $*"; exit 1; }
-	@grep '^power:' $(dir $@)power.log
+	@grep -E '^(power|breakdown):' $(dir $@)power.log
+
+# Print the breakdowns side by side
+.PHONY: power-breakdown
+power-breakdown:
+	@test -d $(POWER_WORK) || { echo "breakdown: FAIL no power reports in $(POWER_WORK)"; exit 1; }
+	@tclsh tests/power/breakdown_table.tcl $(POWER_WORK) > $(POWER_WORK)/breakdown.txt; status=$$?; \
+	  cat $(POWER_WORK)/breakdown.txt; exit $$status
 
 # Drop the dumps once their power is taken
 .INTERMEDIATE: $(POWER_WINDOWS:%=$(POWER_WORK)/%/dump.vcd)

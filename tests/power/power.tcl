@@ -110,3 +110,6 @@ puts "power: [llength $macros] macros"
 report_power -format json -digits 4 > $reports/power.json
 report_power -instances $macros -format json -digits 4 > $reports/macros.json
 puts "power: $window reports in $reports"
+
+# Break the power down
+source tests/power/breakdown.tcl
