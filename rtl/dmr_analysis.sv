@@ -5,6 +5,7 @@ module dmr_analysis
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic filter_en,
   input  logic ytap_valid,
   input  tag_t ytap_tag,
   input  logic [19:0] ytap_x0,
@@ -28,6 +29,18 @@ module dmr_analysis
 );
 
   logic detail_valid;
+  logic [19:0] tap_x0;
+  logic [19:0] tap_x1;
+  logic [19:0] tap_x2;
+  logic [19:0] tap_x3;
+
+  // Hold the moving taps still in bypass frames
+  // The unit's clock stops in bypass frames, but the Y cascade still moves x(n) to x(n-3), which would
+  // toggle the vertical filters' adders and the buffers in front of them. x(n-4) stops with its macro.
+  assign tap_x0 = ytap_x0 & {20{filter_en}};
+  assign tap_x1 = ytap_x1 & {20{filter_en}};
+  assign tap_x2 = ytap_x2 & {20{filter_en}};
+  assign tap_x3 = ytap_x3 & {20{filter_en}};
 
   // Filter level 1 and the live LL1 row
   dmr_level1 u_level1 (
@@ -35,10 +48,10 @@ module dmr_analysis
     .rst_n        (rst_n),
     .ytap_valid   (ytap_valid),
     .ytap_tag     (ytap_tag),
-    .ytap_x0      (ytap_x0),
-    .ytap_x1      (ytap_x1),
-    .ytap_x2      (ytap_x2),
-    .ytap_x3      (ytap_x3),
+    .ytap_x0      (tap_x0),
+    .ytap_x1      (tap_x1),
+    .ytap_x2      (tap_x2),
+    .ytap_x3      (tap_x3),
     .ytap_x4      (ytap_x4),
     .ll1_valid    (ll1_valid),
     .ll1_tag      (ll1_tag),

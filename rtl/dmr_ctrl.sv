@@ -132,6 +132,10 @@ module dmr_ctrl
   logic              clk_shadow;
   logic              clk_step;
   logic              clk_count;
+  logic              position_load;
+  logic              status_load;
+  logic              clk_position;
+  logic              clk_status;
 
   // Gate the clocks of the shadows, the step and the frame counters
   // These groups load at a sof, with a step or at a frame's end, so each stands behind a gate of its own and
@@ -158,6 +162,26 @@ module dmr_ctrl
     .enable      (frame_end | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_count)
+  );
+
+  // Gate the clocks of the line position and the status
+  // The line count and the measured period change only at a line's first or last pair, and the status and
+  // the clear edges only on an event or a clear, so neither needs the clock in between.
+  assign position_load = start | ((accept | issue) & (last_pair | (pair_now == '0)));
+  assign status_load = (event_flags != '0) | (clear_request != clear_seen);
+
+  dmr_clock_gate u_gate_position (
+    .clk         (clk),
+    .enable      (position_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_position)
+  );
+
+  dmr_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_status)
   );
 
   // Register the video inputs
@@ -326,21 +350,27 @@ module dmr_ctrl
     if (!reset_n) begin
       state <= WAIT;
       pair <= '0;
-      line <= '0;
       replay_line <= '0;
-      period <= DEFAULT_PERIOD;
       drain <= '0;
       drain_filtered <= 1'b0;
       frame_filtered <= 1'b0;
     end else begin
       state <= state_next;
       pair <= pair_next;
-      line <= line_next;
       replay_line <= replay_line_next;
-      period <= period_next;
       drain <= drain_next;
       drain_filtered <= drain_filtered_next;
       frame_filtered <= frame_filtered_next;
+    end
+  end
+
+  always_ff @(posedge clk_position or negedge reset_n) begin
+    if (!reset_n) begin
+      line <= '0;
+      period <= DEFAULT_PERIOD;
+    end else begin
+      line <= line_next;
+      period <= period_next;
     end
   end
 
@@ -431,13 +461,19 @@ module dmr_ctrl
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_status) begin
+    if (!reset_n) begin
       clear_seen <= '0;
       status <= '0;
-      core_ready <= 1'b0;
     end else begin
       clear_seen <= clear_request;
       status <= (status & ~clear_pulse) | event_flags;
-      core_ready <= 1'b1;
     end
   end
 

@@ -8,6 +8,7 @@ module dmr_recon
   input  logic clk_rec,
   input  logic clk_out,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic bypass,
 
   // Subband stream
@@ -46,9 +47,30 @@ module dmr_recon
   output logic [1:0] vout_hit
 );
 
+  // Bits needed for a count of values
+  function automatic int bits_for(input int count);
+    int bits;
+    bits = 0;
+    for (int i = 0; i < 31; i++) begin
+      if ((1 << i) < count) begin
+        bits = i + 1;
+      end
+    end
+    return bits;
+  endfunction
+
   localparam int LOOKAHEAD = CLS_WINDOW / 4;
   localparam int TIMING_STEPS = 2 + LOOKAHEAD;
   localparam int TIMING_CYCLES = ANALYSIS_CYCLES + CLASSIFIER_CYCLES + SHRINK_CYCLES + RECON_CYCLES;
+
+  // Ring depths
+  // A subband sample is read CLASSIFIER_CYCLES clocks after the LOOKAHEAD-th write that follows its own, with
+  // at most one write in each of those clocks, so at most LOOKAHEAD + CLASSIFIER_CYCLES samples are held at
+  // once. The timing ring holds TIMING_STEPS + TIMING_CYCLES by the same count.
+  localparam int ALIGN_DEPTH = LOOKAHEAD + CLASSIFIER_CYCLES;
+  localparam int ALIGN_BITS = bits_for(ALIGN_DEPTH);
+  localparam int TIMING_DEPTH = TIMING_STEPS + TIMING_CYCLES;
+  localparam int TIMING_BITS = bits_for(TIMING_DEPTH);
 
   typedef struct packed {
     logic [1:0][17:0] ll2;
@@ -57,10 +79,12 @@ module dmr_recon
   } subbands_t;
 
   tag_t align_tag_line [LOOKAHEAD];
-  subbands_t align_line [LOOKAHEAD];
   logic [CLASSIFIER_CYCLES-1:0] align_valid;
   tag_t align_tag [CLASSIFIER_CYCLES];
-  subbands_t align_stage [CLASSIFIER_CYCLES];
+  subbands_t align_ring [ALIGN_DEPTH];
+  logic [ALIGN_BITS-1:0] align_write;
+  logic [ALIGN_BITS-1:0] align_read;
+  subbands_t aligned;
 
   logic signed [21:0] total [2];
   logic [1:0][9:0] pixel;
@@ -79,15 +103,17 @@ module dmr_recon
 
   flags_t ytap_flags;
   flags_t sum_flags;
-  flags_t timing_flag_line [TIMING_STEPS];
-  logic [19:0] timing_line [TIMING_STEPS];
   logic [TIMING_CYCLES-1:0] timing_valid;
-  flags_t timing_flags [TIMING_CYCLES];
-  logic [19:0] timing_x3 [TIMING_CYCLES];
+  flags_t timing_flag_ring [TIMING_DEPTH];
+  logic [19:0] timing_ring [TIMING_DEPTH];
+  logic [TIMING_BITS-1:0] timing_write;
+  logic [TIMING_BITS-1:0] timing_read;
+  logic [19:0] delayed_x3;
+  flags_t delayed_flags;
   flags_t out_flags;
   logic out_pair;
 
-  // Shift subbands by the lookahead
+  // Shift the tags by the lookahead
   // The tag line is reset so that stale tags never match the score stream's after a reset.
   always_ff @(posedge clk_rec or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,15 +124,6 @@ module dmr_recon
       align_tag_line[0] <= sb_tag;
       for (int i = 1; i < LOOKAHEAD; i++) begin
         align_tag_line[i] <= align_tag_line[i-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_rec) begin
-    if (sb_valid) begin
-      align_line[0] <= {sb_ll2, sb_d1, sb_d2};
-      for (int i = 1; i < LOOKAHEAD; i++) begin
-        align_line[i] <= align_line[i-1];
       end
     end
   end
@@ -128,21 +145,85 @@ module dmr_recon
   always_ff @(posedge clk_rec) begin
     if (sb_valid) begin
       align_tag[0] <= align_tag_line[LOOKAHEAD-1];
-      align_stage[0] <= align_line[LOOKAHEAD-1];
     end
     for (int i = 1; i < CLASSIFIER_CYCLES; i++) begin
       if (align_valid[i-1]) begin
         align_tag[i] <= align_tag[i-1];
-        align_stage[i] <= align_stage[i-1];
       end
     end
   end
 
+  // Hold the subbands in a ring
+  // The read pointer starts the lookahead behind the write pointer. The first reads after a reset then fall
+  // on entries from before it, as the shift register's did, and their sums meet flags that the reset flag
+  // line has cleared, so no output takes them.
+  always_ff @(posedge clk_rec or negedge rst_n) begin
+    if (!rst_n) begin
+      align_write <= '0;
+      align_read <= ALIGN_BITS'(ALIGN_DEPTH - LOOKAHEAD);
+    end else begin
+      if (sb_valid) begin
+        align_write <= (align_write == ALIGN_BITS'(ALIGN_DEPTH - 1)) ? '0 : align_write + 1'b1;
+      end
+      if (al_valid) begin
+        align_read <= (align_read == ALIGN_BITS'(ALIGN_DEPTH - 1)) ? '0 : align_read + 1'b1;
+      end
+    end
+  end
+
+  // Write one entry a sample
+  // Each entry stands behind a clock gate of its own, so that only the entry being written draws a clock
+  // edge. The gate is the entry's only write enable, which lets the entry take plain flip-flops in place of
+  // ones with an enable multiplexer.
+  for (genvar entry = 0; entry < ALIGN_DEPTH; entry++) begin : g_align_entry
+    logic entry_write;
+    logic entry_clk;
+    subbands_t entry_data;
+
+    assign entry_write = sb_valid && align_write == ALIGN_BITS'(entry);
+
+    dmr_clock_gate u_gate (
+      .clk         (clk_rec),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {sb_ll2, sb_d1, sb_d2};
+    end
+
+    assign align_ring[entry] = entry_data;
+  end
+
+  // Read the sample that leaves
+  // The pointer never passes the last entry. The zero default only keeps the read of a larger value defined.
+  always_comb begin
+    aligned = '0;
+    for (int i = 0; i < ALIGN_DEPTH; i++) begin
+      if (align_read == ALIGN_BITS'(i)) begin
+        aligned = align_ring[i];
+      end
+    end
+  end
+
+  // Present the aligned stream
+  // Between samples the outputs show whatever entry the read pointer names. The shrinkage takes them only
+  // with the score stream's valid, which is set in exactly the cycles of al_valid.
   assign al_valid = align_valid[CLASSIFIER_CYCLES-1];
   assign al_tag = align_tag[CLASSIFIER_CYCLES-1];
-  assign al_ll2 = align_stage[CLASSIFIER_CYCLES-1].ll2;
-  assign al_d1 = align_stage[CLASSIFIER_CYCLES-1].d1;
-  assign al_d2 = align_stage[CLASSIFIER_CYCLES-1].d2;
+  assign al_ll2 = aligned.ll2;
+  assign al_d1 = aligned.d1;
+  assign al_d2 = aligned.d2;
+
+  // Check that no write overwrites an unread sample
+  // Reads lag writes by at least the lookahead, so equal pointers mean a full ring, never an empty one.
+  always_ff @(posedge clk_rec) begin
+    if (rst_n === 1'b1 && sb_valid && align_write == align_read) begin
+      assert (al_valid)
+        else $error("alignment ring overwrites an unread sample");
+    end
+  end
 
   // Sum the lowpass and the shrunk details
   // The constant 128 rounds the division by 256 that follows.
@@ -193,30 +274,6 @@ module dmr_recon
   assign ytap_flags.eol = ytap_flags.pair_out && ytap_tag.pair == 9'(LAST_OUT_PAIR);
   assign ytap_flags.eof = ytap_flags.pair_out && ytap_tag.bottom0 && ytap_tag.pair == 9'(LAST_OUT_PAIR);
 
-  // Shift the bypass samples by the total lookahead
-  // The flag line is reset so that no stale flag raises an output pair after a reset.
-  always_ff @(posedge clk_out or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < TIMING_STEPS; i++) begin
-        timing_flag_line[i] <= '0;
-      end
-    end else if (ytap_valid) begin
-      timing_flag_line[0] <= ytap_flags;
-      for (int i = 1; i < TIMING_STEPS; i++) begin
-        timing_flag_line[i] <= timing_flag_line[i-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_out) begin
-    if (ytap_valid) begin
-      timing_line[0] <= ytap_x3;
-      for (int i = 1; i < TIMING_STEPS; i++) begin
-        timing_line[i] <= timing_line[i-1];
-      end
-    end
-  end
-
   // Delay by the unit latencies
   always_ff @(posedge clk_out or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,21 +288,80 @@ module dmr_recon
     end
   end
 
-  always_ff @(posedge clk_out) begin
-    if (ytap_valid) begin
-      timing_flags[0] <= timing_flag_line[TIMING_STEPS-1];
-      timing_x3[0] <= timing_line[TIMING_STEPS-1];
-    end
-    for (int i = 1; i < TIMING_CYCLES; i++) begin
-      if (timing_valid[i-1]) begin
-        timing_flags[i] <= timing_flags[i-1];
-        timing_x3[i] <= timing_x3[i-1];
+  // Hold the bypass samples and their flags in a ring
+  // The read pointer starts the total lookahead behind the write pointer. The first reads after a reset
+  // fall on entries that no write has reached since, whose flags the reset has cleared, so no stale flag
+  // raises an output pair.
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_write <= '0;
+      timing_read <= TIMING_BITS'(TIMING_DEPTH - TIMING_STEPS);
+    end else begin
+      if (ytap_valid) begin
+        timing_write <= (timing_write == TIMING_BITS'(TIMING_DEPTH - 1)) ? '0 : timing_write + 1'b1;
+      end
+      if (timing_valid[TIMING_CYCLES-1]) begin
+        timing_read <= (timing_read == TIMING_BITS'(TIMING_DEPTH - 1)) ? '0 : timing_read + 1'b1;
       end
     end
   end
 
+  // Write one entry a sample, each behind a clock gate of its own
+  for (genvar entry = 0; entry < TIMING_DEPTH; entry++) begin : g_timing_entry
+    logic entry_write;
+    logic entry_clk;
+    logic [19:0] entry_data;
+    flags_t entry_flags;
+
+    assign entry_write = ytap_valid && timing_write == TIMING_BITS'(entry);
+
+    // The gate is also open while the core reset is low, so that the flags see a clock edge in reset even
+    // where the reset is low from the start and gives them no edge of its own.
+    dmr_clock_gate u_gate (
+      .clk         (clk_out),
+      .enable      (entry_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= ytap_x3;
+    end
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_flags <= '0;
+      end else begin
+        entry_flags <= ytap_flags;
+      end
+    end
+
+    assign timing_ring[entry] = entry_data;
+    assign timing_flag_ring[entry] = entry_flags;
+  end
+
+  // Read the bypass sample and flags that leave
+  always_comb begin
+    delayed_x3 = '0;
+    delayed_flags = '0;
+    for (int i = 0; i < TIMING_DEPTH; i++) begin
+      if (timing_read == TIMING_BITS'(i)) begin
+        delayed_x3 = timing_ring[i];
+        delayed_flags = timing_flag_ring[i];
+      end
+    end
+  end
+
+  // Check that no write overwrites an unread sample
+  always_ff @(posedge clk_out) begin
+    if (rst_n === 1'b1 && ytap_valid && timing_write == timing_read) begin
+      assert (timing_valid[TIMING_CYCLES-1])
+        else $error("timing ring overwrites an unread sample");
+    end
+  end
+
   // Select the output pairs
-  assign out_flags = timing_flags[TIMING_CYCLES-1];
+  assign out_flags = delayed_flags;
   assign out_pair = timing_valid[TIMING_CYCLES-1] && out_flags.pair_out;
 
   // Register the outputs
@@ -275,7 +391,7 @@ module dmr_recon
 
   always_ff @(posedge clk_out) begin
     if (out_pair) begin
-      vout_data <= bypass ? timing_x3[TIMING_CYCLES-1] : sum_pixel;
+      vout_data <= bypass ? delayed_x3 : sum_pixel;
     end
   end
 

@@ -313,6 +313,7 @@ module dmr_top
   dmr_analysis u_analysis (
     .clk        (clk_ana),
     .rst_n      (core_reset_n),
+    .filter_en  (filter_en),
     .ytap_valid (ytap_valid),
     .ytap_tag   (ytap_tag),
     .ytap_x0    (ytap_x0),
@@ -378,6 +379,7 @@ module dmr_top
     .clk_rec    (clk_rec),
     .clk_out    (clk_out),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .bypass     (bypass),
     .sb_valid   (sb_valid),
     .sb_tag     (sb_tag),
