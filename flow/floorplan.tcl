@@ -156,6 +156,16 @@ foreach {left right} {south_west south_middle south_middle south_east north_west
 }
 puts "floorplan: $blockages partial blockages at the channel mouths"
 
+# Keep the south-east write strip for its write registers
+# The strip lies between the south-east macro and the die edge, beside the register port's pins, so its wires
+# can enter only at its ends. Without a limit the placer filled it with the moire counter and register bank,
+# and 206 nets then had to enter across 185 tracks (GRT-1285). A partial blockage holds it to
+# write_strip_density, which leaves room for the macro's own write registers.
+set box [[dict get $macro_at south_east] getBBox]
+set blockage [odb::dbBlockage_create $block [$box xMin] [dbu $core_y] [$box xMax] [$box yMin]]
+$blockage setMaxDensity [expr {100 * $write_strip_density}]
+puts "floorplan: partial blockage over the south-east write strip at [expr {round(100 * $write_strip_density)}]%"
+
 # Block the reserved tracks
 block_reserved_tracks
 
@@ -250,23 +260,37 @@ foreach clock_port {clk axi_clk} {
 
 # Place the other pins
 # The block replaces release 1.1 in place, so every signal pin takes the layer and centre that the released
-# pin table gives. Each shape reaches from the die edge to twice its centre's distance from it, at the
-# width that the release used on its layer.
+# pin table gives. Each shape has the width that the release used on its layer and reaches from the die
+# edge to twice its centre's distance from it, rounded up to the manufacturing grid.
 set pin_width {met2 0.14 met3 0.30 met4 0.60}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set pin_table [open $::env(PIN_TABLE)]
 set pins_placed 0
 while {[gets $pin_table line] >= 0} {
     if {[string match "#*" $line] || [string match "pin,*" $line]} continue
     if {[llength [split $line ,]] != 6} { error "floorplan: unparsed pin table line '$line'" }
     lassign [split $line ,] name direction edge layer x y
-    if {[$block findBTerm $name] eq "NULL"} { error "floorplan: the pin table names $name, which the netlist lacks" }
-    set width [dict get $pin_width $layer]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "floorplan: the pin table names $name, which the netlist lacks" }
+    set half [expr {[dbu [dict get $pin_width $layer]] / 2}]
+    set x [dbu $x]
+    set y [dbu $y]
     switch $edge {
-        west - east { set size [list [expr {2.0 * min($x, $die_width - $x)}] $width] }
-        south - north { set size [list $width [expr {2.0 * min($y, $die_height - $y)}]] }
+        west { set box [list 0 [expr {$y - $half}] [expr {2 * $x}] [expr {$y + $half}]] }
+        east { set box [list [expr {2 * $x - [dbu $die_width]}] [expr {$y - $half}] [dbu $die_width] [expr {$y + $half}]] }
+        south { set box [list [expr {$x - $half}] 0 [expr {$x + $half}] [expr {2 * $y}]] }
+        north { set box [list [expr {$x - $half}] [expr {2 * $y - [dbu $die_height]}] [expr {$x + $half}] [dbu $die_height]] }
         default { error "floorplan: pin $name on edge $edge" }
     }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    set box [lmap value $box { expr {int(ceil(double($value) / $grid)) * $grid} }]
+    set status PLACED
+    foreach bpin [$term getBPins] {
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $term]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus $status
     incr pins_placed
 }
 close $pin_table

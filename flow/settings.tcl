@@ -35,6 +35,7 @@ set write_strip 26.0
 set access_gap 4.0
 set mouth_depth 30.0
 set mouth_density 0.30
+set write_strip_density 0.30
 set datapath_density_limit 0.60
 # The outline was frozen at RTL freeze (commit 806714f), where synthesis gave 400,717 um2 of cells at
 # their scan size; the core width before the macro offsets and the row count are kept from then on.

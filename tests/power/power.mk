@@ -10,10 +10,10 @@ POWER_TB ?= tb
 POWER_BENCH := $(wildcard $(POWER_TB)/*.sv $(POWER_TB)/*.svh) tests/power/dmr_power_tb.sv
 
 # Pick the layout
-# The routed design is taken when the flow has one newer than its placement. The flow's files are only
-# read here, never made, because the flow folder belongs to its own runs.
+# The final stage is taken when the flow has one newer than its placement, else the routed design, else the
+# placed one. The flow's files are only read here, never made, because the flow folder belongs to its own runs.
 ifndef POWER_STAGE
-POWER_STAGE := $(shell test -f $(POWER_FLOW)/route/route.v -a $(POWER_FLOW)/route/route.odb -nt $(POWER_FLOW)/place/place.odb && echo route || echo place)
+POWER_STAGE := $(shell for stage in eco route; do test -f $(POWER_FLOW)/$$stage/$$stage.v -a $(POWER_FLOW)/$$stage/$$stage.odb -nt $(POWER_FLOW)/place/place.odb && { echo $$stage; exit; }; done; echo place)
 endif
 POWER_WORK := $(POWER_BUILD)/$(POWER_STAGE)
 POWER_LAYOUT := $(POWER_WORK)/layout
