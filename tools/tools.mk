@@ -17,6 +17,10 @@ EQUIVALENCE = tools/equiv.sh
 # Equivalence of a mutant with the RTL from reset: patch, work folder, threads, budget in seconds
 MUTANT_EQUIVALENCE = tools/mutant_equiv.sh
 
+# Sequential equivalence of the working tree's RTL with a commit's RTL, from reset: commit, work folder,
+# threads, budget in seconds
+CHANGE_EQUIVALENCE = tools/change_equiv.sh
+
 # Four-state simulation: file list, top
 # simulate_pinned repeats exactly, with one seed and one thread.
 simulate = $(SIMULATOR) sim -f $(1) --top $(2)
