@@ -396,6 +396,15 @@ mutant-proofs: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
 	$(MAKE) --no-print-directory gate-check || status=1; \
 	exit $$status
 
+# Proof of the power changes
+# The RTL is proved equal, from reset, to release 1.1's function, folded into the RTL at CHANGE_REFERENCE.
+# CHANGE_UNIT=recon proves the reconstruction unit alone. Only a proof passes; an undecided one fails.
+CHANGE_REFERENCE ?= b975405
+CHANGE_BUDGET ?= 1200
+change-proof: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
+	UNIT=$(CHANGE_UNIT) $(CHANGE_EQUIVALENCE) $(CHANGE_REFERENCE) build/change-proof$(if $(CHANGE_UNIT),-$(CHANGE_UNIT)) $(THREADS) $(CHANGE_BUDGET)
+.PHONY: change-proof
+
 # Internal checks of the survivors
 # Each runs a bench run with a checker that looks inside the design, on the RTL or on a copy with
 # CHECK_PATCH applied: gate-check counts the root clock gates' edges in the idle run, and unit-check

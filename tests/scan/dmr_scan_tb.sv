@@ -193,7 +193,8 @@ module dmr_scan_tb;
 
     // Load, capture and unload with the synchronizers at zero, then at one
     // With scan_mode high the internal resets follow the reset pins, so the two captures differ only
-    // in the synchronizers' own second stages.
+    // in the synchronizers' own second stages and in the registers that capture the macros' read data,
+    // whose words the shifts have written differently by then.
     for (int index = 0; index < SYNCHRONIZERS; index++) pattern[SYNCHRONIZER_CHAIN[index]][SYNCHRONIZER_POSITION[index]] = 1'b0;
     load(pattern, loaded);
     scan_en = 1'b0;
@@ -210,6 +211,7 @@ module dmr_scan_tb;
       for (int position = 0; position < 512; position++) ignored[chain][position] = 1'b0;
     end
     for (int index = 0; index < SYNCHRONIZERS; index++) ignored[SYNCHRONIZER_CHAIN[index]][SYNCHRONIZER_POSITION[index]] = 1'b1;
+    for (int index = 0; index < MACRO_CAPTURES; index++) ignored[MACRO_CAPTURE_CHAIN[index]][MACRO_CAPTURE_POSITION[index]] = 1'b1;
     differences = 0;
     changes = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin

@@ -97,6 +97,16 @@ for index, (members, inversions) in enumerate(chains):
             synchronizers.append((index, position, name))
             print(f"scan_chains: synchronizer {name} at position {position} of chain {index}")
 
+# Find the registers that capture the macros' read data
+# A macro's contents depend on every write that the shift itself made, so two captures of one pattern can
+# read different words, and these registers are left out of the comparison of the two captures.
+macro_captures = []
+for index, (members, inversions) in enumerate(chains):
+    for position, name in enumerate(members or []):
+        if re.search(r"^\\?u_linebuf\.u_[yl]\d\.capture_q\[\d+\]", name):
+            macro_captures.append((index, position, name))
+print(f"scan_chains: {len(macro_captures)} registers capture the macros' read data")
+
 # Write the chain list
 # chains.tsv has a line a chain and chain_order.tsv a line a register, from scan_in to scan_out.
 if list_folder:
@@ -126,4 +136,9 @@ with open(include_path, "w") as include:
     position_list = ", ".join(str(position) for _, position, _ in synchronizers) or "0"
     include.write(f"localparam int SYNCHRONIZER_CHAIN [{max(len(synchronizers), 1)}] = '{{{chain_list}}};\n")
     include.write(f"localparam int SYNCHRONIZER_POSITION [{max(len(synchronizers), 1)}] = '{{{position_list}}};\n")
+    include.write(f"localparam int MACRO_CAPTURES = {len(macro_captures)};\n")
+    chain_list = ", ".join(str(chain) for chain, _, _ in macro_captures) or "0"
+    position_list = ", ".join(str(position) for _, position, _ in macro_captures) or "0"
+    include.write(f"localparam int MACRO_CAPTURE_CHAIN [{max(len(macro_captures), 1)}] = '{{{chain_list}}};\n")
+    include.write(f"localparam int MACRO_CAPTURE_POSITION [{max(len(macro_captures), 1)}] = '{{{position_list}}};\n")
 print(f"scan_chains: {len(scan_registers)} scan registers, {len(synchronizers)} synchronizer flip-flops, parameters in {include_path}")
