@@ -7,9 +7,12 @@ case, the fix that the specification adopted, and the test or run that covers
 it. Rows R13 to R17 come from a second reading of the plan; rows R18 and R19
 were found while the specification was written, and R20 when the power grid
 changed after the RTL freeze. Rows R21 to R27 come from the review of the
-release 1.1 change (MOIRE_COUNT as an ECO, eco/README.rst), which was given
+release 1.1 change (MOIRE_COUNT as an ECO), which was given
 the requirements, the interface, the specification and the plan of the
-change.
+change. Rows R28 to R35 come from the review of the release 1.2 power plan
+(runs/power-recovery.rst, Plan), which was given the requirements, the
+interface, the floorplan notes and the plan, and worked its cases in
+simulation of the release 1.1 RTL and of the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,72 @@ change.
      - The derivation simulates 16,384 random values a leaf; the ID bits
        (a read of address 0) were found. The equivalence proof is the check.
      - Sign-off ``equiv`` on the ECO database.
+   * - R28
+     - The bypass target cannot be met by the timing ring alone. With the
+       workload at 97% of release 1.1's, 12% of it is 7.15 mW, and from
+       9.124 mW the ring would have to save over 2.0 mW in bypass, while
+       the removal of 228 of the delay's registers in release 1.0 saved
+       1.10 mW, about 4.8 uW a register.
+     - serious
+     - The plan adds the gates of the shadow, step, counter and register
+       bank groups and a gate for each ring entry, and judges each change by
+       the per-unit breakdown of the bypass window.
+     - ``make idle-power power-breakdown`` on each build
+       (runs/power-recovery.rst).
+   * - R29
+     - Hold must stay within 4.1% of the new workload figure. The input
+       data register alone saves about 20 uW of hold power, while the
+       alignment ring lowers the workload by several mW, so the hold ratio
+       rises to about 4.5%.
+     - serious
+     - The gates of ``u_ctrl`` and ``u_regs`` take the registers that
+       clock in hold frames off the ungated branches.
+     - ``make idle-power`` (hold window).
+   * - R30
+     - With the tags inside the alignment ring, the first four scores after
+       a core reset read tags written before it, and the shrinkage unit's
+       tag check fires (resets run, random start; four-state check).
+     - moderate
+     - The tags stay in their reset shift line and delay, outside the
+       ring.
+     - Bench run ``resets``; ``make xcheck``.
+   * - R31
+     - The read multiplexers of the rings (228 bits 9:1, 20 bits 19:1) are
+       pin-dense and padded, and could take the central region over its
+       60% density bound.
+     - moderate
+     - Shown by the floorplan check: with both rings the starting
+       utilization was 47.8% (target 46%) and the central region 60.3%.
+       The ring entries, whose gate is their write enable, take plain
+       flip-flops in place of enable flip-flops, which pays for the
+       multiplexers (45.3% and 58.5%).
+     - ``make check-floorplan``.
+   * - R32
+     - Ring pointers that are not reset come out of step with the valid
+       chain after ``rst_n`` in mid-line, and the overwrite assertion fires.
+     - minor
+     - Both pointers reset with the core reset, the read pointer the
+       lookahead behind the write pointer (specification, Delay rings).
+     - Bench run ``resets``; the rings' assertions.
+   * - R33
+     - The locked bench never shows the timing ring at the ports after a
+       reset, since its reset runs use filtered frames only.
+     - minor
+     - None in the locked bench. The reset case was worked in a review
+       simulation of rst_n, both resets and a commit in mid-frame around
+       bypass frames, which passed on release 1.1 and on the changed RTL.
+       The sequential proof against release 1.1's RTL did not finish.
+     - Listed as a weakness (README).
+   * - R34
+     - The counter's relay and the clock tree are rebuilt by any new
+       layout, so they cannot be counted as savings against a new layout of
+       release 1.1's RTL.
+     - minor
+     - Neither is counted; the baseline names both layouts.
+     - runs/power-recovery.rst, Baseline.
+   * - R35
+     - The specification said that the input register samples every port
+       on every edge, which the input data register no longer does.
+     - minor
+     - The specification is reworded (Frames and steps).
+     - Review of the specification.

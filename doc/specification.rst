@@ -279,7 +279,9 @@ Frame control
 Frames and steps
 ~~~~~~~~~~~~~~~~
 
-The input register samples every ``vin_*`` port on every ``clk`` edge. A
+The input register samples ``vin_valid`` and the three flags on every ``clk``
+edge, and ``vin_data`` on the edges where ``vin_valid`` is high, since the data
+of a pair is read only when its valid bit is set. A
 frame starts with a valid pair that has ``vin_sof`` while the block waits for
 a frame; that pair is pair 0 of line 0, and the shadow registers load on its
 edge if a load is armed (see Registers and commit). The block then counts
@@ -389,6 +391,50 @@ are localparams in dmr_pkg:
 With ``W = 16`` the lookahead ``K`` is 6 pairs, and the testbench measures a
 fixed latency of 22 clocks beyond three line periods.
 
+Delay rings
+~~~~~~~~~~~
+
+Two delays in ``u_recon`` carry data that no stage reads on the way: the
+alignment delay, which holds the subbands (228 bits a pair) while the
+classifier scores them, and the timing delay, which holds the bypass samples
+(``x(n-3)``, 20 bits) and their four output flags while the filtered path
+runs, in bypass frames too. Each delays an element by a number of valid
+steps (the lookahead) and then by a number of clocks (the unit latencies).
+From release 1.2 each is a ring of registers. A write pointer steps with
+every input element and writes one entry, and a read pointer steps with the
+end of the valid chain and selects the entry that leaves. Each entry stands
+behind a clock gate of its own, so only the entry being written sees a clock
+edge, where a shift register clocks and moves every stage for every element.
+The gate is the entry's only write enable, so the entries are plain
+flip-flops without an enable multiplexer.
+
+=========  ================================  =======  ==============
+ring       depth                             entries  bits an entry
+=========  ================================  =======  ==============
+alignment  ``W/4`` + ``CLASSIFIER_CYCLES``   9        228
+timing     ``K`` + the 13 unit latencies     19       20 and 4 flags
+=========  ================================  =======  ==============
+
+The depth is the largest number of elements in flight. An element is read
+when the element written ``D1`` steps after it (the lookahead) has run the
+``D2`` clocks of the valid chain, and at most one write falls in each of
+those clocks, so ``D1 + D2`` entries are live at once. A write to the entry
+that is read in the same clock is allowed, because the reader takes the old
+value on that edge. Gaps only lower the count. An assertion in each ring fires
+if a write would overwrite an entry not yet read.
+
+Both pointers are reset asynchronously with the core reset, the read pointer
+``D1`` entries behind the write pointer. The first ``D1`` reads after a reset
+fall on entries that no write has reached since it. In the alignment ring
+their subbands meet scores whose tags the reset has cleared (the tags stay in
+their reset shift line, outside the ring), and in the timing ring their flags
+are reset with the entry, so no output takes them. The timing ring's entry
+gates are also open while the core reset is low, so that the flags see a
+clock edge where the reset is low from the start. The valid chains stay
+shift registers. The shrinkage takes the aligned stream only with the
+score's valid, which comes in exactly the cycles of ``al_valid``; between
+elements ``al_*`` show the entry that the read pointer names.
+
 Line buffers and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -476,9 +522,32 @@ take of a frame's count and the core reset.
 A frame is active from the edge that accepts its sof to 64 clocks after its
 last replay step. The input register, the frame control, the register
 shadows and the whole ``axi_clk`` domain are not behind a root gate.
-Synthesis adds fine-grained gates behind these. The gates change no
-function: every register behind them loads only with a valid input, and the
-pipeline has drained 64 clocks after the last step.
+
+Behind and beside the root gates, groups of registers that load seldom stand
+behind gates of their own (dmr_clock_gate, test enable on ``scan_en``). Synthesis
+infers almost none of these, because it keeps every register as written for
+the sign-off's register comparison, so they are instantiated in the RTL.
+
+==========================  ======================================  ===================
+gate                        registers behind it                     open for
+==========================  ======================================  ===================
+``u_ctrl.u_gate_shadow``    bypass, hold and threshold shadows      an armed sof
+``u_ctrl.u_gate_step``      step tag and data                       each step
+``u_ctrl.u_gate_count``     FRAME_COUNT and LINE_COUNT              a frame's last pair
+``u_ctrl.u_gate_position``  line count and measured period          a line's first or last pair
+``u_ctrl.u_gate_status``    status bits and clear edges             an event or a clear
+``u_regs.u_gate_live``      live registers                          a register write
+``u_regs.u_gate_commit``    committed bank and commit flag          a commit
+``u_recon.g_*_entry``       one entry of a delay ring               a write of it
+==========================  ======================================  ===================
+
+The gates of ``u_ctrl`` and ``u_regs`` are also open while their domain's reset
+is low, for the resets behind them. Synthesis also gates ``u_ctrl.in_data``,
+which loads only with ``vin_valid``. The gates change no function: every
+register behind the root gates and the gates of ``u_ctrl`` and ``u_regs``
+keeps its own enable and loads only with a valid input, and the pipeline has
+drained 64 clocks after the last step. The ring entries have no enable of
+their own; their gate is their write enable (Delay rings).
 
 Resets
 ~~~~~~
@@ -613,10 +682,18 @@ comparison with the RTL numbered the elements of these unpacked arrays in the
 opposite order to synthesis and paired each register with the wrong one
 (runs/rtl-pairing.rst). The function is unchanged.
 
-Release 1.1 changes the released design by an ECO on its routed database
-(eco/README.rst). Its RTL change (the moire statistic, ``u_moire``, the hit
-bits of ``u_shrink`` and ``u_recon`` and the new ID) stands as a patch in
-eco/, and the committed RTL stays at release 1.0.
+Release 1.1 changed the released design by an ECO on its routed database
+(commit cb37a2d). Its RTL change (the moire statistic, ``u_moire``, the hit
+bits of ``u_shrink`` and ``u_recon`` and the new ID) stood as a patch beside
+release 1.0's RTL.
+
+Release 1.2 folds that change into the RTL and is implemented anew with the
+same outline, macros and pins, with power recovered (runs/power-recovery.rst).
+Its RTL changes are the timing and alignment rings of ``u_recon`` (Delay
+rings), the gates of ``u_ctrl`` and ``u_regs`` (Clocks), the input data
+register's enable (Frames and steps) and the analysis taps held at zero in
+bypass frames. Each answers the power breakdown of release 1.1 or a row of
+the power plan's review (doc/design_review.rst, R28 to R35).
 
 Unit interfaces
 ---------------
