@@ -19,18 +19,6 @@ module dmr_classifier
   output logic [1:0][2:0][7:0] cls_score
 );
 
-  // Bits needed for a count of values
-  function automatic int bits_for(input int count);
-    int bits;
-    bits = 0;
-    for (int i = 0; i < 31; i++) begin
-      if ((1 << i) < count) begin
-        bits = i + 1;
-      end
-    end
-    return bits;
-  endfunction
-
   localparam int LOOKAHEAD = CLS_WINDOW / 4;
   localparam int WEIGHT_BITS = bits_for(3 * CLS_WINDOW / 2);
   localparam int ENERGY1_WIDTH = 14 + WEIGHT_BITS;

@@ -19,6 +19,18 @@ package dmr_pkg;
     logic out_row;
   } tag_t;
 
+  // Bits needed for a count of values
+  function automatic int bits_for(input int count);
+    int bits;
+    bits = 0;
+    for (int i = 0; i < 31; i++) begin
+      if ((1 << i) < count) begin
+        bits = i + 1;
+      end
+    end
+    return bits;
+  endfunction
+
   // Unit latencies in clocks, lookahead excluded
   localparam int ANALYSIS_CYCLES = 5;
   localparam int CLASSIFIER_CYCLES = 5;

@@ -47,18 +47,6 @@ module dmr_recon
   output logic [1:0] vout_hit
 );
 
-  // Bits needed for a count of values
-  function automatic int bits_for(input int count);
-    int bits;
-    bits = 0;
-    for (int i = 0; i < 31; i++) begin
-      if ((1 << i) < count) begin
-        bits = i + 1;
-      end
-    end
-    return bits;
-  endfunction
-
   localparam int LOOKAHEAD = CLS_WINDOW / 4;
   localparam int TIMING_STEPS = 2 + LOOKAHEAD;
   localparam int TIMING_CYCLES = ANALYSIS_CYCLES + CLASSIFIER_CYCLES + SHRINK_CYCLES + RECON_CYCLES;
