@@ -129,8 +129,9 @@ Density
 -------
 
 The region densities count the one-site padding of the pin-dense cells, which
-applies to 14,721 cells of 268 masters in the routed block. The central region must stay under
-60%.
+applies to 16,726 cells of 268 masters in the placed block of release 1.2.
+The central region must stay under 60%. The figures are those of
+``make check-floorplan`` on the release 1.2 build (runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -138,19 +139,27 @@ applies to 14,721 cells of 268 masters in the routed block. The central region m
    * - region
      - density with padding
    * - centre and channels
-     - 57.8%
+     - 58.5%
    * - north strips
-     - 45.9%
+     - 45.6%
    * - south strips
-     - 46.6%
+     - 42.7%
    * - fullest channel mouth
-     - 9.0% (partial blockages of 30% during global placement, cleared
+     - 7.7% (partial blockages of 30% during global placement, cleared
        after legalisation)
+
+The outer write strip under the south-east macro also gets a partial
+blockage of 30%. It lies beside the register port's pins and can be entered
+only at its ends; without the blockage the placer filled it with the moire
+counter and the register bank, and 206 nets had to enter it across 185
+tracks, which global routing could not finish (runs/power-recovery.rst).
 
 Pins
 ----
 
-The video inputs are on met3 on the west edge beside ``u_y1``, the video
+Release 1.2 places every signal pin at the layer, centre and shape of
+doc/pins.csv, the pin table of release 1.1, so that it replaces release 1.1
+in place; ``make check-pins`` holds the routed DEF to that table. The video inputs are on met3 on the west edge beside ``u_y1``, the video
 outputs on met3 on the east edge beside ``u_l1``. The AXI4-Lite port, scan
 ports and resets are on met2 on the south edge, and ``clk`` and ``axi_clk``
 on met4 on the south edge, at x = 738.3 um and 1515.7 um. Each clock pin
@@ -163,10 +172,13 @@ Clock tree
 
 The branches below the root gates are built without useful skew and then
 balanced by buffers and delay cells at the roots of the early branches
-(runs/clock-tree-balance.rst). The mean arrivals of the nine branches lie
-between 3.024 ns (``u_gate_rec``, 2,076 clock pins) and 3.183 ns
-(``u_gate_shr``, 602 pins) at the slow corner with placement parasitics; 6
-cells were added to balance them. doc/integration.rst gives the insertion
+(runs/clock-tree-balance.rst). In release 1.2 the mean arrivals of the nine
+branches lie between 3.521 ns (``u_gate_ana``, 866 clock pins) and 3.653 ns
+(the ``axi_clk`` branch, 215 pins) at the slow corner with placement
+parasitics; 7 cells were added to balance them. The gates of the delay rings
+and of the ``u_ctrl`` and ``u_regs`` groups stand inside these branches
+(specification, Clocks), and the moire counter hangs on the ``u_gate_out``
+branch through its own gate, built by the normal placement and tree. doc/integration.rst gives the insertion
 delays of the routed block at each corner.
 
 Power grid

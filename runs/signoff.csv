@@ -7,37 +7,16 @@ dmr,bench_latency_clocks,22
 dmr,bench_sustained_msps,147.7
 dmr,bench_workload_end_ns,418008
 dmr,bench_workload_start_ns,1133.4
-dmr,cell_area_um2,462728
+dmr,cell_area_um2,480712
 dmr,core_area_um2,3.33572e+06
 dmr,die_area_um2,3.41503e+06
 dmr,excepted_endpoints,12
 dmr,exceptions,6
-dmr,hold_slack_ns,0.09169
+dmr,hold_slack_ns,0.08652
 dmr,max_delays_ns,4.4
 dmr,period_ns,13.333
-dmr,power_mw,92.1363
-dmr,setup_slack_ns,0.407852
-dmr,synth_cells,22381
-dmr,timed_endpoints,46684
-dmr,wire_length_um,1.92938e+06
-dmr-eco,bench_idle_bypass_end_ns,279334
-dmr-eco,bench_idle_bypass_start_ns,1133.4
-dmr-eco,bench_idle_end_ns,697062
-dmr-eco,bench_idle_hold_start_ns,280187
-dmr-eco,bench_latency_clocks,22
-dmr-eco,bench_sustained_msps,147.7
-dmr-eco,bench_workload_end_ns,418008
-dmr-eco,bench_workload_start_ns,1133.4
-dmr-eco,cell_area_um2,466273
-dmr-eco,core_area_um2,3.33572e+06
-dmr-eco,die_area_um2,3.41503e+06
-dmr-eco,excepted_endpoints,12
-dmr-eco,exceptions,6
-dmr-eco,hold_slack_ns,0.079992
-dmr-eco,max_delays_ns,4.4
-dmr-eco,period_ns,13.333
-dmr-eco,power_mw,92.4035
-dmr-eco,setup_slack_ns,0.40784
-dmr-eco,synth_cells,22598
-dmr-eco,timed_endpoints,46924
-dmr-eco,wire_length_um,1.96249e+06
+dmr,power_mw,80.4364
+dmr,setup_slack_ns,0.694166
+dmr,synth_cells,24599
+dmr,timed_endpoints,42230
+dmr,wire_length_um,2.09162e+06
