@@ -405,6 +405,33 @@ change-proof: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
 	UNIT=$(CHANGE_UNIT) $(CHANGE_EQUIVALENCE) $(CHANGE_REFERENCE) build/change-proof$(if $(CHANGE_UNIT),-$(CHANGE_UNIT)) $(THREADS) $(CHANGE_BUDGET)
 .PHONY: change-proof
 
+# Proof of the delay rings
+# The reconstruction unit is proved against release 1.1's by k-induction with the open prover, since the
+# equivalence tool found no relation between the rings and the shift registers (make change-proof). Each
+# design keeps the assertion that its sum and timing delay meet, which constrains the unit's inputs, so the
+# proof takes it out. RECON_PROOF_PLANT=1 starts the timing ring's read pointer one entry late, which the
+# proof must fail.
+RECON_PROOF ?= build/recon-proof
+RECON_PROOF_TASK ?= induct
+recon-proof:
+	@rm -rf $(RECON_PROOF) && mkdir -p $(RECON_PROOF)
+	@git show $(CHANGE_REFERENCE):rtl/dmr_recon.sv | sed 's/^module dmr_recon$$/module dmr_recon_old/' > $(RECON_PROOF)/dmr_recon_old.sv
+	@cp rtl/dmr_pkg.sv rtl/dmr_clock_gate.sv rtl/dmr_recon.sv tests/equiv/recon_miter.sv tests/equiv/gate_model.sv $(RECON_PROOF)/
+	@if [ -n "$(RECON_PROOF_PLANT)" ]; then \
+	  sed -i "s/timing_read <= TIMING_BITS'(TIMING_DEPTH - TIMING_STEPS);/timing_read <= TIMING_BITS'(TIMING_DEPTH - TIMING_STEPS + 1);/" $(RECON_PROOF)/dmr_recon.sv; \
+	  grep -q 'TIMING_STEPS + 1)' $(RECON_PROOF)/dmr_recon.sv || { echo "recon_proof: FAIL the read pointer was not planted"; exit 1; }; \
+	  echo "recon_proof: read pointer planted one entry late"; \
+	fi
+	@old=$$(grep -n 'assert (sum_valid && sum_flags == out_flags)' $(RECON_PROOF)/dmr_recon_old.sv | cut -d: -f1); \
+	  new=$$(grep -n 'assert (sum_valid && sum_flags == out_flags)' $(RECON_PROOF)/dmr_recon.sv | cut -d: -f1); \
+	  test -n "$$old" -a -n "$$new" || { echo "recon_proof: FAIL the meeting assertion is missing"; exit 1; }; \
+	  sed -e "s/@OLD_CHECK@/$$old/g" -e "s/@NEW_CHECK@/$$new/g" tests/equiv/recon.sby > $(RECON_PROOF)/recon.sby
+	@echo "recon_proof: $(RECON_PROOF_TASK) of u_recon against commit $(CHANGE_REFERENCE)"
+	@(cd $(RECON_PROOF) && timeout 1800 sby -f recon.sby $(RECON_PROOF_TASK) > sby.log 2>&1); status=$$?; \
+	  grep -E 'summary|DONE' $(RECON_PROOF)/sby.log | tail -4; \
+	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(RECON_PROOF)/sby.log; then echo "recon_proof: PASS"; else echo "recon_proof: FAIL (exit $$status)"; exit 1; fi
+.PHONY: recon-proof
+
 # Internal checks of the survivors
 # Each runs a bench run with a checker that looks inside the design, on the RTL or on a copy with
 # CHECK_PATCH applied: gate-check counts the root clock gates' edges in the idle run, and unit-check

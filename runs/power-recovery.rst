@@ -160,16 +160,52 @@ What failed
   -183 ns, global route with 33,307 overflowing tracks). One blockage at 30%
   over the south-east strip, where the moire counter and the register bank
   had been placed, routed clean.
-- Sequential proof. ``make change-proof`` (tools/change_equiv.sh) proves the
-  working tree's RTL against release 1.1's function (commit b975405) from
-  reset with free registers. On the rings of step 1 the whole block and the
-  reconstruction unit alone each ended undecided (exit 2) after 1,200 s, so
-  the changes are not proved; the script fails, as it must, on a copy whose
-  ring read pointer starts one entry off (exit 1, a difference at the
-  outputs). The rings change the state encoding (a pointer and an entry in
-  place of a stage), which the prover relates only through an invariant over
-  both pointers that it did not find. The locked bench's ten runs, coverage
-  and mutants pass on every step.
+- Sequential proof with the equivalence tool. ``make change-proof``
+  (tools/change_equiv.sh) proves the RTL against release 1.1's function
+  (commit b975405) from reset with free registers. On the rings of step 1 the
+  whole block and the reconstruction unit alone each ended undecided (exit 2,
+  "no relation between the registers was found") after 1,200 s; the script
+  fails, as it must, on a copy whose alignment read pointer starts one entry
+  off (exit 1, a difference at ``vout_data[0]``). The rings change the state
+  encoding (a pointer and an entry in place of a stage), which register
+  pairing cannot relate.
+
+Proof of the rings
+------------------
+
+``make recon-proof`` stands in for the equivalence tool on the reconstruction
+unit. It proves the unit of the working tree against release 1.1's
+(``git show b975405``) by k-induction with the open prover (SymbiYosys,
+tests/equiv/recon.sby), with both clocks free and the core reset at any time.
+The miter (tests/equiv/recon_miter.sv) states how each ring entry relates to
+the shift stages of the old unit and asserts that ``al_valid`` and ``al_tag``
+are equal at all times, that the aligned data are equal whenever ``al_valid``
+is set for a sample written since the last reset, that every ``vout_*``
+output is equal at all times, and that neither ring overwrites an unread
+entry. On the release 1.2 RTL::
+
+    SBY 19:27:43 [recon_induct] summary: successful proof by k-induction.
+    SBY 19:27:43 [recon_induct] DONE (PASS, rc=0)
+    recon_proof: PASS
+
+With the timing ring's read pointer planted one entry late
+(``RECON_PROOF_PLANT=1``) it fails in its base case, on the assertion that
+ties the pointers' distance to the valid chain::
+
+    SBY 19:27:49 [recon_induct] summary:   failed assertion recon_miter._witness_.check_1523 at recon_miter.sv:242.5-242.45
+    recon_proof: FAIL (exit 2)
+
+The proof assumes that the registers without a reset that both units share
+(sums, tags, ``vout_data``) start equal, and it takes out each unit's own
+assertion that the sum and the timing delay meet, which constrains the
+unit's inputs. Its clock gate cells are a latch model of the kit's cell
+(tests/equiv/gate_model.sv). A cover run that reaches each output case was
+seen to reach the aligned stream but not the ``vout_*`` cases within 36
+steps with free clocks, so the output assertions may hold for want of a
+reachable difference at that depth; the induction itself holds for every
+depth. The other changes (the group gates, the input data enable, the
+analysis taps) are not in this proof; the locked bench, coverage, mutants
+and the sign-off's equivalence of the netlist with the RTL cover them.
 
 Not done
 --------
