@@ -158,6 +158,26 @@ foreach window {bypass hold} {
         puts [format "power: %s standard-cell power is %.1f%% of the workload's (limit %.0f%%)" $window $ratio $limit_pct]
     }
 }
+
+# Judge the figures against release 1.1's
+# Release 1.2 recovers power against release 1.1's own figures from this script on its routed database,
+# and the bypass figure is also held in mW, so that a larger workload figure cannot buy its ratio.
+set baseline_workload_mw 61.421
+set baseline_bypass_mw 8.824
+set targets [list \
+    bypass ratio 12.0 "%" "of the workload's" \
+    bypass mw [expr {0.85 * $baseline_bypass_mw}] " mW" "85% of release 1.1's $baseline_bypass_mw mW" \
+    hold ratio 4.1 "%" "of the workload's" \
+    workload mw [expr {0.97 * $baseline_workload_mw}] " mW" "97% of release 1.1's $baseline_workload_mw mW"]
+foreach {window kind limit unit against} $targets {
+    set value [expr {$kind eq "ratio" ? [dict get $power $window ratio] : [dict get $power $window cells total]}]
+    set text [format "%s standard-cell power %.3f%s against at most %.3f%s (%s)" $window $value $unit $limit $unit $against]
+    if {$value > $limit} {
+        fail $text
+    } else {
+        puts "power: $text"
+    }
+}
 if {[llength $failures] > 0} {
     puts "power: FAIL idle power"
     exit 1
