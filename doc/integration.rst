@@ -5,36 +5,38 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
-block needs from the chip, for release 1.1. Every figure names the run that
-made it. Figures from the release run are marked (release-1.1); its record
-is runs/release-1.1.rst, and runs/release-1.0.rst holds release 1.0's.
+block needs from the chip, for release 1.2. Every figure names the run that
+made it. Figures from the release run are marked (release-1.2); its record
+is runs/release-1.2.rst.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with one register more, made as an ECO on
-release 1.0's routed database (runs/eco-moire-count.rst):
+Release 1.2 replaces release 1.1 without a change at the chip: the function,
+the register map, the ID (0x444D5202), the outline, the macros and every pin
+with its layer, shape and position are release 1.1's (doc/pins.csv, held by
+``make check-pins``). The design was implemented anew from RTL with its power
+recovered, so the layout, the netlist, the timing views and the clock
+insertion delays below are new. The power grid, its feed points, the
+constraints and the reserved tracks are as before.
 
-- ``ID`` (0x00) reads 0x444D5202; release 1.0 reads 0x444D5201.
-- ``MOIRE_COUNT`` (0x34, read only, bits 21:0) gives the number of output
-  samples of the last completed output frame whose classifier score is at
-  least 128. It is taken with the frame's ``vout_eof`` pair, reads 0 after
-  a bypassed frame, keeps its value over a held frame and over an
-  ``axi_rst_n`` reset alone, and clears with ``rst_n`` (doc/interface.rst,
-  section MOIRE_COUNT).
+============================  ==============  ==============
+standard-cell power (mW)      release 1.2     release 1.1
+============================  ==============  ==============
+workload                      49.285          61.421
+bypass frames                 5.201 (10.6%)   8.824 (14.4%)
+hold frames                   1.201 (2.4%)    2.489 (4.1%)
+============================  ==============  ==============
 
-The outline, the pins and their positions, the power grid and feed points,
-the constraints and the reserved tracks are those of release 1.0, and so
-are the abstract's pins and the timing views' arcs. What changed in the
-views is listed with each figure below: the clock insertion delays, the
-scan chain that took the new registers, and the static drop. Take every
-view from the release 1.1 set (``make handoff``, ``build/eco/handoff-set``);
-``make handoff-1.0`` builds release 1.0's.
+These figures come from ``make idle-power`` at the typical corner
+(release-1.2 and release-1.1). With the SRAMs, the sign-off's power figure of
+the workload is 80.44 mW against 92.40 mW; figures with the SRAMs are
+estimates, because the macro has a typical view only.
 
 Views
 -----
 
-``make handoff`` builds the whole set under ``build/eco/handoff-set`` from a
+``make handoff`` builds the whole set under ``build/flow/handoff-set`` from a
 build that ``make signoff`` has judged, reads every view back, and writes
 ``manifest.tsv`` with the commit and the SHA-256 of each file. The set's own
 README.rst repeats this table.
@@ -97,9 +99,9 @@ Use the Liberty views for timing at the chip, and the sign-off reports for
 the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
 files, can read port slacks differently from the sign-off run, because its
 port budgets may take another reference register of the clock tree. In the
-release build it matched the sign-off's worst setup and hold slack at ss and
-ff within 1 ps in the functional mode, and read 0.12 to 0.32 ns less setup
-slack elsewhere (``timing/slack_summary.tsv``).
+release 1.2 build it matched the sign-off's worst hold slack within 1 ps and
+read 0.13 to 0.36 ns less setup slack than the sign-off run
+(``timing/slack_summary.tsv``, release-1.2).
 
 Clocks
 ------
@@ -113,7 +115,7 @@ pins are on met4 on the south edge (``clk`` at x = 738.30 um, ``axi_clk`` at
 to the root clock gates.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (release-1.0, ``timing/clock_latency.csv``):
+without OCV derates (release-1.2, ``timing/clock_latency.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +125,23 @@ without OCV derates (release-1.0, ``timing/clock_latency.csv``):
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - 2.942, 3.102, 3.556
-     - 3.164, 3.179, 3.233
-     - +0.077
+     - 3.406, 3.631, 3.967
+     - 3.560, 3.610, 3.622
+     - -0.021
    * - tt 1.80 V 25 C
-     - 1.617, 1.714, 1.944
-     - 1.779, 1.797, 1.826
-     - +0.083
+     - 1.890, 1.998, 2.188
+     - 1.975, 2.010, 2.037
+     - +0.012
    * - ff 1.95 V -40 C
-     - 1.059, 1.137, 1.260
-     - 1.179, 1.198, 1.213
-     - +0.061
+     - 1.253, 1.324, 1.436
+     - 1.312, 1.336, 1.352
+     - +0.012
 
-The mean arrivals of the two trees inside the block lie within 85 ps of each
-other at every corner, with ``axi_clk`` the later. Your tree
+The mean arrivals of the two trees inside the block lie within 25 ps of each
+other at every corner. The mean ``clk`` insertion delay at ss is 0.53 ns
+longer than release 1.0's 3.102 ns (run release-1.0), and the clock gates of
+the power changes stand inside the branches, so a chip tree balanced to an
+earlier release must take the new figures. Your tree
 must therefore deliver both clocks to the block's pins with the same
 insertion delay, within the 0.4 ns setup and 50 ps hold uncertainty that the
 block's constraints assume for skew and jitter together, and with
@@ -190,8 +195,8 @@ counted from the mean clock arrival at its registers.
      - the insertion delay above
 
 Every port has a hold budget of 0 ns outside the block. doc/pins.csv
-(generated by flow/pin_table.tcl from the routed DEF, ``make pin-table``)
-lists each of the 200 signal pins with its edge, layer and position.
+(generated by flow/pin_table.tcl from the routed DEF of release 1.0, which
+releases 1.1 and 1.2 keep) lists each of the 200 signal pins with its edge, layer and position.
 
 Routing over the block
 ----------------------
@@ -227,7 +232,7 @@ tracks therefore run free from the south edge to the north edge
 The other 444 tracks are free over the logic but stop at a macro. An apron
 bus that crosses the block from south to north must use the 47 free tracks
 or go round the block. Near the macros' top and bottom edges, the access
-wires into 124 macro met4 pins also lie on reserved tracks (see Open items).
+wires into the macros' met4 pins also lie on reserved tracks (see Open items).
 Met5 carries only the block's power straps, 1.6 um wide at the chip's
 27.2 um pitch.
 
@@ -238,8 +243,8 @@ The block's met5 straps run east to west across the whole block, 1.6 um wide
 every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
-static drop inside the block is 0.25% on VPWR and 0.37% on VGND
-(release-1.0), so of the 3% limit a rail at least 2.63% remains for your grid
+static drop inside the block is 0.19% on VPWR and 0.30% on VGND
+(release-1.2), so of the 3% limit a rail at least 2.70% remains for your grid
 up to the feed points. The analysis takes each SRAM at the power of its Liberty
 view, about 4.1 mW at 75 MHz, which is more than the 3 mW a macro that the
 requirements assume. The view is typical only, so these figures are
@@ -248,8 +253,8 @@ estimates.
 Test
 ----
 
-The 24 scan chains each stay in one clock domain and hold at most 326
-flops (the limit is 500). ``scan/chains.tsv`` lists each chain's
+The 24 scan chains each stay in one clock domain and hold at most 330
+flops (release-1.2; the limit is 500). ``scan/chains.tsv`` lists each chain's
 ``scan_in`` and ``scan_out`` bit, length and clock. Shift both clocks at
 25 MHz, with ``axi_clk`` rising with every second ``clk`` edge as in
 function. Hold ``scan_mode`` high through load, capture and unload: it makes
@@ -258,7 +263,10 @@ pins high unless the pattern tests a reset. ``scan_en`` high selects the
 shift path and opens every clock gate, and low captures. In functional use
 tie ``scan_mode`` and ``scan_en`` low. ``make check-scan`` flushes every
 chain of the routed netlist and runs a load, capture and unload with the
-reset synchronizers at zero and at one.
+reset synchronizers at zero and at one. The registers that capture the
+SRAMs' read data are left out of that comparison, because the words that the
+macros return depend on what the shifts wrote, so give them no expected value
+in your patterns either.
 
 Resets
 ------
@@ -285,21 +293,22 @@ specification's video format requires.
 Open items
 ----------
 
-These rows stay open in signoff/pending. Every check of the sign-off command
+These rows stay open in tb/pending. Every check of the sign-off command
 passes.
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - figure (release-1.0)
+     - figure (release-1.2)
      - cause
    * - ``rule-3-macro-metal``
      - 1,184 reserved-track crossings inside the SRAM outlines
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - 397 routed access shapes at 124 SRAM met4 pins
+     - 365 routed access shapes at the SRAM met4 pins (397 in
+       release 1.1)
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached
        on met4. The grid already leaves its vias off the SRAM bars at

@@ -22,3 +22,15 @@ eco-stubs,2026-12-23,a5fa0f6,ECO route,,,,,0,,"rule check FAIL: stub class 404 t
 eco-equiv,2026-12-23,a5fa0f6,sign-off,,,,,0,,"SIGNOFF FAIL: equiv 152 registers undecided (multipliers), clocks (u_moire 1.3 ns late, slew 244 ps); four times the time-outs gave the same; operator choices of release 1.0 decided"
 eco-relay,2026-12-23,816cf6e,sign-off,0.408,0.00,0.080,0,0,466273,"ECO SIGNOFF PASS, 31 checks, recorded; 498 cells added, 104 removed; gate copies of 6 registers and a clock relay pair"
 release-1.1,2026-12-23,cb37a2d,sign-off,0.408,0.00,0.080,0,0,466273,"clean clone: make signoff SIGNOFF PASS for dmr (31 checks) and dmr-eco (32 checks); hand-off set 110 files; rule 3 stub 397 and macro 1,184 open; idle bypass 14.4%, hold 4.1%"
+power-baseline,2026-12-23,cb37a2d,idle power,0.408,0.00,0.080,0,0,466273,"release 1.1 rebuilt from a clean clone: workload 61.421 mW, bypass 8.824 mW (14.4%), hold 2.489 mW (4.1%); breakdown by unit and group in runs/power-recovery.rst"
+power-new-layout,2026-12-23,b975405,idle power,,,,,,,"release 1.1's RTL folded in, new layout by the release 1.2 flow: workload 61.235 mW, bypass 9.124 mW (14.9%), hold 2.442 mW (4.0%)"
+power-step-1,2026-12-23,d971564,idle power,,,,,,,"group gates and both rings with enable flip-flops (working tree): workload 52.349, bypass 6.882 (13.1%), hold 1.703 mW; check-floorplan FAIL, utilization 47.8%, centre 60.3%"
+power-step-2,2026-12-23,d971564,idle power,0.51,0.00,0.08,0,0,,"timing ring alone (working tree): workload 62.017, bypass 6.425 (10.4%), hold 1.481 mW; floorplan pass 46.6%, 58.2%"
+power-step-3,2026-12-23,d971564,idle power,0.72,0.00,0.01,0,0,,"both rings, entries without enables (working tree): workload 51.574, bypass 6.404 (12.4%), hold 1.439 mW; floorplan pass 45.1%, 57.4%; a clock tree of clkbuf_4 and 8 gave 51.628, 6.683, 1.532 and was dropped"
+power-step-4,2026-12-23,5705149,idle power,0.61,0.00,0.08,0,0,,"flags in the timing ring, analysis taps held in bypass, position and status gates: workload 49.310, bypass 5.205 (10.6%), hold 1.202 mW (2.4%); floorplan pass 45.3%, 58.5%"
+write-strips,2026-12-23,d971564,global route,,,,33307,,,"partial blockages of 15% over all six outer write strips broke global placement (TNS -183 ns) and routing; one at 30% over the south-east strip (GRT-1285, 206 nets into 185 tracks) routed clean"
+signoff-record-1.2,2026-12-23,38d4ba0,sign-off,0.694,0.00,0.087,0,0,480712,"signoff --record on the flow's build: SIGNOFF PASS, 30 checks; power 80.44 mW; IR 0.19% VPWR, 0.30% VGND; stub class 365"
+release-1.2,2026-12-23,744bdfb,sign-off,0.694,0.00,0.087,0,0,480712,"clean clone: make signoff SIGNOFF PASS in 30 checks with record, signoff --release PASS; idle bypass 5.201 mW (10.6%), hold 1.201 mW (2.4%), workload 49.285 mW; power 80.44 mW; IR 0.19%/0.30%; rule 3 stub 365 and macro 1,184 open; hand-off set 110 files"
+mutant-proofs-1.2,2026-12-23,744bdfb,function,,,,,,,"proofs of window_valid_stuck1 and rest_fraction_bit1 ended undecided (exit 2) at 1,800 s; gate check PASS"
+recon-proof,2026-12-23,8fee6e2,function,,,,,,,"k-induction of u_recon against b975405: PASS in about 4 minutes; the planted read pointer fails in the base case"
+ci-1.2,2026-12-23,8fee6e2,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: ci PASS in 5 minutes"
