@@ -239,9 +239,11 @@ simulation of the release 1.1 RTL and of the changed RTL.
        counter survives.
      - moderate
      - None in the bench, whose runs must stay within the sign-off's time
-       for all runs. The counter is one adder of uniform bits.
-     - Listed as a weakness (README); the sign-off mutation count shows
-       whether a drawn mutant reaches those bits.
+       for all runs. From release 1.2 a test of its own counts a frame of
+       4,095 lines of moire samples and reads bit 21 over the register
+       port.
+     - ``make moire-check``, which fails on a counter cut to 14 bits
+       (``make moire-check-mutant``).
    * - R25
      - The reset tests of the plan leave out ``rst_n`` in the cycle of the
        ``vout_eof`` pair and the one after, ``axi_rst_n`` across a take, both
