@@ -68,7 +68,7 @@ simulation of the release 1.1 RTL and of the changed RTL.
        stay listed as misses.
      - ``make check-rules`` and the routed rule check of the route stage,
        seen to fail on a wire placed on a reserved track; the two macro
-       classes stand in signoff/pending (runs/reserved-pin-access.rst).
+       classes stand in tb/pending (runs/reserved-pin-access.rst).
    * - R6
      - An asynchronous reset of one domain alone changes registers inside
        the other domain's setup window (a shadow load or a clear then takes

@@ -72,7 +72,7 @@ the fewest met4 signal pins on reserved tracks. At the best offsets 208
 macro pins still lie on reserved tracks (78 in the west column, 78 in the
 east, 52 in the middle pair), and 124 of them are wired (the others are
 unread dout bits). They can only be reached on met4, so their access wires
-are listed as a miss of rule 3 (signoff/pending, runs/rule-3-srams.rst).
+are listed as a miss of rule 3 (tb/pending, runs/rule-3-srams.rst).
 
 The picture shows met4 alone in the capture strip between ``u_l1`` (below)
 and ``u_l0`` (above) in the east column, from x = 1641 to 1866 um. Standard
