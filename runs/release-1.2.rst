@@ -123,5 +123,6 @@ CI
 --
 
 ``bash .ci/run`` with an empty HOME passed on a clean clone of commit
-8fee6e2 in 5 minutes, and again on the final commit of the release records
-(runs/runs.csv, row ci-1.2).
+8fee6e2 in 5 minutes, and again on commit 6719681, after the release
+records (runs/runs.csv, rows ci-1.2 and ci-1.2-final). Later commits change
+only the README and the run records.

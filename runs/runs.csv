@@ -34,3 +34,4 @@ release-1.2,2026-12-23,744bdfb,sign-off,0.694,0.00,0.087,0,0,480712,"clean clone
 mutant-proofs-1.2,2026-12-23,744bdfb,function,,,,,,,"proofs of window_valid_stuck1 and rest_fraction_bit1 ended undecided (exit 2) at 1,800 s; gate check PASS"
 recon-proof,2026-12-23,8fee6e2,function,,,,,,,"k-induction of u_recon against b975405: PASS in about 4 minutes; the planted read pointer fails in the base case"
 ci-1.2,2026-12-23,8fee6e2,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: ci PASS in 5 minutes"
+ci-1.2-final,2026-12-23,6719681,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone of the records commit: ci PASS"
