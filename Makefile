@@ -398,11 +398,11 @@ mutant-proofs: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
 
 # Proof of the power changes
 # The RTL is proved equal, from reset, to release 1.1's function, folded into the RTL at CHANGE_REFERENCE.
-# CHANGE_UNIT=recon proves the reconstruction unit alone. Only a proof passes; an undecided one fails.
+# Only a proof passes; an undecided one fails.
 CHANGE_REFERENCE ?= b975405
 CHANGE_BUDGET ?= 1200
 change-proof: $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
-	UNIT=$(CHANGE_UNIT) $(CHANGE_EQUIVALENCE) $(CHANGE_REFERENCE) build/change-proof$(if $(CHANGE_UNIT),-$(CHANGE_UNIT)) $(THREADS) $(CHANGE_BUDGET)
+	$(CHANGE_EQUIVALENCE) $(CHANGE_REFERENCE) build/change-proof $(THREADS) $(CHANGE_BUDGET)
 .PHONY: change-proof
 
 # Proof of the delay rings
