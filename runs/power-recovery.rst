@@ -168,7 +168,19 @@ What failed
   fails, as it must, on a copy whose alignment read pointer starts one entry
   off (exit 1, a difference at ``vout_data[0]``). The rings change the state
   encoding (a pointer and an entry in place of a stage), which register
-  pairing cannot relate.
+  pairing cannot relate. On the final RTL of the whole block the same script
+  then reported NOT-EQUIVALENT (exit 1) within 15 s::
+
+      [eqcheck] Found difference for PO: vout_valid (index 0)
+      why the designs differ at vout_valid in frame 52; suspect cell _3191_ (sky130_fd_sc_hd__nor2_8)
+
+  Commit d971564 (group gates) ends undecided at 60 s, and commit 5705149
+  differs, as does 5705149 with only its reconstruction unit changed against
+  d971564. Its trace shows the new unit's timing ring pointers going from
+  their reset values (read 13, write 0) to 8 and 8 within one step after the
+  reset while the valid chain stays at zero, which no clock edge of the RTL
+  can do. Whether the difference is real or an artefact of the tool's
+  choice of register values after reset is not settled.
 
 Proof of the rings
 ------------------

@@ -35,3 +35,4 @@ mutant-proofs-1.2,2026-12-23,744bdfb,function,,,,,,,"proofs of window_valid_stuc
 recon-proof,2026-12-23,8fee6e2,function,,,,,,,"k-induction of u_recon against b975405: PASS in about 4 minutes; the planted read pointer fails in the base case"
 ci-1.2,2026-12-23,8fee6e2,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: ci PASS in 5 minutes"
 ci-1.2-final,2026-12-23,6719681,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone of the records commit: ci PASS"
+change-proof-final,2026-12-23,01a44bd,function,,,,,,,"make change-proof on the final RTL: NOT-EQUIVALENT (exit 1) at vout_valid, cycle 52; d971564 undecided at 60 s, 5705149 differs; trace shows the timing ring pointers jumping after reset; not settled"
