@@ -45,12 +45,16 @@ cp "$views/$sram.lib" "$out/inputs/sram.lib"
 # A change may add, drop or move registers, so registers are not paired. Both resets are held for the
 # 8 clk cycles that the specification allows as the shortest, and datapath registers without a reset take
 # any start value after it, as in the mutant proofs.
+# A clock edge that comes as a clear ends does not count (race: hold), because the sign-off's removal
+# check holds every clear's end after that edge. The delay rings' entry gates are open in reset, so their
+# flag registers see exactly such an edge when the core reset ends, and the tool's default reports it.
 source "$repository/tools/equiv_job.sh"
 write_job "$out" "$threads" "$budget" "'inputs/stages', 'inputs/hints'" "mode: reset
 registers: free
 reset: {rst_n: 0, axi_rst_n: 0}
 reset_cycles: 8
 unset_registers: chosen_after_reset
+race: hold
 report_json: report.json"
 
 # Prove
