@@ -4,6 +4,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/power/power.mk
 include tests/moire/moire.mk
+include tests/change/change.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
