@@ -459,7 +459,8 @@ unit-check:
 	@$(call internal_check,units,tests/units/dmr_unit_tb.sv,$(UNIT_RUN),dmr_unit_tb,UNITS)
 
 # Survivors against the internal checks
-# Both checks must pass on the RTL, and each survivor must fail the check that is meant to show it.
+# Both checks must pass on the RTL, and each survivor must fail the check that is meant to show it. The line
+# period survivor is shown by the differential test, in the frames whose lines are 2,048 clocks or longer.
 SURVIVOR_CHECKS := window_valid_stuck1:unit-check rest_fraction_bit1:unit-check analysis_gate_open:gate-check
 survivor-tests:
 	@$(MAKE) --no-print-directory gate-check unit-check CHECK_PATCH=
@@ -469,5 +470,7 @@ survivor-tests:
 	  fi; \
 	  echo "survivors: $${pair%%:*} fails $${pair#*:}, as it must"; \
 	done
+	@$(MAKE) --no-print-directory change-sim-mutant CHANGE_SIM_PATCH=tests/mutants/period_bit11_stuck0.patch CHANGE_SIM_DETECT=any
+	@echo "survivors: period_bit11_stuck0 fails change-sim, as it must"
 	@echo "survivors: PASS"
 .PHONY: mutant-proofs gate-check unit-check survivor-tests

@@ -56,21 +56,27 @@ change-sim:
 	fi
 
 # Bench on a planted change
-# A copy of rtl/ gets tests/change/planted.patch, which starts the timing ring's read pointer one entry late. The
-# target passes only if every seed fails there with the bench's own FAIL line and a non-zero exit, so a run that
-# does not build is not taken as a detection.
+# A copy of rtl/ gets CHANGE_SIM_PATCH, by default tests/change/planted.patch, which starts the timing ring's read
+# pointer one entry late. The target passes only if every seed fails there with the bench's own FAIL line and a
+# non-zero exit, so a run that does not build is not taken as a detection. A mutant that only some frames show,
+# such as a survivor of the sign-off's mutation check, is run with CHANGE_SIM_DETECT=any: one seed must fail with
+# the bench's FAIL line, and no seed may fail without it.
+CHANGE_SIM_PATCH ?= tests/change/planted.patch
+CHANGE_SIM_DETECT ?= every
 CHANGE_SIM_MUTANT := $(CHANGE_SIM_BUILD)/mutant
 change-sim-mutant:
 	@mkdir -p $(CHANGE_SIM_BUILD)
 	@rm -rf $(CHANGE_SIM_MUTANT) && mkdir -p $(CHANGE_SIM_MUTANT) && cp -r rtl $(CHANGE_SIM_MUTANT)/
-	@patch -s -p1 -d $(CHANGE_SIM_MUTANT) < tests/change/planted.patch || { echo "change-sim-mutant: FAIL the patch does not apply"; exit 1; }
-	@echo "change_sim: running on $(CHANGE_SIM_MUTANT)/rtl with tests/change/planted.patch"
+	@patch -s -p1 -d $(CHANGE_SIM_MUTANT) < $(CHANGE_SIM_PATCH) || { echo "change-sim-mutant: FAIL the patch does not apply"; exit 1; }
+	@echo "change_sim: running on $(CHANGE_SIM_MUTANT)/rtl with $(CHANGE_SIM_PATCH)"
 	@$(call change_sim_reference,$(CHANGE_SIM_MUTANT))
 	@$(call change_sim_run,$(CHANGE_SIM_MUTANT),$(CHANGE_SIM_MUTANT)/rtl); \
-	if [ $$passed -eq 0 ] && [ $$failed_with_line -eq $$failed ] && [ $$failed -gt 0 ]; then \
-	  echo "change-sim-mutant: PASS, the bench fails on the planted change with every seed"; \
-	else \
-	  echo "change-sim-mutant: FAIL, the bench did not fail cleanly on the planted change ($$passed passed, $$failed_with_line of $$failed failed with the bench's FAIL line)"; exit 1; \
-	fi
+	case "$(CHANGE_SIM_DETECT)" in \
+	  every) [ $$passed -eq 0 ] ;; \
+	  any) true ;; \
+	  *) echo "change-sim-mutant: FAIL CHANGE_SIM_DETECT must be every or any"; false ;; \
+	esac && [ $$failed_with_line -eq $$failed ] && [ $$failed -gt 0 ] \
+	  && echo "change-sim-mutant: PASS, the bench fails on $(CHANGE_SIM_PATCH) with $$failed of $$((passed + failed)) seeds" \
+	  || { echo "change-sim-mutant: FAIL, the bench did not fail as CHANGE_SIM_DETECT=$(CHANGE_SIM_DETECT) asks on $(CHANGE_SIM_PATCH) ($$passed passed, $$failed_with_line of $$failed failed with the bench's FAIL line)"; exit 1; }
 
 .PHONY: change-sim change-sim-mutant

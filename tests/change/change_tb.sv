@@ -516,6 +516,7 @@ module change_tb #(
   int frames_eol_error = 0;
   int frames_sof_inside = 0;
   int frames_short_hblank = 0;
+  int frames_long_hblank = 0;
   int idle_pairs = 0;
 
   // Register port generator
@@ -675,6 +676,10 @@ module change_tb #(
       frames_short_hblank++;
     end else if (choice < 15) begin
       frame_hblank = between(100, 600);
+    end else if (choice < 20) begin
+      // Line periods of 2,112 to 4,012 clocks, which set bit 11 of the measured period
+      frame_hblank = between(1600, 3500);
+      frames_long_hblank++;
     end else begin
       frame_hblank = between(8, 30);
     end
@@ -1579,9 +1584,9 @@ module change_tb #(
     $display("change_sim: frames run to their end without a core reset: %0d filtered, %0d bypass, %0d hold, %0d of unknown mode",
              frames_complete[MODE_FILTERED], frames_complete[MODE_BYPASS], frames_complete[MODE_HOLD],
              frames_complete[MODE_UNKNOWN]);
-    $display("change_sim: irregular input: %0d short frames, %0d early eof, %0d eol errors, %0d sof inside, %0d short hblank, %0d idle pairs, %0d saturated line periods",
-             frames_short, frames_early_eof, frames_eol_error, frames_sof_inside, frames_short_hblank, idle_pairs,
-             long_periods);
+    $display("change_sim: irregular input: %0d short frames, %0d early eof, %0d eol errors, %0d sof inside, %0d short hblank, %0d long hblank, %0d idle pairs, %0d saturated line periods",
+             frames_short, frames_early_eof, frames_eol_error, frames_sof_inside, frames_short_hblank, frames_long_hblank,
+             idle_pairs, long_periods);
     for (int kind = 0; kind < 3; kind++) begin
       $display("change_sim: resets of %s: %0d mid-line, %0d in line blanking, %0d in replay or drain, %0d between frames; %0d inside an accepted frame",
                kind_name(reset_kind_t'(kind)), resets[kind][PHASE_LINE], resets[kind][PHASE_BLANK],
