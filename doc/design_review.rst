@@ -12,7 +12,8 @@ the requirements, the interface, the specification and the plan of the
 change. Rows R28 to R35 come from the review of the release 1.2 power plan
 (runs/power-recovery.rst, Plan), which was given the requirements, the
 interface, the floorplan notes and the plan, and worked its cases in
-simulation of the release 1.1 RTL and of the changed RTL.
+simulation of the release 1.1 RTL and of the changed RTL. R36 was found when
+the proof against release 1.1 reported a difference after release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,8 @@ simulation of the release 1.1 RTL and of the changed RTL.
        simulation of rst_n, both resets and a commit in mid-frame around
        bypass frames, which passed on release 1.1 and on the changed RTL.
        The sequential proof against release 1.1's RTL did not finish.
-     - Listed as a weakness (README).
+     - ``make change-sim`` (resets in bypass frames, compared with release
+       1.1); listed as a weakness of the locked bench (README).
    * - R34
      - The counter's relay and the clock tree are rebuilt by any new
        layout, so they cannot be counted as savings against a new layout of
@@ -337,3 +339,14 @@ simulation of the release 1.1 RTL and of the changed RTL.
      - minor
      - The specification is reworded (Frames and steps).
      - Review of the specification.
+   * - R36
+     - The timing ring's entry gates are open while the core reset is low,
+       so each flag register takes a clock edge on the edge where the core
+       reset ends. If the reset ended before that edge reached the register,
+       every entry would take the unreset tag's flags, and a stale pair
+       would leave after the reset. The equivalence tool, which counts such
+       an edge, reported this as a difference from release 1.1.
+     - minor
+     - None in the RTL. The layout meets removal there (1.138 ns at ff), and
+       the specification states the need (Delay rings).
+     - The sign-off's removal check; runs/change-proof-race.rst.

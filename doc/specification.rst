@@ -430,7 +430,11 @@ their subbands meet scores whose tags the reset has cleared (the tags stay in
 their reset shift line, outside the ring), and in the timing ring their flags
 are reset with the entry, so no output takes them. The timing ring's entry
 gates are also open while the core reset is low, so that the flags see a
-clock edge where the reset is low from the start. The valid chains stay
+clock edge where the reset is low from the start. Each flag register
+therefore also takes a clock edge on the edge where the core reset ends. The
+reset must still hold the flags at that edge, or they would take the flags
+of the unreset tag, so the layout must meet removal at these registers (the
+sign-off's removal check). The valid chains stay
 shift registers. The shrinkage takes the aligned stream only with the
 score's valid, which comes in exactly the cycles of ``al_valid``; between
 elements ``al_*`` show the entry that the read pointer names.

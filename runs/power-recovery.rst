@@ -179,8 +179,10 @@ What failed
   d971564. Its trace shows the new unit's timing ring pointers going from
   their reset values (read 13, write 0) to 8 and 8 within one step after the
   reset while the valid chain stays at zero, which no clock edge of the RTL
-  can do. Whether the difference is real or an artefact of the tool's
-  choice of register values after reset is not settled.
+  can do. The difference was later traced to a clock edge that the tool
+  counts at the end of the core reset, at the ring's flag registers, which
+  the layout's removal timing excludes (runs/change-proof-race.rst). With
+  that edge not counted, the proof ends undecided.
 
 Proof of the rings
 ------------------
