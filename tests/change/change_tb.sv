@@ -1,6 +1,7 @@
 // Differential bench against release 1.1
 
 `timescale 1ns/1ps
+`default_nettype none
 
 module change_tb #(
   parameter int CLS_WINDOW = 16
@@ -91,37 +92,25 @@ module change_tb #(
   logic scan_mode = 1'b0;
   logic [23:0] scan_in = '0;
 
-  // Outputs of the RTL
-  wire r12_vout_valid;
-  wire [19:0] r12_vout_data;
-  wire r12_vout_sof;
-  wire r12_vout_eol;
-  wire r12_vout_eof;
-  wire r12_s_axi_awready;
-  wire r12_s_axi_wready;
-  wire r12_s_axi_bvalid;
-  wire [1:0] r12_s_axi_bresp;
-  wire r12_s_axi_arready;
-  wire r12_s_axi_rvalid;
-  wire [31:0] r12_s_axi_rdata;
-  wire [1:0] r12_s_axi_rresp;
-  wire [23:0] r12_scan_out;
+  // Declare the outputs of one design
+`define CHANGE_TB_OUTPUTS(PREFIX) \
+  wire PREFIX``_vout_valid; \
+  wire [19:0] PREFIX``_vout_data; \
+  wire PREFIX``_vout_sof; \
+  wire PREFIX``_vout_eol; \
+  wire PREFIX``_vout_eof; \
+  wire PREFIX``_s_axi_awready; \
+  wire PREFIX``_s_axi_wready; \
+  wire PREFIX``_s_axi_bvalid; \
+  wire [1:0] PREFIX``_s_axi_bresp; \
+  wire PREFIX``_s_axi_arready; \
+  wire PREFIX``_s_axi_rvalid; \
+  wire [31:0] PREFIX``_s_axi_rdata; \
+  wire [1:0] PREFIX``_s_axi_rresp; \
+  wire [23:0] PREFIX``_scan_out;
 
-  // Outputs of release 1.1
-  wire r11_vout_valid;
-  wire [19:0] r11_vout_data;
-  wire r11_vout_sof;
-  wire r11_vout_eol;
-  wire r11_vout_eof;
-  wire r11_s_axi_awready;
-  wire r11_s_axi_wready;
-  wire r11_s_axi_bvalid;
-  wire [1:0] r11_s_axi_bresp;
-  wire r11_s_axi_arready;
-  wire r11_s_axi_rvalid;
-  wire [31:0] r11_s_axi_rdata;
-  wire [1:0] r11_s_axi_rresp;
-  wire [23:0] r11_scan_out;
+  `CHANGE_TB_OUTPUTS(r12)
+  `CHANGE_TB_OUTPUTS(r11)
 
   // Instantiate a design with its own outputs
   // The macro keeps the two port lists from drifting apart.
@@ -1769,3 +1758,5 @@ module change_tb #(
   end
 
 endmodule
+
+`default_nettype wire
