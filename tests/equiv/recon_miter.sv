@@ -114,38 +114,21 @@ module recon_miter
   end
 
   // Read the rings at a computed place
-  function automatic logic [WIDTH-1:0] align_entry(input logic [7:0] place);
-    logic [WIDTH-1:0] value;
-    value = '0;
-    for (int i = 0; i < ALIGN_DEPTH; i++) begin
-      if (place == 8'(i)) begin
-        value = u_new.align_ring[i];
-      end
-    end
-    return value;
+`define RECON_MITER_READER(NAME, BITS, DEPTH, RING) \
+  function automatic logic [BITS-1:0] NAME(input logic [7:0] place); \
+    logic [BITS-1:0] value; \
+    value = '0; \
+    for (int i = 0; i < DEPTH; i++) begin \
+      if (place == 8'(i)) begin \
+        value = RING[i]; \
+      end \
+    end \
+    return value; \
   endfunction
 
-  function automatic logic [3:0] flag_entry(input logic [7:0] place);
-    logic [3:0] value;
-    value = '0;
-    for (int i = 0; i < TIMING_DEPTH; i++) begin
-      if (place == 8'(i)) begin
-        value = u_new.timing_flag_ring[i];
-      end
-    end
-    return value;
-  endfunction
-
-  function automatic logic [19:0] timing_entry(input logic [7:0] place);
-    logic [19:0] value;
-    value = '0;
-    for (int i = 0; i < TIMING_DEPTH; i++) begin
-      if (place == 8'(i)) begin
-        value = u_new.timing_ring[i];
-      end
-    end
-    return value;
-  endfunction
+  `RECON_MITER_READER(align_entry, WIDTH, ALIGN_DEPTH, u_new.align_ring)
+  `RECON_MITER_READER(flag_entry, 4, TIMING_DEPTH, u_new.timing_flag_ring)
+  `RECON_MITER_READER(timing_entry, 20, TIMING_DEPTH, u_new.timing_ring)
 
   // Compare one free bit of every data word, which covers every bit
   (* anyconst *) logic [7:0] align_lane;
@@ -171,12 +154,12 @@ module recon_miter
 
   always_comb begin
     if (first) begin
-    assume (!rst_n);
-    assume (u_old.align_tag == u_new.align_tag);
-    assume (u_old.sum_tag == u_new.sum_tag);
-    assume (u_old.sum_pixel == u_new.sum_pixel);
-    assume (u_old.sum_hit == u_new.sum_hit);
-    assume (u_old.vout_data == u_new.vout_data);
+      assume (!rst_n);
+      assume (u_old.align_tag == u_new.align_tag);
+      assume (u_old.sum_tag == u_new.sum_tag);
+      assume (u_old.sum_pixel == u_new.sum_pixel);
+      assume (u_old.sum_hit == u_new.sum_hit);
+      assume (u_old.vout_data == u_new.vout_data);
     end
   end
 
