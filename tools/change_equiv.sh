@@ -25,21 +25,14 @@ git archive "$revision" rtl design.json | tar -x -C "$out/reference"
 cp -r "$sources/rtl" "$sources/constraints" "$sources/design.json" "$out/source/"
 
 # Synthesize a copy of the changed sources as the flow does
-echo "change: synthesis of the sources in $sources"
-(cd "$out/source" && gatesyn "$repository/tools/synth.tcl" design.json "$out/synth" "$threads") > "$out/synth.log" 2>&1 \
-  || { tail -20 "$out/synth.log"; exit 1; }
-grep 'synthesis:' "$out/synth.log" | tail -1
+source "$repository/tools/equiv_job.sh"
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$out/source/design.json")
-cp "$out/synth/$top.v" "$out/inputs/net.v"
-cp -r "$out/synth/stages" "$out/synth/hints" "$out/inputs/"
+echo "change: synthesis of the sources in $sources"
+synthesize_copy "$out" "$out/source" "$threads"
 
 # Write the reference of the commit's RTL
 echo "change: reference of $top"
-files=$(cd "$out/reference" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-(cd "$out/reference" && gatesyn ref --top "$top" --lib "$cells" --lib "$out/views/$sram.lib" \
-  --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v" $files) > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
-cp "$cells" "$out/inputs/cells.lib"
-cp "$views/$sram.lib" "$out/inputs/sram.lib"
+write_reference "$out" "$out/reference"
 
 # Compare the outputs from reset, with registers free
 # A change may add, drop or move registers, so registers are not paired. Both resets are held for the
@@ -48,7 +41,6 @@ cp "$views/$sram.lib" "$out/inputs/sram.lib"
 # A clock edge that comes as a clear ends does not count (race: hold), because the sign-off's removal
 # check holds every clear's end after that edge. The delay rings' entry gates are open in reset, so their
 # flag registers see exactly such an edge when the core reset ends, and the tool's default reports it.
-source "$repository/tools/equiv_job.sh"
 write_job "$out" "$threads" "$budget" "'inputs/stages', 'inputs/hints'" "mode: reset
 registers: free
 reset: {rst_n: 0, axi_rst_n: 0}

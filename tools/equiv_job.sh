@@ -1,4 +1,4 @@
-# Equivalence job shared by equiv.sh and mutant_equiv.sh
+# Equivalence steps shared by equiv.sh, mutant_equiv.sh and change_equiv.sh
 
 # Write the job file: folder, threads, budget in seconds, hints list, lines special to the job
 write_job() {
@@ -34,4 +34,27 @@ prove_job() {
   set -e
   tail -15 "$out/eqcheck.log"
   return $status
+}
+
+# Synthesize the sources in a folder as the flow does: work folder, source folder, threads
+# The caller sets repository and top.
+synthesize_copy() {
+  local out=$1 source=$2 threads=$3
+  (cd "$source" && gatesyn "$repository/tools/synth.tcl" design.json "$out/synth" "$threads") > "$out/synth.log" 2>&1 \
+    || { tail -20 "$out/synth.log"; return 1; }
+  grep 'synthesis:' "$out/synth.log" | tail -1
+  cp "$out/synth/$top.v" "$out/inputs/net.v"
+  cp -r "$out/synth/stages" "$out/synth/hints" "$out/inputs/"
+}
+
+# Write the reference of the RTL in a folder, with the libraries beside it: work folder, RTL folder
+# The caller sets top, cells and sram, and has copied the SRAM view into the work folder's views.
+write_reference() {
+  local out=$1 folder=$2 files
+  files=$(cd "$folder" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  (cd "$folder" && gatesyn ref --top "$top" --lib "$cells" --lib "$out/views/$sram.lib" \
+    --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v" $files) > "$out/ref.log" 2>&1 \
+    || { tail -20 "$out/ref.log"; return 1; }
+  cp "$cells" "$out/inputs/cells.lib"
+  cp "$out/views/$sram.lib" "$out/inputs/sram.lib"
 }

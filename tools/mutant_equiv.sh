@@ -8,7 +8,6 @@ threads=${3:-3}
 budget=${4:-1800}
 views=${BUILD:-build/flow}/views
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram=sky130_sram_2kbyte_1rw1r_32x512_8
 repository=$(pwd)
@@ -25,26 +24,19 @@ cp -r rtl constraints design.json "$out/source/"
 patch -p1 -d "$out/source" < "$patch_file" > "$out/patch.log" || { cat "$out/patch.log"; exit 1; }
 
 # Synthesize the mutant as the flow does
+source "$repository/tools/equiv_job.sh"
 echo "mutant: synthesis"
-(cd "$out/source" && gatesyn "$repository/tools/synth.tcl" design.json "$out/synth" "$threads") > "$out/synth.log" 2>&1 \
-  || { tail -20 "$out/synth.log"; exit 1; }
-grep 'synthesis:' "$out/synth.log" | tail -1
-cp "$out/synth/$top.v" "$out/inputs/net.v"
-cp -r "$out/synth/stages" "$out/synth/hints" "$out/inputs/"
+synthesize_copy "$out" "$out/source" "$threads"
 
 # Write the reference of the original RTL
 echo "mutant: reference of $top from the original RTL"
-gatesyn ref --top "$top" --lib "$cells" --lib "$views/$sram.lib" \
-  --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v" $files > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
-cp "$cells" "$out/inputs/cells.lib"
-cp "$views/$sram.lib" "$out/inputs/sram.lib"
+write_reference "$out" "$repository"
 
 # Compare the outputs from reset, with registers free
 # The mutation may make registers constant, which synthesis then removes, so registers are not paired.
 # Both resets are held for 8 clk cycles, the shortest reset that the specification allows.
 # Datapath registers have no reset and hold what they powered up with until valid data reaches them, so
 # their start values are taken as chosen after the reset; without that the proof found no relation.
-source "$repository/tools/equiv_job.sh"
 write_job "$out" "$threads" "$budget" "'inputs/stages', 'inputs/hints'" "mode: reset
 registers: free
 reset: {rst_n: 0, axi_rst_n: 0}
