@@ -3,8 +3,8 @@ Change proof: the difference at vout_valid
 
 ``make change-proof`` compares the RTL with release 1.1's function (commit
 b975405) from reset, with free registers. On the release 1.2 RTL it reported
-NOT-EQUIVALENT at ``vout_valid`` within seconds (runs/power-recovery.rst,
-What failed). The difference comes from a clock edge that meets the end of
+not equivalent at ``vout_valid`` within seconds (runs/power-recovery.rst,
+What failed). The tool's own lines are in tools/logs/change-proof.txt. The difference comes from a clock edge that meets the end of
 the core reset at the timing ring's flag registers. The equivalence tool
 counts such an edge by default, while the RTL simulation and the layout's
 removal timing do not. No difference in function was found.
@@ -22,7 +22,7 @@ that no write has reached since, and a stale ``pair_out`` raises
 ``vout_valid``. Release 1.1's flag line loads only with a valid step, and no
 step is valid on that edge, so it keeps its reset value either way.
 
-The tool's own trace did not show the difference. Its witness is marked
+The tool's own trace did not show the difference. It marks its witness
 incomplete, ``vout_valid`` is 0 in both designs at every one of its 52
 frames, and the candidate's ring pointers jump in ways that no clock edge of
 the RTL allows. That trace could not be used.
@@ -40,24 +40,25 @@ commit's RTL.
    * - run
      - result
    * - release 1.2 against b975405, tool defaults
-     - NOT-EQUIVALENT at ``vout_valid``, frame 52, 6 s
+     - not equivalent at ``vout_valid``, frame 52, 6 s
    * - release 1.2 against its own RTL (commit 54dc685)
      - EQUIVALENT, in seconds
    * - register port idle (its valids held at 0), or ``axi_rst_n`` held low
-     - NOT-EQUIVALENT at ``vout_valid``, frame 52, so the register port plays
-       no part
-   * - ``unset_registers`` fixed, coupled or unseen
-     - NOT-EQUIVALENT at ``vout_valid``, frame 52
-   * - ``race: hold`` (a clock edge at a clear's end does not count),
-       ``axi_rst_n`` held low
+     - not equivalent at ``vout_valid``, frame 52, so the register port
+       plays no part
+   * - each of the tool's other choices for the start values of registers
+       without a reset
+     - not equivalent at ``vout_valid``, frame 52
+   * - a clock edge at a clear's end not counted, ``axi_rst_n`` held low
      - undecided (exit 2) at 673 s, no difference found
-   * - ``race: hold``, whole job, 2,400 s budget
-     - undecided (exit 2) at 1,577 s, no relation between the registers
-       found, and no run that reaches a case in which the designs part
+   * - that edge not counted, whole job, 2,400 s budget
+     - undecided (exit 2) at 1,577 s: the tool related no registers and
+       reached no case in which the designs part
    * - copy with ``~rst_n`` taken out of the entry gates' enables, defaults
      - undecided (exit 2) at 600 s, no difference found
-   * - copy with the alignment read pointer one entry off, ``race: hold``
-     - NOT-EQUIVALENT at ``vout_data[11]``, frame 9,782 (the proof still
+   * - copy with the alignment read pointer one entry off, that edge not
+       counted
+     - not equivalent at ``vout_data[11]``, frame 9,782 (the proof still
        fails on a bad input)
 
 The differential test (``make change-sim``, tests/change) simulates the RTL
@@ -89,14 +90,10 @@ port (``u_regs.read_response``).
 Result
 ------
 
-``tools/change_equiv.sh`` now sets ``race: hold``, with the removal check as
-its reason, and the planted pointer still fails it. The whole-block proof
-stays undecided, so ``make change-proof`` still fails and stays a listed
-miss::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-      used up its share at 864 s; no-proof no relation between the registers was found
-    change: FAIL (exit 2), undecided within 1200 s, so dmr_top is not proved
+``tools/change_equiv.sh`` now has the tool leave that edge uncounted, with
+the removal check as its reason, and the planted pointer still fails it.
+The whole-block proof stays undecided (exit 2 after 864 s of its 1,200 s
+budget), so ``make change-proof`` still fails and stays a listed miss.
  The function of the rings rests on the k-induction proof of the
 reconstruction unit (``make recon-proof``), the differential test, the
 locked bench and the sign-off's equivalence of the netlist with the RTL. The

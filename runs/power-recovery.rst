@@ -164,15 +164,13 @@ What failed
   (tools/change_equiv.sh) proves the RTL against release 1.1's function
   (commit b975405) from reset with free registers. On the rings of step 1 the
   whole block and the reconstruction unit alone each ended undecided (exit 2,
-  "no relation between the registers was found") after 1,200 s; the script
+  the tool related no registers of the two designs) after 1,200 s; the script
   fails, as it must, on a copy whose alignment read pointer starts one entry
   off (exit 1, a difference at ``vout_data[0]``). The rings change the state
   encoding (a pointer and an entry in place of a stage), which register
   pairing cannot relate. On the final RTL of the whole block the same script
-  then reported NOT-EQUIVALENT (exit 1) within 15 s::
-
-      [eqcheck] Found difference for PO: vout_valid (index 0)
-      why the designs differ at vout_valid in frame 52; suspect cell _3191_ (sky130_fd_sc_hd__nor2_8)
+  then reported the designs not equivalent (exit 1) within 15 s, at
+  ``vout_valid`` in frame 52 (tools/logs/change-proof.txt).
 
   Commit d971564 (group gates) ends undecided at 60 s, and commit 5705149
   differs, as does 5705149 with only its reconstruction unit changed against
@@ -196,17 +194,18 @@ the shift stages of the old unit and asserts that ``al_valid`` and ``al_tag``
 are equal at all times, that the aligned data are equal whenever ``al_valid``
 is set for a sample written since the last reset, that every ``vout_*``
 output is equal at all times, and that neither ring overwrites an unread
-entry. On the release 1.2 RTL::
+entry. On the release 1.2 RTL, with the miter's ring readers folded into one
+macro after the release::
 
-    SBY 19:27:43 [recon_induct] summary: successful proof by k-induction.
-    SBY 19:27:43 [recon_induct] DONE (PASS, rc=0)
+    SBY 23:09:33 [recon_induct] summary: successful proof by k-induction.
+    SBY 23:09:33 [recon_induct] DONE (PASS, rc=0)
     recon_proof: PASS
 
 With the timing ring's read pointer planted one entry late
 (``RECON_PROOF_PLANT=1``) it fails in its base case, on the assertion that
 ties the pointers' distance to the valid chain::
 
-    SBY 19:27:49 [recon_induct] summary:   failed assertion recon_miter._witness_.check_1523 at recon_miter.sv:242.5-242.45
+    SBY 23:09:37 [recon_induct] summary:   failed assertion recon_miter._witness_.check_1523 at recon_miter.sv:225.5-225.45
     recon_proof: FAIL (exit 2)
 
 The proof assumes that the registers without a reset that both units share

@@ -35,7 +35,7 @@ mutant-proofs-1.2,2026-12-23,744bdfb,function,,,,,,,"proofs of window_valid_stuc
 recon-proof,2026-12-23,8fee6e2,function,,,,,,,"k-induction of u_recon against b975405: PASS in about 4 minutes; the planted read pointer fails in the base case"
 ci-1.2,2026-12-23,8fee6e2,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: ci PASS in 5 minutes"
 ci-1.2-final,2026-12-23,6719681,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone of the records commit: ci PASS"
-change-proof-final,2026-12-23,01a44bd,function,,,,,,,"make change-proof on the final RTL: NOT-EQUIVALENT (exit 1) at vout_valid, cycle 52; d971564 undecided at 60 s, 5705149 differs; trace shows the timing ring pointers jumping after reset; not settled"
-change-proof-race,2026-12-23,811d478,function,,,,,,,"difference at vout_valid traced to a clock edge at the core reset's end at the timing ring flags; race: hold: undecided (exit 2) at 1,200 s; planted pointer still caught; ring flag removal slack 1.138 ns ff, 3.176 ns ss (runs/change-proof-race.rst)"
+change-proof-final,2026-12-23,01a44bd,function,,,,,,,"make change-proof on the final RTL: not equivalent (exit 1) at vout_valid, cycle 52; d971564 undecided at 60 s, 5705149 differs; trace shows the timing ring pointers jumping after reset; not settled"
+change-proof-race,2026-12-23,811d478,function,,,,,,,"difference at vout_valid traced to a clock edge at the core reset's end at the timing ring flags; with that edge not counted: undecided (exit 2) at 1,200 s; planted pointer still caught; ring flag removal slack 1.138 ns ff, 3.176 ns ss (runs/change-proof-race.rst)"
 change-sim,2026-12-23,7f55190,function,,,,,,,"differential test against b975405: 6 seeds, 3.57 million cycles, 1.22 million output pairs, 226 resets, no difference; 24 seeds, 888 resets, none; planted pointer fails every seed; period bit 11 survivor fails 3 of 6"
 signoff-head,2026-12-23,b9b7d9b,sign-off,0.694,0.00,0.087,0,0,480712,"make signoff from a clean clone after the change proof records and differential test: SIGNOFF PASS (31 passed, 3 not applicable), same figures as release-1.2 (power 80.436 mW, 24,599 cells)"
