@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/rules.tcl
+source flow/spare_cells.tcl
 
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
@@ -52,12 +53,12 @@ foreach macro $macros {
     set blocked [expr {$blocked + [clipped_area [list [expr {$x_min - $halo}] [expr {$y_min - $halo}] [expr {$x_max + $halo}] [expr {$y_max + $halo}]] $core]}]
 }
 set free [expr {[clipped_area $core $core] - $blocked}]
-set cells 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} { set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}] }
+    if {![$master isBlock]} { set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}] }
 }
-set used [expr {$cells / $free}]
+set used [expr {$cell_area / $free}]
 judge utilization [expr {abs($used - $utilization) <= 0.01}] \
     [format "%.1f%% of %.0f um2 free of macros and halos, target %.0f%%" [expr {100 * $used}] [expr {$free / $scale / $scale}] [expr {100 * $utilization}]]
 set die [$block getDieArea]
@@ -183,6 +184,18 @@ foreach bterm [$block getBTerms] {
 }
 judge pins [expr {![llength $misplaced]}] "$counted pins, video in west and out east on met3, AXI, scan and resets south on met2, clocks south on met4 [lrange $misplaced 0 9]"
 
+# Utilization with the spares
+# The spare stage adds its islands after global placement, into rows that the floorplan left free.
+set spare_area 0.0
+foreach inst [spare_instances] {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set with_spares [expr {($cell_area + $spare_area) / $free}]
+judge spares [expr {$spare_area > 0 && abs($with_spares - $utilization) <= 0.01}] \
+    [format "%.1f%% with %d spare and tie cells of %.0f um2, target %.0f%%" [expr {100 * $with_spares}] \
+        [llength [spare_instances]] [expr {$spare_area / $scale / $scale}] [expr {100 * $utilization}]]
+
 # Routing layers
 judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met3-met4"}] \
     "signals $signal_layers, clock trunks $clock_trunk_layers, met5 for the grid alone"
@@ -190,9 +203,18 @@ judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met
 # Scan chains
 # Each chain runs from a scan_in port through scan data pins and register outputs to its scan_out port.
 # Repair may have put buffers on the way, so the next scan data pin is searched through a net's buffers.
+# Spare flip-flops whose scan data pin is on their island's tie are kept off the chains by design.
+set tie_names [lmap net [spare_tie_nets] { $net getName }]
 set scan_registers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_registers }
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL"} continue
+    if {[regexp $spare_name_pattern [$inst getName]] && [$scan_data getNet] ne "NULL" && [[$scan_data getNet] getName] in $tie_names} {
+        incr spare_flops
+        continue
+    }
+    incr scan_registers
 }
 proc chain_load {net} {
     foreach bterm [$net getBTerms] {
@@ -236,7 +258,7 @@ foreach bterm [$block getBTerms] {
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 set linked [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
 judge chains [expr {$scan_registers > 0 && !$broken && ![llength $mixed] && $longest <= $scan_chain_limit && $linked == $scan_registers}] \
-    "[llength $lengths] chains, $broken broken, longest $longest of $scan_chain_limit, $linked of $scan_registers scan registers on chains, [llength $mixed] with two clocks [join $mixed {, }]"
+    "[llength $lengths] chains, $broken broken, longest $longest of $scan_chain_limit, $linked of $scan_registers scan registers on chains, $spare_flops spare flip-flops off them, [llength $mixed] with two clocks [join $mixed {, }]"
 
 # Synchronizer first stages
 # Each feeds its second stage alone, which a chain that ends on it or leaves it for another register breaks.

@@ -72,6 +72,33 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set channel [open $report_folder/check_setup_$mode.rpt]
 set text [string trim [read $channel]]
 close $channel
+
+# Set the spare flip-flops aside
+# Their clock pins are tied low by design. A clock pin counts as a spare's only where its net is the spare
+# tie of its own island, and the warning's count must then equal the pins set aside.
+source flow/spare_cells.tcl
+set spare_clocks 0
+set kept {}
+set count_line ""
+foreach line [split $text \n] {
+    set word [string trim $line]
+    if {[regexp {^Warning: There (are|is) ([0-9]+) unclocked register/latch pins?\.$} $word -> verb count]} {
+        set count_line $count
+        continue
+    }
+    if {[regexp {^(spare_([0-9]+)_[a-z0-9_]+)/CLK$} $word -> name island]} {
+        set inst [$block findInst $name]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+        if {$net ne "NULL" && [$net getName] eq "spare_${island}_tie_lo"} {
+            incr spare_clocks
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {$count_line ne "" && $count_line != $spare_clocks} { lappend kept "unclocked register pins: $count_line counted, $spare_clocks of them spare" }
+set text [string trim [join $kept \n]]
+if {$spare_clocks} { puts "check_place: $spare_clocks spare flip-flop clock pins tied low, set aside as unclocked by design" }
 if {$text ne ""} { fail "check_setup in mode $mode:\n$text" } else { puts "check_place: no unconstrained endpoint, loop or unclocked register in mode $mode" }
 
 # Check the port budgets

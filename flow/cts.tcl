@@ -2,15 +2,17 @@
 
 source flow/settings.tcl
 source flow/rules.tcl
+source flow/spare_cells.tcl
 
 read_corner_views
-read_db $build/place/place.odb
+read_db $build/spares/spares.odb
 read_flow_constraints
 source $platform/setRC.tcl
 set_thread_count $threads
 set_dont_use $dont_use
 pad_pin_dense_cells
 route_clock_trunks
+hold_spares
 set block [ord::get_db_block]
 
 # Build the trees below the trunks
@@ -48,13 +50,15 @@ proc branch_root {iterm} {
 }
 
 # Group the clock pins of registers and macros by branch
+# The spare flip-flops' clock pins are tied low and hang on no branch.
 set branch_pins {}
+set tie_nets [spare_tie_nets]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm GCLK] ne "NULL"} continue
     foreach iterm [$inst getITerms] {
         set pin_name [[$iterm getMTerm] getName]
-        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm getNet] eq "NULL" || [$iterm getNet] in $tie_nets} continue
         if {!([$master isBlock] && [string match clk* $pin_name]) && !([$master isSequential] && [$iterm isClocked])} continue
         set root [branch_root $iterm]
         if {$root eq "NULL"} { error "cts: no branch above [$inst getName]/$pin_name" }

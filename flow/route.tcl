@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/rules.tcl
+source flow/spare_cells.tcl
 
 read_corner_views
 read_db $build/cts/cts.odb
@@ -12,6 +13,7 @@ set_thread_count $threads
 set_dont_use $dont_use
 pad_pin_dense_cells
 route_clock_trunks
+hold_spares
 
 # Route globally and repair
 global_route -congestion_iterations 100 -verbose

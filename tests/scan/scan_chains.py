@@ -30,7 +30,15 @@ for name, (cell, pins) in cells.items():
         if pin in output_pins:
             drivers[net] = (name, pin)
 
-scan_registers = [name for name, (cell, pins) in cells.items() if "SCD" in pins]
+# Spare flip-flops, whose scan data pin is tied in their own island, stay off the chains by design
+def is_spare(name, pins):
+    island = re.match(r"spare_(\d+)_", name)
+    return bool(island) and re.fullmatch(rf"spare_{island.group(1)}_tie_(hi|lo)", pins.get("SCD", "")) is not None
+
+
+spare_flops = [name for name, (cell, pins) in cells.items() if "SCD" in pins and is_spare(name, pins)]
+scan_registers = [name for name, (cell, pins) in cells.items() if "SCD" in pins and not is_spare(name, pins)]
+print(f"scan_chains: {len(spare_flops)} spare flip-flops left off the chains")
 
 
 # Follow a net to the next scan data pin or scan output port
