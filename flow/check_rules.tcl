@@ -14,52 +14,6 @@ set scale [$block getDbUnitsPerMicron]
 set failures {}
 set open {}
 
-# Collect the shapes of a wire or special wire as {layer x_min y_min x_max y_max}
-# A via counts on each of its metal layers with its own enclosure there, placed where the via's outline lies.
-proc via_shapes {via box} {
-    set outline [$via getBBox]
-    set dx [expr {[$box xMin] - [$outline xMin]}]
-    set dy [expr {[$box yMin] - [$outline yMin]}]
-    set shapes {}
-    foreach part [$via getBoxes] {
-        set layer [$part getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-        lappend shapes [list [$layer getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
-    }
-    return $shapes
-}
-proc wire_shapes {net} {
-    set shapes {}
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set iterator [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lappend shapes {*}[via_shapes $via $shape]
-            } else {
-                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} { set via [$box getBlockVia] }
-                lappend shapes {*}[via_shapes $via $box]
-            } else {
-                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $shapes
-}
-
 # Rule 1: clock trunks on met3 and met4
 proc layer_range {range} {
     lassign [split $range -] low high
@@ -147,14 +101,7 @@ if {$crowded} {
 # and shapes that reach into a macro's outline, such as pin vias and the grid's vias onto its supply bars.
 # Class macro: reserved tracks inside a macro outline, all of which the SRAM's abstract blocks on met4.
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
-set gap [expr {round(($access_gap + 1.0) * $scale)}]
-set reserved_pins {}
-foreach macro $macros {
-    foreach pin [macro_reserved_layer_pins $macro] {
-        lassign $pin x_min y_min x_max y_max
-        if {[on_reserved_track $x_min $x_max]} { lappend reserved_pins [list $macro {*}$pin] }
-    }
-}
+set reserved_pins [reserved_macro_pins]
 
 # Count the pins on reserved tracks that get a wire
 # A pin whose net reaches no other pin or port (an unread dout bit) is never routed, so it is not counted.
@@ -171,25 +118,6 @@ foreach macro $macros {
     }
 }
 
-proc track_index {x_min x_max} {
-    lassign [reserved_track_step] offset step
-    set centre [expr {($x_min + $x_max) / 2.0 / $::scale - $offset}]
-    return [expr {round($centre / $step)}]
-}
-proc near_reserved_pin {x_min y_min x_max y_max} {
-    global reserved_pins gap macros
-    foreach macro $macros {
-        set box [$macro getBBox]
-        if {$x_max > [$box xMin] && $x_min < [$box xMax] && $y_max > [$box yMin] && $y_min < [$box yMax]} { return 1 }
-    }
-    set track [track_index $x_min $x_max]
-    foreach pin $reserved_pins {
-        lassign $pin macro pin_x_min pin_y_min pin_x_max pin_y_max
-        set box [$macro getBBox]
-        if {$track == [track_index $pin_x_min $pin_x_max] && $y_max >= [$box yMin] - $gap && $y_min <= [$box yMax] + $gap} { return 1 }
-    }
-    return 0
-}
 set flow_shapes 0
 set stub_signal_shapes 0
 set stub_grid_shapes 0
@@ -201,7 +129,7 @@ foreach net [$block getNets] {
         lassign $shape layer x_min y_min x_max y_max
         if {$layer eq "met5" && $signal} { incr met5_signals; continue }
         if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
-        if {[near_reserved_pin $x_min $y_min $x_max $y_max]} {
+        if {[near_reserved_pin $x_min $y_min $x_max $y_max $reserved_pins $macros]} {
             if {$signal} { incr stub_signal_shapes } else { incr stub_grid_shapes }
         } else {
             incr flow_shapes

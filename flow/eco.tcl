@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/rules.tcl
+source flow/spare_cells.tcl
 
 read_corner_views
 read_db $build/route/route.odb
@@ -12,6 +13,7 @@ set_thread_count $threads
 set_dont_use $dont_use
 pad_pin_dense_cells
 route_clock_trunks
+hold_spares
 set block [ord::get_db_block]
 
 # Read the parasitics
@@ -55,7 +57,9 @@ foreach name $unchanged {
         lappend locked $inst
     }
 }
+block_spare_gaps
 detailed_placement
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Unroute the nets whose cells changed
@@ -77,6 +81,42 @@ if {[file exists $build/route/drc.rpt]} {
     }
     close $report
 }
+
+# Find the detours at the SRAM pins on reserved tracks
+# The router's first try leaves a few nets on a reserved track beside another net's macro pin, and a few
+# accesses with more than three shapes a pin. Every such shape counts against rule 3's stub figure, so those
+# nets are routed again.
+set reserved_pins [reserved_macro_pins]
+set macros [lsort -unique [lmap pin $reserved_pins { lindex $pin 0 }]]
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set own_tracks {}
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            if {[$layer getName] eq $reserved_layer && [on_reserved_track [$box xMin] [$box xMax]]} {
+                lappend own_tracks [track_index [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set stubs 0
+    set foreign 0
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x_min y_min x_max y_max
+        if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
+        if {![near_reserved_pin $x_min $y_min $x_max $y_max $reserved_pins $macros]} continue
+        incr stubs
+        if {[track_index $x_min $x_max] ni $own_tracks} { incr foreign }
+    }
+    if {$foreign || $stubs > 3 * [llength $own_tracks]} {
+        dict set touched [$net getName] 1
+        incr detours
+    }
+}
+puts "eco: $detours nets with detours at the SRAM pins on reserved tracks"
+
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

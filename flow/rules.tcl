@@ -135,6 +135,91 @@ proc block_reserved_tracks {} {
     puts "rules: [llength [reserved_tracks]] reserved $reserved_layer tracks, [format %.2f [lindex [reserved_track_step] 1]] um apart, $count obstructions"
 }
 
+# Collect the shapes of a wire or special wire as {layer x_min y_min x_max y_max}
+# A via counts on each of its metal layers with its own enclosure there, placed where the via's outline lies.
+proc via_shapes {via box} {
+    set outline [$via getBBox]
+    set dx [expr {[$box xMin] - [$outline xMin]}]
+    set dy [expr {[$box yMin] - [$outline yMin]}]
+    set shapes {}
+    foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$layer getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+    }
+    return $shapes
+}
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend shapes {*}[via_shapes $via $shape]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lappend shapes {*}[via_shapes $via $box]
+            } else {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Connected macro pins on reserved tracks, as {macro x_min y_min x_max y_max} in DBU
+proc reserved_macro_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [macro_reserved_layer_pins $inst] {
+            lassign $pin x_min y_min x_max y_max
+            if {[on_reserved_track $x_min $x_max]} { lappend pins [list $inst {*}$pin] }
+        }
+    }
+    return $pins
+}
+
+# Number of the reserved track nearest an x range in DBU
+proc track_index {x_min x_max} {
+    lassign [reserved_track_step] offset step
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set centre [expr {($x_min + $x_max) / 2.0 / $scale - $offset}]
+    return [expr {round($centre / $step)}]
+}
+
+# True if a shape on a reserved track is a stub: inside a macro outline, or on the track of a reserved macro pin
+# within access_gap and one micron of that macro's edge
+proc near_reserved_pin {x_min y_min x_max y_max reserved_pins macros} {
+    global access_gap
+    set gap [expr {round(($access_gap + 1.0) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x_max > [$box xMin] && $x_min < [$box xMax] && $y_max > [$box yMin] && $y_min < [$box yMax]} { return 1 }
+    }
+    set track [track_index $x_min $x_max]
+    foreach pin $reserved_pins {
+        lassign $pin macro pin_x_min pin_y_min pin_x_max pin_y_max
+        set box [$macro getBBox]
+        if {$track == [track_index $pin_x_min $pin_x_max] && $y_max >= [$box yMin] - $gap && $y_min <= [$box yMax] + $gap} { return 1 }
+    }
+    return 0
+}
+
 # Rule 2: pin-dense cells
 # A cell is pin-dense if it has at least padding_pin_floor signal pins and padding_pins_per_site of them for each site of its width.
 proc pin_dense_masters {} {
