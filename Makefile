@@ -127,6 +127,47 @@ check-floorplan: $(BUILD)/spares/spares.odb
 check-rules: $(BUILD)/spares/spares.odb
 	CHECK_DEF=$(BUILD)/spares/spares.def $(LAYOUT) flow/check_rules.tcl | grep check_rules
 
+# Spare cell check
+# CI checks the placed spares against the spare stage's list, and the sign-off target checks them again on the
+# routed design with SPARE_ROUTED=1, which adds the layers of the tie nets.
+SPARE_DEF ?= $(BUILD)/spares/spares.def
+SPARE_ROUTED ?= 0
+SPARE_LOG ?= $(dir $(SPARE_DEF))check_spares.log
+check-spares: $(BUILD)/spares/spares.odb $(SPARE_DEF:.def=.odb)
+	@CHECK_DEF=$(SPARE_DEF) SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=$(SPARE_ROUTED) $(LAYOUT) flow/check_spares.tcl > $(SPARE_LOG) 2>&1; status=$$?; \
+	  grep check_spares: $(SPARE_LOG) || tail -20 $(SPARE_LOG); exit $$status
+.PHONY: check-spares
+
+# One copy of the placed spares loses the island nearest the most registers, and another has the D pin of one
+# spare flop opened. The target passes only if the spare check then fails on the island at its mix, distance
+# and frozen items alone, and on the open pin at its ties item alone.
+PLANTED_SPARES ?= $(BUILD)/planted-spares
+check-spares-planted: $(BUILD)/spares/spares.odb
+	@mkdir -p $(PLANTED_SPARES)
+	@for kind in island input; do \
+	  PLANT_KIND=$$kind PLANT_SOURCE=$(BUILD)/spares/spares.def PLANT_DEF=$(PLANTED_SPARES)/$$kind.def $(LAYOUT) flow/plant_spares.tcl > $(PLANTED_SPARES)/plant_$$kind.log 2>&1 || { tail -20 $(PLANTED_SPARES)/plant_$$kind.log; exit 1; }; \
+	  grep plant_spares: $(PLANTED_SPARES)/plant_$$kind.log; \
+	  CHECK_DEF=$(PLANTED_SPARES)/$$kind.def SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=0 $(LAYOUT) flow/check_spares.tcl > $(PLANTED_SPARES)/check_$$kind.log 2>&1; echo $$? > $(PLANTED_SPARES)/check_$$kind.status; \
+	  grep check_spares: $(PLANTED_SPARES)/check_$$kind.log; \
+	done
+	@island=$$(sed -n 's/^plant_spares: removed island \([0-9]*\) .*/\1/p' $(PLANTED_SPARES)/plant_island.log); \
+	  log=$(PLANTED_SPARES)/check_island.log; \
+	  if [ -n "$$island" ] && [ $$(cat $(PLANTED_SPARES)/check_island.status) -ne 0 ] && grep -qx 'check_spares: FAIL (mix, distance, frozen)' $$log && \
+	    grep -q "^check_spares: mix FAIL, .*island $$island missing" $$log && grep -q "^check_spares: frozen FAIL, .*: spare_$${island}_[a-z0-9_]* missing" $$log; then \
+	    echo "check_spares: removed island $$island found in the mix, distance and frozen items"; \
+	  else \
+	    echo "check_spares: removed island $$island missed"; exit 1; \
+	  fi
+	@pin=$$(sed -n 's/^plant_spares: disconnected \([^ ]*\) .*/\1/p' $(PLANTED_SPARES)/plant_input.log); \
+	  log=$(PLANTED_SPARES)/check_input.log; \
+	  if [ -n "$$pin" ] && [ $$(cat $(PLANTED_SPARES)/check_input.status) -ne 0 ] && grep -qx 'check_spares: FAIL (ties)' $$log && \
+	    grep -qF "$$pin open" $$log; then \
+	    echo "check_spares: open pin $$pin found in the ties item"; \
+	  else \
+	    echo "check_spares: open pin $$pin missed"; exit 1; \
+	  fi
+.PHONY: check-spares-planted
+
 # Layout picture
 # The pictures of the final stage are the ones that doc/layout.png and doc/channel.png show.
 STAGE ?= $(FINAL_STAGE)
@@ -159,7 +200,7 @@ equiv: $(BUILD)/spares/spares.odb
 ci: model-check
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	$(MAKE) moire-check moire-check-mutant
-	$(MAKE) spares check-place check-floorplan check-rules check-spares equiv
+	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
 
@@ -218,6 +259,7 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 # The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
 # the sign-off command judges it.
 signoff: gds views check-floorplan check-pins check-scan xcheck
+	$(MAKE) check-spares SPARE_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def SPARE_ROUTED=1
 	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
 .PHONY: signoff
@@ -256,7 +298,7 @@ handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl >
   grep '^handoff:' $(HANDOFF)/checks/$(2).log; test $$status -eq 0 || { tail -5 $(HANDOFF)/checks/$(2).log; echo "handoff: FAIL $(1) step $(2)"; exit 1; }
 handoff: views
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan checks)
+	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan spares checks)
 	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,$(HANDOFF)/layout/$(TOP).odb)
 	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def,$(HANDOFF)/layout/$(TOP).def)
 	@$(call handoff_copy,$(BUILD)/gds/$(TOP).gds,$(HANDOFF)/layout/$(TOP).gds)
@@ -287,6 +329,12 @@ handoff: views
 	  echo $$status > $(HANDOFF)/rules/check_rules.status; \
 	  grep '^check_rules:' $(HANDOFF)/rules/check_rules.log | tail -1; \
 	  test $$status -eq 0 || { echo "handoff: FAIL the rule check of the routed DEF exited $$status"; exit 1; }
+
+# Spare list, once the spare check has held it to the routed DEF
+	@CHECK_DEF=$(HANDOFF)/layout/$(TOP).def SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=1 $(LAYOUT) flow/check_spares.tcl > $(HANDOFF)/checks/spares.log 2>&1 \
+	  || { grep check_spares: $(HANDOFF)/checks/spares.log; echo "handoff: FAIL the spare check of the routed DEF"; exit 1; }
+	@cp $(BUILD)/spares/spares.csv $(BUILD)/spares/islands.csv $(HANDOFF)/spares/
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/spares/spares.csv) - 1)) spare and tie cells in $$(($$(wc -l < $(HANDOFF)/spares/islands.csv) - 1)) islands, spares/spares.csv"
 
 # Scan chains of the routed netlist
 	@python3 tests/scan/scan_chains.py $(HANDOFF)/views/$(TOP).v $(HANDOFF)/checks/chains.svh $(HANDOFF)/scan > $(HANDOFF)/checks/chains.log || { echo "handoff: FAIL scan chain tracing"; exit 1; }

@@ -21,6 +21,61 @@ proc spare_tie_nets {} {
     return $nets
 }
 
+# Centre of each island's bounding box, as a dict of {x y} in DBU by island number
+proc island_centres {} {
+    global spare_name_pattern
+    set islands [dict create]
+    foreach inst [spare_instances] {
+        regexp $spare_name_pattern [$inst getName] -> island
+        dict lappend islands $island [$inst getBBox]
+    }
+    set centres [dict create]
+    dict for {island boxes} $islands {
+        set x_min [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set x_max [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        dict set centres $island [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+    }
+    return $centres
+}
+
+# Registers of the standard-cell area, spares and clock gates left out, as {name x y} with the centre in DBU
+proc register_centres {} {
+    global spare_name_pattern
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+        if {[regexp $spare_name_pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    return $registers
+}
+
+# Nearest island to a point, as {distance island}, Manhattan in DBU
+proc nearest_island {x y centres} {
+    set nearest {inf none}
+    dict for {island centre} $centres {
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$distance < [lindex $nearest 0]} { set nearest [list $distance $island] }
+    }
+    return $nearest
+}
+
+# Standard cells, without macros, taps, fill, decap and tie cells
+proc standard_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {[regexp {__(fill|decap|tapvpwrvgnd|conb)_} [$master getName]]} continue
+        incr count
+    }
+    return $count
+}
+
 # Hold the spares and their ties
 # Spare flip-flops stay free of dont_touch, which stops the tree builder; they are on no clock or timing path,
 # so no repair reaches them. The router's own way of holding single nets to layers comes from a hook.

@@ -97,8 +97,9 @@ set island_cells [lsort -decreasing -command {apply {{a b} {
 set island_cells [linsert $island_cells 0 [list $spare_tie tie]]
 
 set islands {}
+set centres {}
 proc build_island {x y reach kind} {
-    global taken island_cells islands block
+    global taken island_cells islands centres block
     set saved $taken
     set slots {}
     foreach cell $island_cells {
@@ -146,6 +147,7 @@ proc build_island {x y reach kind} {
         }
     }
     dict set islands $number [list $kind [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] $x $y]
+    dict set centres $number [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
     return 1
 }
 
@@ -171,35 +173,14 @@ puts "spares: [dict size $islands] islands on $points lattice points, $skipped p
 # Fill in beside the macros
 # Registers still farther than spare_distance less spare_drift from every island get an island as near them
 # as the free rows allow, the farthest register first.
-proc register_positions {} {
-    global spare_name_pattern
-    set positions {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
-        if {[regexp $spare_name_pattern [$inst getName]]} continue
-        set box [$inst getBBox]
-        lappend positions [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return $positions
-}
-proc nearest_island {x y} {
-    global islands
-    set best inf
-    dict for {number island} $islands {
-        lassign $island kind island_x island_y
-        set best [expr {min($best, abs($island_x - $x) + abs($island_y - $y))}]
-    }
-    return $best
-}
-set registers [register_positions]
+set registers [register_centres]
 set limit [dbu [expr {$spare_distance - $spare_drift}]]
 set filled 0
 while {1} {
     set worst {}
     foreach register $registers {
         lassign $register name x y
-        set distance [nearest_island $x $y]
+        set distance [lindex [nearest_island $x $y $centres] 0]
         if {$distance > $limit && (![llength $worst] || $distance > [lindex $worst 0])} { set worst [list $distance $name $x $y] }
     }
     if {![llength $worst]} break
@@ -214,18 +195,12 @@ while {1} {
 puts "spares: $filled islands filled in beside the macros"
 
 # Report the share and the distances
-set standard 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    if {[regexp {__(fill|decap|tapvpwrvgnd|conb)_} [$master getName]]} continue
-    incr standard
-}
+set standard [standard_cell_count]
 set spare_count [expr {[dict size $islands] * ([llength $island_cells] - 1)}]
 set worst 0
 foreach register $registers {
     lassign $register name x y
-    set worst [expr {max($worst, [nearest_island $x $y])}]
+    set worst [expr {max($worst, [lindex [nearest_island $x $y $centres] 0])}]
 }
 puts [format "spares: %d islands, %d spare cells, %.2f%% of %d standard cells, farthest register %.1f um from an island" \
     [dict size $islands] $spare_count [expr {100.0 * $spare_count / $standard}] $standard [expr {double($worst) / $scale}]]
