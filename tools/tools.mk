@@ -11,6 +11,7 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 # Hooks that the layout scripts source where the layout tool has commands of its own
 export TRUNK_ROUTING_HOOK = tools/hooks/trunk_layers.tcl
 export SPARE_TIE_ROUTING_HOOK = tools/hooks/spare_ties.tcl
+export TRIAL_HOOK = tools/hooks/trial.tcl
 
 # Equivalence of a netlist with the RTL: netlist, work folder, threads
 EQUIVALENCE = tools/equiv.sh
