@@ -105,7 +105,7 @@ route: $(BUILD)/route/route.odb
 
 # Timing and routing ECO
 # ECO_SPEF_FOLDER names a sign-off run's parasitics, and ECO_EDITS an optional script of edits.
-$(BUILD)/eco/inputs.md5: flow/eco.tcl flow/spare_cells.tcl tools/hooks/spare_ties.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/route/route.odb FORCE
+$(BUILD)/eco/inputs.md5: flow/eco.tcl tools/hooks/trial.tcl flow/spare_cells.tcl tools/hooks/spare_ties.tcl flow/rules.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/route/route.odb FORCE
 	$(record_inputs)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
@@ -168,14 +168,35 @@ check-spares-planted: $(BUILD)/spares/spares.odb
 	  fi
 .PHONY: check-spares-planted
 
+# Metal-only change on copies of the routed stage
+# Starting from the final database, the ECO stage in its metal-only mode must route a spare buffer's input
+# onto a design net with no cell added, moved or resized, and must fail on an edit that adds a buffer.
+METAL_ONLY ?= $(BUILD)/metal-only
+check-metal-only: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@for edit in spare_buffer added_buffer; do \
+	  rm -rf $(METAL_ONLY)/$$edit && mkdir -p $(METAL_ONLY)/$$edit/eco; \
+	  ln -s $(abspath $(BUILD)/route) $(METAL_ONLY)/$$edit/route; ln -s $(abspath $(BUILD)/views) $(METAL_ONLY)/$$edit/views; \
+	  BUILD=$(METAL_ONLY)/$$edit ECO_FROM=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb ECO_METAL_ONLY=1 ECO_EDITS=tests/eco/$$edit.tcl \
+	    $(LAYOUT) flow/eco.tcl > $(METAL_ONLY)/$$edit/eco.log 2>&1; \
+	  echo $$? > $(METAL_ONLY)/$$edit/status; grep '^eco:' $(METAL_ONLY)/$$edit/eco.log; \
+	done
+	@test $$(cat $(METAL_ONLY)/spare_buffer/status) -eq 0 && grep -q '^eco: [0-9]* nets routed again: 0 changed cells, [1-9][0-9]* nets rewired' $(METAL_ONLY)/spare_buffer/eco.log \
+	  || { echo "metal_only: FAIL the spare buffer's change did not pass as a metal-only change"; exit 1; }
+	@test $$(cat $(METAL_ONLY)/added_buffer/status) -ne 0 && grep -q '^eco: FAIL the metal-only change adds, moves or resizes 1 cells' $(METAL_ONLY)/added_buffer/eco.log \
+	  || { echo "metal_only: FAIL the added buffer was not refused"; exit 1; }
+	@echo "metal_only: PASS, the spare buffer was rewired in metal and the added buffer refused"
+.PHONY: check-metal-only
+
 # Layout picture
-# The pictures of the final stage are the ones that doc/layout.png and doc/channel.png show.
+# The pictures of the final stage are the ones that doc/layout.png, doc/channel.png and doc/spares.png show.
 STAGE ?= $(FINAL_STAGE)
 picture: $(BUILD)/$(STAGE)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl | grep picture:
 	STAGE=$(STAGE) CHANNEL_PICTURE=$(BUILD)/$(STAGE)/channel.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_channel.tcl | grep picture:
+	STAGE=$(STAGE) SPARE_PICTURE=$(BUILD)/$(STAGE)/spares.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_spares.tcl | grep picture:
 	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/$(STAGE).png doc/layout.png)
 	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/channel.png doc/channel.png)
+	$(if $(filter $(FINAL_STAGE),$(STAGE)),cp $(BUILD)/$(STAGE)/spares.png doc/spares.png)
 
 FORCE:
 

@@ -203,16 +203,20 @@ judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met
 # Scan chains
 # Each chain runs from a scan_in port through scan data pins and register outputs to its scan_out port.
 # Repair may have put buffers on the way, so the next scan data pin is searched through a net's buffers.
-# Spare flip-flops whose scan data pin is on their island's tie are kept off the chains by design.
-set tie_names [lmap net [spare_tie_nets] { $net getName }]
+# Spare flip-flops are kept off the chains by design while every input is on their own island's tie.
 set scan_registers 0
 set spare_flops 0
 foreach inst [$block getInsts] {
-    set scan_data [$inst findITerm SCD]
-    if {$scan_data eq "NULL"} continue
-    if {[regexp $spare_name_pattern [$inst getName]] && [$scan_data getNet] ne "NULL" && [[$scan_data getNet] getName] in $tie_names} {
-        incr spare_flops
-        continue
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[regexp $spare_name_pattern [$inst getName] -> island]} {
+        set tied 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![regexp "^spare_${island}_tie_(hi|lo)\$" [[$iterm getNet] getName]])} { set tied 0 }
+        }
+        if {$tied} {
+            incr spare_flops
+            continue
+        }
     }
     incr scan_registers
 }

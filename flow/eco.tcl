@@ -5,7 +5,8 @@ source flow/rules.tcl
 source flow/spare_cells.tcl
 
 read_corner_views
-read_db $build/route/route.odb
+# ECO_FROM names another routed database to start from, such as a release's final one for a metal-only change.
+read_db [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "$build/route/route.odb"}]
 set ::clock_tree_built 1
 read_flow_constraints
 source $platform/setRC.tcl
@@ -30,50 +31,82 @@ if {[info exists ::env(ECO_SPEF_FOLDER)]} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Record where every cell stands
+# Record where every cell stands and what every net connects
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+proc net_pins {net} {
+    return [lsort [concat [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+        [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+set connections {}
+foreach net [$block getNets] { dict set connections [$net getName] [net_pins $net] }
 
 # Edit and legalise
 # ECO_EDITS names an optional script of edits, and timing is repaired only where a check fails, since each
 # repair reroutes what it touches. Unchanged cells stay locked while new and resized ones are placed.
-remove_fillers
+# With ECO_METAL_ONLY set, the base layers must stay: no cell is added, moved or resized, fill stays, and a
+# timing miss stops the stage, to be mended with spare cells in the edit script.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+if {!$metal_only} { remove_fillers }
 global_route -start_incremental
 set unchanged {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged [$inst getName] }
 }
 if {[info exists ::env(ECO_EDITS)]} { source $::env(ECO_EDITS) }
-if {[worst_slack -max] < 0} { repair_timing -setup }
-if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0.05 }
-buffer_bare_ports
-set locked {}
-foreach name $unchanged {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {$metal_only} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    if {$setup < 0 || $hold < 0} {
+        puts "eco: FAIL the metal-only change misses timing (setup $setup ns, hold $hold ns); mend it with spare cells"
+        exit 1
     }
+} else {
+    if {[worst_slack -max] < 0} { repair_timing -setup }
+    if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0.05 }
+    buffer_bare_ports
+    set locked {}
+    foreach name $unchanged {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    block_spare_gaps
+    detailed_placement
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-block_spare_gaps
-detailed_placement
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Unroute the nets whose cells changed
+# Unroute the nets whose cells or connections changed
 # Nets that the router left with violations go too, so that they are routed afresh.
 set touched {}
+set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
-set changed_cells [dict size $touched]
+set removed_cells [llength [lmap name [dict keys $before] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]]
+if {$metal_only && ($changed_cells || $removed_cells)} {
+    puts "eco: FAIL the metal-only change adds, moves or resizes $changed_cells cells and removes $removed_cells"
+    exit 1
+}
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [net_pins $net]} {
+        dict set touched [$net getName] 1
+        incr rewired
+    }
+}
 if {[file exists $build/route/drc.rpt]} {
     set report [open $build/route/drc.rpt]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
@@ -82,46 +115,11 @@ if {[file exists $build/route/drc.rpt]} {
     close $report
 }
 
-# Find the detours at the SRAM pins on reserved tracks
-# The router's first try leaves a few nets on a reserved track beside another net's macro pin, and a few
-# accesses with more than three shapes a pin. Every such shape counts against rule 3's stub figure, so those
-# nets are routed again.
-set reserved_pins [reserved_macro_pins]
-set macros [lsort -unique [lmap pin $reserved_pins { lindex $pin 0 }]]
-set detours 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set own_tracks {}
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer box
-            if {[$layer getName] eq $reserved_layer && [on_reserved_track [$box xMin] [$box xMax]]} {
-                lappend own_tracks [track_index [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    set stubs 0
-    set foreign 0
-    foreach shape [wire_shapes $net] {
-        lassign $shape layer x_min y_min x_max y_max
-        if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
-        if {![near_reserved_pin $x_min $y_min $x_max $y_max $reserved_pins $macros]} continue
-        incr stubs
-        if {[track_index $x_min $x_max] ni $own_tracks} { incr foreign }
-    }
-    if {$foreign || $stubs > 3 * [llength $own_tracks]} {
-        dict set touched [$net getName] 1
-        incr detours
-    }
-}
-puts "eco: $detours nets with detours at the SRAM pins on reserved tracks"
-
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $touched] nets routed again, $changed_cells of them on changed cells"
+puts "eco: [dict size $touched] nets routed again: $changed_cells changed cells, $rewired nets rewired"
 global_route -end_incremental
 
 # Route the changed nets
@@ -129,7 +127,88 @@ set bottom [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
     -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $filler_cells
+
+# Route the accesses to the SRAM pins on reserved tracks again
+# The router reaches most of these pins with a wire down the reserved track to a via, three or four shapes that
+# count against rule 3's stub figure, where a step sideways off the track at the pin would take one. Each net
+# with more than one stub shape a pin, or any on another pin's track, is routed again in a trial, with the
+# track closed from stub_closures of the macro's edge to the end of the access gap, so that only the step
+# sideways is left. The trial is kept if the net's shapes fall and the router leaves no violation. A closure
+# much nearer the edge breaks the spacing to the pin. The tool's trials come from a hook; without one the
+# accesses stay as routed.
+set reserved_pins [reserved_macro_pins]
+set macros [lsort -unique [lmap pin $reserved_pins { lindex $pin 0 }]]
+set track_layer [[ord::get_db_tech] findLayer $reserved_layer]
+set half [expr {[$track_layer getWidth] / 2}]
+set scale [$block getDbUnitsPerMicron]
+lassign [reserved_track_step] track_offset track_step
+proc close_pin_tracks {net near} {
+    global reserved_layer track_layer half scale track_offset track_step access_gap block
+    set far [expr {round($access_gap * $scale)}]
+    set near [expr {round($near * $scale)}]
+    set closures {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer pin
+            if {[$layer getName] ne $reserved_layer || ![on_reserved_track [$pin xMin] [$pin xMax]]} continue
+            set x [expr {round(($track_offset + [track_index [$pin xMin] [$pin xMax]] * $track_step) * $scale)}]
+            if {[$pin yMin] == [$box yMin]} {
+                lappend closures [odb::dbObstruction_create $block $track_layer [expr {$x - $half}] [expr {[$box yMin] - $far}] [expr {$x + $half}] [expr {[$box yMin] - $near}]]
+            } elseif {[$pin yMax] == [$box yMax]} {
+                lappend closures [odb::dbObstruction_create $block $track_layer [expr {$x - $half}] [expr {[$box yMax] + $near}] [expr {$x + $half}] [expr {[$box yMax] + $far}]]
+            }
+        }
+    }
+    return $closures
+}
+set candidates {}
+set before 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    lassign [net_reserved_stubs $net $reserved_pins $macros] stubs foreign pins
+    incr before $stubs
+    if {$foreign || $stubs > $pins} { lappend candidates [list $net $stubs] }
+}
+puts "eco: $before stub shapes at the SRAM pins on reserved tracks, [llength $candidates] nets to route again"
+if {$metal_only} {
+    puts "eco: a metal-only change leaves the accesses as routed"
+} elseif {[info exists ::env(TRIAL_HOOK)]} {
+    source $::env(TRIAL_HOOK)
+    set saved 0
+    set kept 0
+    foreach candidate [lsort -index 1 -integer -decreasing $candidates] {
+        lassign $candidate net stubs
+        foreach near $stub_closures {
+            trial_begin
+            set closures [close_pin_tracks $net $near]
+            file delete $build/eco/drc_trial.rpt
+            global_route -start_incremental
+            odb::dbWire_destroy [$net getWire]
+            global_route -end_incremental
+            detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
+                -output_drc $build/eco/drc_trial.rpt -droute_end_iter 64 -verbose 0
+            set after [lindex [net_reserved_stubs $net $reserved_pins $macros] 0]
+            set channel [open $build/eco/drc_trial.rpt]
+            set violations [regexp -all {violation type} [read $channel]]
+            close $channel
+            foreach closure $closures { odb::dbObstruction_destroy $closure }
+            if {$after < $stubs && $violations == 0} {
+                trial_end 1
+                incr saved [expr {$stubs - $after}]
+                incr kept
+                break
+            }
+            trial_end 0
+        }
+    }
+    puts "eco: $kept of [llength $candidates] nets routed again with the track closed, [expr {$before - $saved}] stub shapes left"
+} else {
+    puts "eco: no trial hook, so the accesses stay as routed"
+}
+if {!$metal_only} { filler_placement $filler_cells }
 global_connect
 check_placement -verbose
 
@@ -144,3 +223,9 @@ read_spef $build/eco/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Hold a metal-only change to timing after routing
+if {$metal_only && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
+    puts "eco: FAIL the routed metal-only change misses timing (setup [worst_slack -max] ns, hold [worst_slack -min] ns)"
+    exit 1
+}

@@ -54,6 +54,29 @@ report_tns
 
 # Repair and legalise
 repair_design
+
+# Move each tie cell beside its loads
+# Repair gives the loads of a tie net their own copies of the tie, but the first tie keeps the place that all
+# its loads pulled it to in global placement. The reset synchronizers' tie stood 2.2 mm from them, at the far
+# macro pins that it had fed, and its long wire broke the slew limit. Each tie moves to the centre of its
+# loads' pins, and legalisation finds it a site there.
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst} { lappend pins [$load getBBox] }
+        }
+    }
+    if {![llength $pins]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap box $pins { expr {[$box xMin] + [$box xMax]} }]] / (2.0 * [llength $pins]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap box $pins { expr {[$box yMin] + [$box yMax]} }]] / (2.0 * [llength $pins]))}]
+    $inst setLocation $x $y
+    incr moved_ties
+}
+puts "place: $moved_ties tie cells moved to their loads"
 detailed_placement
 improve_placement
 estimate_parasitics -placement

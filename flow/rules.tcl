@@ -220,6 +220,31 @@ proc near_reserved_pin {x_min y_min x_max y_max reserved_pins macros} {
     return 0
 }
 
+# Count a net's stub shapes at the reserved macro pins, as {shapes shapes_on_other_tracks own_pins}
+proc net_reserved_stubs {net reserved_pins macros} {
+    global reserved_layer
+    set own_tracks {}
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            if {[$layer getName] eq $reserved_layer && [on_reserved_track [$box xMin] [$box xMax]]} {
+                lappend own_tracks [track_index [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set stubs 0
+    set foreign 0
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x_min y_min x_max y_max
+        if {$layer ne $reserved_layer || ![on_reserved_track $x_min $x_max]} continue
+        if {![near_reserved_pin $x_min $y_min $x_max $y_max $reserved_pins $macros]} continue
+        incr stubs
+        if {[track_index $x_min $x_max] ni $own_tracks} { incr foreign }
+    }
+    return [list $stubs $foreign [llength $own_tracks]]
+}
+
 # Rule 2: pin-dense cells
 # A cell is pin-dense if it has at least padding_pin_floor signal pins and padding_pins_per_site of them for each site of its width.
 proc pin_dense_masters {} {

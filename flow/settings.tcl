@@ -93,16 +93,19 @@ proc clock_source {iterm} {
 
 # Spare cells
 # Each island holds spare_mix (cell and count) and one tie cell. Island centres stand on a lattice whose
-# Manhattan covering radius is spare_radius, so that with spare_search for finding free rows and
-# spare_drift for later moves of the registers, every register stays within spare_distance of an island.
+# Manhattan covering radius is spare_radius, within spare_search of their lattice points, and spare_drift is
+# kept for the registers' later moves, so that every register stays within spare_distance of an island.
 set spare_mix {inv_2 2 nand2_2 2 nor2_2 2 a21oi_2 1 xor2_2 1 mux2_2 1 buf_4 1 sdfrtp_1 2 sdlclkp_1 1}
 set spare_tie conb_1
 set spare_distance 250.0
-set spare_radius 210.0
+set spare_radius 195.0
 set spare_search 25.0
-set spare_drift 15.0
+set spare_drift 30.0
 set spare_share {0.01 0.03}
 set spare_tie_layers met1-met2
+
+# ECO
+set stub_closures {0.5 0.6}
 
 # Clock tree
 set balance_tolerance 0.10

@@ -55,7 +55,7 @@ proc free_slot {x y width reach} {
     set best {}
     dict for {row_y rows} $levels {
         set dy [expr {abs($row_y + $row_height / 2 - $y)}]
-        if {$dy > $reach} continue
+        if {$dy >= $reach} continue
         set spans [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
         foreach row $rows {
             lassign $row row_x_min row_x_max orient
@@ -70,7 +70,7 @@ proc free_slot {x y width reach} {
                     set want [expr {$row_x_min + round(double($x - $width / 2 - $row_x_min) / $site) * $site}]
                     set left [expr {min(max($want, $low), $high)}]
                     set dx [expr {abs($left + $width / 2 - $x)}]
-                    if {$dx <= $reach && ([llength $best] == 0 || $dx + $dy < [lindex $best 0])} {
+                    if {$dx + $dy <= $reach && ([llength $best] == 0 || $dx + $dy < [lindex $best 0])} {
                         set best [list [expr {$dx + $dy}] $row_y $left $orient]
                     }
                 }
@@ -111,7 +111,19 @@ proc build_island {x y reach kind} {
         }
         lassign $slot cost row_y left orient
         dict lappend taken $row_y [list [expr {$left - $::site}] [expr {$left + [$master getWidth] + $::site}]]
-        lappend slots [list {*}$cell $row_y $left $orient]
+        lappend slots [list {*}$cell $row_y $left $orient [expr {$left + [$master getWidth]}]]
+    }
+
+    # Keep the island's centre within reach of the point
+    set x_min [tcl::mathfunc::min {*}[lmap slot $slots { lindex $slot 3 }]]
+    set x_max [tcl::mathfunc::max {*}[lmap slot $slots { lindex $slot 5 }]]
+    set y_min [tcl::mathfunc::min {*}[lmap slot $slots { lindex $slot 2 }]]
+    set y_max [expr {[tcl::mathfunc::max {*}[lmap slot $slots { lindex $slot 2 }]] + $::row_height}]
+    set centre_x [expr {($x_min + $x_max) / 2.0}]
+    set centre_y [expr {($y_min + $y_max) / 2.0}]
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $reach} {
+        set taken $saved
+        return 0
     }
 
     # Create the cells and their ties
@@ -121,21 +133,12 @@ proc build_island {x y reach kind} {
     set low [odb::dbNet_create $block spare_${number}_tie_lo]
     [$tie findITerm HI] connect $high
     [$tie findITerm LO] connect $low
-    set x_min inf
-    set y_min inf
-    set x_max -inf
-    set y_max -inf
     foreach slot $slots {
         lassign $slot cell index row_y left orient
         set inst [expr {$index eq "tie" ? $tie : [odb::dbInst_create $block [master_of $cell] spare_${number}_${cell}_$index]}]
         $inst setOrient $orient
         $inst setLocation $left $row_y
         $inst setPlacementStatus LOCKED
-        set box [$inst getBBox]
-        set x_min [expr {min($x_min, [$box xMin])}]
-        set y_min [expr {min($y_min, [$box yMin])}]
-        set x_max [expr {max($x_max, [$box xMax])}]
-        set y_max [expr {max($y_max, [$box yMax])}]
         if {$index eq "tie"} continue
 
         # Tie the inputs
@@ -146,15 +149,16 @@ proc build_island {x y reach kind} {
             if {[$iterm isInputSignal]} { $iterm connect [expr {$held ? $low : $high}] }
         }
     }
-    dict set islands $number [list $kind [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] $x $y]
-    dict set centres $number [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+    dict set islands $number [list $kind $centre_x $centre_y $x $y]
+    dict set centres $number [list $centre_x $centre_y]
     return 1
 }
 
 # Lay the lattice of islands
 # Rows of islands stand spare_radius apart, with islands 2 * spare_radius apart along each row and every
 # other row shifted by spare_radius, which covers the core within spare_radius in Manhattan distance.
-# A point that falls on a macro, or finds no free rows within spare_search, is left to the fill-in below.
+# A point that falls on a macro, or whose island would stand more than spare_search from it in Manhattan
+# distance, is left to the fill-in below.
 set core [$block getCoreArea]
 set radius [dbu $spare_radius]
 set reach [dbu $spare_search]

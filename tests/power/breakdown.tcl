@@ -1,6 +1,7 @@
 # Power by unit and group
 
 source flow/rules.tcl
+source flow/spare_cells.tcl
 
 set block [ord::get_db_block]
 set breakdown_start [clock milliseconds]
@@ -82,6 +83,7 @@ dict for {inst flag} $trunk_cells {
 # The rules, in order of precedence:
 #   macro             an SRAM block
 #   physical          fill, tap and antenna cells
+#   spare             spare_<island>_*, the spare cells and their ties
 #   clock gate        a gate cell on a clock (root gates u_gate_*, inferred gates, ECO copies)
 #   clock buffer      a buffer or inverter that a clock reaches (tree, balance, port, branch and relay)
 #   port buffer       input*, output*, *port_buffer*, scan_in_*_buffer*, scan_out_*_buffer*
@@ -99,7 +101,7 @@ foreach inst [$block getInsts] {
 set eco_units [lsort -command {apply {{a b} { expr {[string length $b] - [string length $a]} }}} $unit_names]
 
 set rule_counts [dict create]
-foreach rule {macro physical "clock gate" "clock buffer" "port buffer" "repair buffer" restructured "unit cell" "top cell" unmatched} {
+foreach rule {macro physical spare "clock gate" "clock buffer" "port buffer" "repair buffer" restructured "unit cell" "top cell" unmatched} {
     dict set rule_counts $rule 0
 }
 set unit_of [dict create]
@@ -129,6 +131,10 @@ foreach inst [$block getInsts] {
         set rule physical
         set unit "fill and tap"
         set group "fill and tap"
+    } elseif {[regexp $spare_name_pattern $name]} {
+        set rule spare
+        set unit spares
+        set group spares
     } elseif {[is_clock_gate $master]} {
         set rule "clock gate"
         set group [expr {[dict exists $trunk_cells $inst] ? "clock trunk" : "gated branches"}]
@@ -165,7 +171,7 @@ foreach inst [$block getInsts] {
         set group ""
         lappend unexpected "$name ([$master getName]) matches no rule"
     }
-    if {[$master isSequential] && $rule ni {macro "unit cell" "top cell" "clock gate"}} {
+    if {[$master isSequential] && $rule ni {macro spare "unit cell" "top cell" "clock gate"}} {
         lappend unexpected "$name ([$master getName]) is a sequential cell under the rule $rule"
     }
     dict incr rule_counts $rule

@@ -2,7 +2,7 @@
 
 set reports [lindex $argv 0]
 set windows {workload bypass hold}
-set group_order {"clock trunk" "gated branches" "ungated branches" registers combinational "port buffers" "repair buffers" "fill and tap" macros}
+set group_order {"clock trunk" "gated branches" "ungated branches" registers combinational "port buffers" "repair buffers" spares "fill and tap" macros}
 set columns {classification row instances internal_mw switching_mw leakage_mw total_mw}
 
 # Stop on a fault of the input
@@ -99,7 +99,7 @@ proc print_table {classification title rows} {
 # Print the units
 # The synthesized units come first by name, then the clock tree, top, the physical cells and the macros.
 set units [lmap key $keys { expr {[lindex $key 0] eq "unit" ? [lindex $key 1] : [continue]} }]
-set last {"clock tree" top "fill and tap" macros}
+set last {"clock tree" top spares "fill and tap" macros}
 set unit_rows [concat [lsort [lmap unit $units { expr {$unit in $last ? [continue] : $unit} }]] [lmap unit $last { expr {$unit in $units ? $unit : [continue]} }]]
 if {"macros" ni $unit_rows} { fail "no macros unit row" }
 print_table unit "Power by unit and window, typical corner, in mW" $unit_rows

@@ -30,10 +30,12 @@ for name, (cell, pins) in cells.items():
         if pin in output_pins:
             drivers[net] = (name, pin)
 
-# Spare flip-flops, whose scan data pin is tied in their own island, stay off the chains by design
+# Spare flip-flops stay off the chains while every input is tied in their own island
+# A spare that a change has put to use counts as a scan register and must be on a chain.
 def is_spare(name, pins):
     island = re.match(r"spare_(\d+)_", name)
-    return bool(island) and re.fullmatch(rf"spare_{island.group(1)}_tie_(hi|lo)", pins.get("SCD", "")) is not None
+    inputs = [pins.get(pin, "") for pin in ("CLK", "D", "RESET_B", "SCD", "SCE")]
+    return bool(island) and all(re.fullmatch(rf"spare_{island.group(1)}_tie_(hi|lo)", net) for net in inputs)
 
 
 spare_flops = [name for name, (cell, pins) in cells.items() if "SCD" in pins and is_spare(name, pins)]
