@@ -24,6 +24,11 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 } else {
     clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $tree_buffers
 }
+
+# Buffer the long clock wires
+# The tree builder left a 1.3 mm wire between the first two buffers of a gated branch, whose slew at ss missed
+# the sign-off's 0.75 ns limit. No clock wire stays longer than clock_wire_limit.
+repair_clock_nets -max_wire_length $clock_wire_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

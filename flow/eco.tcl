@@ -56,14 +56,21 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged [$inst getName] }
 }
 if {[info exists ::env(ECO_EDITS)]} { source $::env(ECO_EDITS) }
+
+# Find the slew and load misses
+# Timing repair at global routing rebuilds logic with small cells, and the extracted wires can then break the
+# slew limit that the estimates met (an xnor2_1 at 0.897 ns against 0.75 ns). repair_design mends such nets.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and load misses"
 if {$metal_only} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    if {$setup < 0 || $hold < 0} {
-        puts "eco: FAIL the metal-only change misses timing (setup $setup ns, hold $hold ns); mend it with spare cells"
+    if {$setup < 0 || $hold < 0 || $electrical} {
+        puts "eco: FAIL the metal-only change misses timing (setup $setup ns, hold $hold ns, $electrical slew and load misses); mend it with spare cells"
         exit 1
     }
 } else {
+    if {$electrical} { repair_design }
     if {[worst_slack -max] < 0} { repair_timing -setup }
     if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0.05 }
     buffer_bare_ports
@@ -224,8 +231,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Hold a metal-only change to timing after routing
-if {$metal_only && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
-    puts "eco: FAIL the routed metal-only change misses timing (setup [worst_slack -max] ns, hold [worst_slack -min] ns)"
+# Report the slew and load misses left, and hold a metal-only change to timing after routing
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and load misses after routing"
+if {$metal_only && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical)} {
+    puts "eco: FAIL the routed metal-only change misses timing (setup [worst_slack -max] ns, hold [worst_slack -min] ns, $electrical slew and load misses)"
     exit 1
 }

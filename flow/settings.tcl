@@ -109,6 +109,7 @@ set stub_closures {0.5 0.6}
 
 # Clock tree
 set balance_tolerance 0.10
+set clock_wire_limit 600.0
 
 # Power grid
 set strap_width 1.6

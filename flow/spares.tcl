@@ -172,7 +172,7 @@ for {set row 0} {[$core yMin] + $row * $radius <= [$core yMax] + $radius} {incr 
         if {![build_island $point_x $y $reach lattice]} { incr skipped }
     }
 }
-puts "spares: [dict size $islands] islands on $points lattice points, $skipped points without free rows within $spare_search um"
+puts "spares: [dict size $islands] islands on $points lattice points, $skipped points without an island within $spare_search um of them"
 
 # Fill in beside the macros
 # Registers still farther than spare_distance less spare_drift from every island get an island as near them
