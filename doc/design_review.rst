@@ -13,7 +13,13 @@ change. Rows R28 to R35 come from the review of the release 1.2 power plan
 (runs/power-recovery.rst, Plan), which was given the requirements, the
 interface, the floorplan notes and the plan, and worked its cases in
 simulation of the release 1.1 RTL and of the changed RTL. R36 was found when
-the proof against release 1.1 reported a difference after release 1.2.
+the proof against release 1.1 reported a difference after release 1.2. Rows
+R37 to R43 come from the review of the release 1.3 spare plan, which was
+given the requirements, the specification's Spare cells section, the
+floorplan notes, the integration notes and the rule script, and worked its
+cases on the placed and routed design with the spares, with trial hook-ups
+timed in the layout tool and the scan and four-state checks run on the
+routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +356,76 @@ the proof against release 1.1 reported a difference after release 1.2.
      - None in the RTL. The layout meets removal there (1.138 ns at ff), and
        the specification states the need (Delay rings).
      - The sign-off's removal check; runs/change-proof-race.rst.
+   * - R37
+     - A metal-only change through the ECO stage added a base-layer cell.
+       New register bits from island 06 beside ``u_regs.u_gate_live``
+       missed hold by 0.084 ns at ff, and the stage's hold repair then
+       inserted a delay cell, or resized 4,328 cells with the fill left in.
+       Port buffering, legalisation and fill could add cells too.
+     - serious
+     - The ECO stage has a metal-only mode (``ECO_METAL_ONLY``, from the
+       final database named by ``ECO_FROM``): no repair, port buffering,
+       legalisation or fill, and the stage fails if a cell is added, moved,
+       resized or removed, or if timing fails before or after routing
+       (integration notes, Metal-only changes).
+     - ``make check-metal-only``: a spare buffer rewired in metal passes, an
+       added buffer fails.
+   * - R38
+     - A used spare flip-flop escaped scan unseen. With
+       ``spare_06_sdfrtp_1_0`` clocked from a ``u_regs`` leaf and its D
+       taken from the bank, its SCD still tied, the scan tracer still called
+       it a spare and the scan test passed with an unscanned working
+       register. The integration notes made scan optional for new bits.
+     - moderate
+     - A flip-flop counts as a spare only while every input is on its own
+       island's tie, in the scan tracer and in the floorplan check. The
+       integration notes require new bits on a chain.
+     - ``make check-scan`` on a copy of the routed netlist with that
+       spare's clock connected (runs/spare-cells.rst).
+   * - R39
+     - The integration notes gave a new bit the domain's asynchronous reset,
+       but the register bank resets synchronously, and its own registers
+       have no reset pin.
+     - minor
+     - The notes now say to reset a new bit as its neighbours are reset,
+       with RESET_B tied high and the reset built into D where they reset
+       synchronously.
+     - Review of the integration notes; a bench test of the change's own
+       netlist when a change is made.
+   * - R40
+     - The pitch derivation took 25 um for finding free rows, but the stage
+       searched 25 um on each axis, so islands 09 and 12 stood 31.3 and
+       32.2 um from their points. Registers moved by up to 24.3 um after
+       the spare stage, against 15 um allowed.
+     - minor
+     - The stage keeps a lattice island only if its centre lies within
+       25 um of the point in Manhattan distance, and the drift allowance is
+       30 um, which makes the radius 195 um (doc/floorplan.rst, Spare
+       islands).
+     - ``make check-spares`` on the routed design (distance item);
+       runs/spare-cells.rst gives the offsets and moves of the release
+       build.
+   * - R41
+     - The floorplan notes said that the one-site blockages keep the
+       padding of spares and neighbours apart, but after legalisation a
+       pin-dense design cell stood exactly one site from a spare in 22
+       places. Rule 2 still held.
+     - minor
+     - The notes claim only rule 2 after the spare stage.
+     - The rule check of the routed DEF (rule 2).
+   * - R42
+     - The integration notes cleared ``dont_touch`` on the tie net only,
+       and moving a spare's input then failed on the spare's own
+       ``dont_touch``.
+     - minor
+     - The notes clear it on the spare and its tie net, as the rewiring
+       test's edit does.
+     - ``make check-metal-only``.
+   * - R43
+     - The specification gave 0.215 fF/um as the flow's wire model for the
+       spare buffer's 250 um, but the flow models signal wires as met1; the
+       figure is met3's, the most capacitive routing layer.
+     - minor
+     - The wording is corrected. The buffer's transition (0.32 ns at
+       70 fF) stands.
+     - Review of the specification.

@@ -129,22 +129,28 @@ Density
 -------
 
 The region densities count the one-site padding of the pin-dense cells, which
-applies to 16,726 cells of 268 masters in the placed block of release 1.2.
-The central region must stay under 60%. The figures are those of
-``make check-floorplan`` on the release 1.2 build (runs/release-1.2.rst).
+applies to 16,911 cells of 268 masters in the placed block of release 1.3,
+the spares among them. The central region must stay under 60%. The figures
+are those of ``make check-floorplan`` on the release 1.3 build
+(runs/release-1.3.rst), with release 1.2's beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - density with padding
+     - release 1.3, with the spares
+     - release 1.2
    * - centre and channels
+     - 59.2%
      - 58.5%
    * - north strips
+     - 47.1%
      - 45.6%
    * - south strips
+     - 44.2%
      - 42.7%
    * - fullest channel mouth
+     - 8.4%
      - 7.7% (partial blockages of 30% during global placement, cleared
        after legalisation)
 
@@ -153,6 +159,59 @@ blockage of 30%. It lies beside the register port's pins and can be entered
 only at its ends; without the blockage the placer filled it with the moire
 counter and the register bank, and 206 nets had to enter it across 185
 tracks, which global routing could not finish (runs/power-recovery.rst).
+
+Spare islands
+-------------
+
+The spare islands (specification, Spare cells) stand on a lattice that is
+square in Manhattan distance. Rows of islands lie ``spare_radius`` apart, the
+islands of a row lie twice that apart, and every other row is shifted by
+``spare_radius``. The diamonds of that radius around the lattice points tile
+the plane, so every point of the core lies within ``spare_radius`` of a point.
+Two allowances come off the 250 um limit. The spare stage takes the island's
+cells from the free rows around the point and keeps an island only if its
+centre lies within 25 um of the point in Manhattan distance
+(``spare_search``). The registers still move in the clock tree and repair
+stages after the islands are placed, by up to 27.4 um in the release
+build, for which 30 um are kept (``spare_drift``). The radius is
+therefore 250 - 25 - 30 = 195 um: rows of islands 195 um apart, and islands
+390 um apart along a row.
+
+Most lattice points fall on a macro or its halo and get no island. Registers
+beside the macros that no lattice island reaches within 220 um (the limit
+less the drift allowance) get a fill-in island in the free rows nearest the
+farthest of them, one at a time, until every register is reached. The spare
+stage keeps two free sites between a spare and any other padded cell, and a
+one-site blockage on each side of every spare keeps the later legalisation
+steps out of the site beside it until fill. Later steps may put a cell one
+site from a spare, which still keeps rule 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - lattice points
+     - 63
+   * - islands on lattice points
+     - 23, at most 19.9 um from their points
+   * - fill-in islands
+     - 20
+   * - spare cells
+     - 559, 1.62% of the 34,584 standard cells of the routed block
+   * - farthest register from an island
+     - 217.1 um (``u_shrink.sh_ll2[27]``, island 10)
+   * - utilization with the spare and tie cells
+     - 46.1% (6,940 um2 of spare and tie cells)
+   * - central region density with padding
+     - 59.2%
+
+The figures come from the release 1.3 build (runs/release-1.3.rst). The
+picture shows each island as a hatched box, widened by 15 um so that it can
+be seen at this scale.
+
+.. image:: spares.png
+   :width: 100%
 
 Pins
 ----

@@ -94,6 +94,10 @@ README.rst repeats this table.
      - scan
      - each chain's ports, length and clock, and its registers in shift
        order
+   * - ``spares/spares.csv``, ``spares/islands.csv``
+     - none
+     - every spare and tie cell with its cell, island and position, and
+       each island's centre, held to the routed DEF by the spare check
 
 Use the Liberty views for timing at the chip, and the sign-off reports for
 the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
@@ -267,6 +271,53 @@ reset synchronizers at zero and at one. The registers that capture the
 SRAMs' read data are left out of that comparison, because the words that the
 macros return depend on what the shifts wrote, so give them no expected value
 in your patterns either.
+
+Metal-only changes
+------------------
+
+The block carries islands of spare cells (specification, Spare cells) for a
+change that must keep the base layers. Every standard-cell register lies
+within 250 um of an island's centre, and ``spares/spares.csv`` gives each
+spare's cell, island and position. Such a change is a script of edits that
+the ECO stage (flow/eco.tcl) runs on the release's final database in its
+metal-only mode. Run the stage as the target ``check-metal-only`` does, with
+``ECO_FROM`` naming the release's ``layout/dmr_top.odb``, ``ECO_METAL_ONLY``
+set to 1, ``ECO_EDITS`` naming the edit script and ``BUILD`` a folder of
+your own that holds the ``views`` and ``route`` folders of the build. In that mode the stage adds, moves and resizes no cell, leaves the fill in
+place and repairs no timing. It routes again only the nets whose
+connections the edits changed, and it stops with a failure if a cell was
+added, moved, resized or removed, or if setup or hold fails before or after
+routing. Mend a timing miss in the edit script itself, with spare buffers
+and inverters. ``make check-metal-only`` shows both outcomes on copies of
+the final database: a spare buffer's input moved onto a design net passes,
+and an added buffer is refused. Sign the change off with its own
+configuration, whose ``[frozen]`` table holds the base layers and the
+placement of every cell.
+
+A change may alter the metal and via layers from ``mcon`` to met4: mcon,
+met1, via, met2, via2, met3, via3 and met4. Everything below (the cells and
+their li1) stays, and so do via4 and met5, which carry only power. The
+reserved met4 tracks stay free, as for every other wire. Write the edits in
+these steps:
+
+#. Take the spares from the island nearest the logic that changes. A spare
+   flip-flop and the island's clock gate make a new register bit with a gate
+   of its own.
+#. Clear ``dont_touch`` on the spare and on its tie net, then move each
+   input that the change uses from the tie net to its new net. The tie nets
+   run on met1 and met2 only, so the cut lies in those layers. Inputs that
+   the change does not use stay tied.
+#. Connect the outputs. They are open on li1, so each needs a new mcon.
+#. Give a spare flip-flop its clock from a leaf of its domain's tree, and
+   link it into a scan chain with ``scan_en`` on its SCE and on the spare
+   gate's SCE, since the block is full scan. Once its clock is connected the
+   scan test counts it as a scan register, so an unlinked bit fails
+   ``make check-scan``. The tree was balanced without it: the added load
+   shows in the ECO's timing.
+#. Reset a new bit as its neighbours are reset. Where they have an
+   asynchronous reset, take the domain's reset net. Where they reset
+   synchronously, as the register bank does, tie RESET_B to the island's
+   high net and build the reset into D with the spare gates.
 
 Resets
 ------

@@ -656,6 +656,67 @@ met4 supply bars. The static drop limit is 3% on each rail. Each macro's
 power is taken from its Liberty view (about 4.1 mW at 75 MHz), which exceeds
 the 3 mW a macro that the requirements assume.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a change found after
+the base layers are made can be made by rewiring in metal. The spares stand
+in islands, placed by the spare stage after placement (flow/spares.tcl), and
+every island has the same mix and one tie cell (``conb_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - use in a change
+   * - ``inv_2``
+     - 2
+     - a polarity fix, or a NAND or NOR turned into AND or OR
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - any two-input function, with the inverters
+   * - ``a21oi_2``
+     - 1
+     - a qualifier added to an existing enable or select term in one level
+   * - ``xor2_2``
+     - 1
+     - a bit inverted under control, a comparator or parity bit
+   * - ``mux2_2``
+     - 1
+     - a hold or load select in front of a register, or a bypass
+   * - ``buf_4``
+     - 1
+     - a signal carried across the 250 um between a register and its island
+   * - ``sdfrtp_1``
+     - 2
+     - new register bits, of the type that the design's reset registers use
+   * - ``sdlclkp_1``
+     - 1
+     - the design's clock gate, so that new bits get a gate of their own
+
+The buffer's load is that of 250 um of met3, the most capacitive routing
+layer in the platform's layer values (0.215 fF/um, 54 fF), and a few pins,
+about 70 fF. At ss it drives that with a
+0.32 ns transition and 0.57 ns of delay, against 0.54 ns of transition for
+``buf_2``.
+
+Every spare input is on its own island's tie. The flip-flops and the clock
+gate hang on the low output, so each flip-flop is held in reset with its
+clock low and the gate stays shut. The logic cells hang on the high output,
+which shares the load. Outputs are left open. The spares have no clock from
+the tree and join no scan chain, and the tie nets are routed on met1 and met2
+only, so that a change cuts a tie in those layers. Placement, the clock tree,
+timing repair and the router leave every spare where the spare stage put it
+and keep its size. Like every other cell, the spares keep the three
+manufacturability rules, padding included.
+
+Spare cells make up 1% to 3% of the standard cells (taps, fill, decap and
+tie cells not counted), and every register of the standard-cell area lies
+within 250 um, Manhattan and centre to centre, of an island's centre.
+doc/floorplan.rst derives the island pitch, and ``make check-spares`` holds
+the spares to this section.
+
 SRAM timing margin
 ~~~~~~~~~~~~~~~~~~
 
