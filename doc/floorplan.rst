@@ -198,7 +198,7 @@ site from a spare, which still keeps rule 2.
    * - fill-in islands
      - 20
    * - spare cells
-     - 559, 1.62% of the 34,584 standard cells of the routed block
+     - 559, 1.53% of the 36,584 standard cells of the routed block
    * - farthest register from an island
      - 217.1 um (``u_shrink.sh_ll2[27]``, island 10)
    * - utilization with the spare and tie cells

@@ -7,16 +7,16 @@ dmr,bench_latency_clocks,22
 dmr,bench_sustained_msps,147.7
 dmr,bench_workload_end_ns,418008
 dmr,bench_workload_start_ns,1133.4
-dmr,cell_area_um2,480712
+dmr,cell_area_um2,488328
 dmr,core_area_um2,3.33572e+06
 dmr,die_area_um2,3.41503e+06
 dmr,excepted_endpoints,12
 dmr,exceptions,6
-dmr,hold_slack_ns,0.08652
+dmr,hold_slack_ns,0.081275
 dmr,max_delays_ns,4.4
 dmr,period_ns,13.333
-dmr,power_mw,80.4364
-dmr,setup_slack_ns,0.694166
+dmr,power_mw,79.7261
+dmr,setup_slack_ns,0.659619
 dmr,synth_cells,24599
 dmr,timed_endpoints,42230
-dmr,wire_length_um,2.09162e+06
+dmr,wire_length_um,2.07215e+06

@@ -142,6 +142,17 @@ clock tree stage now buffers every clock wire longer than 600 um
 change needed no hold repair in the ECO stage, and its stub figure fell
 from 366 to 274 there.
 
+Slew after timing repair
+------------------------
+
+The next sign-off failed the slew limit at ``remap13762/Y`` (an
+``xnor2_1`` that timing repair had built at global routing) and its three
+loads: 0.889 ns against 0.75 ns at ss. The flow's timer saw the same four
+pins once the extraction was read back (0.897 ns). The ECO stage now counts
+the slew and load misses of the extracted design and runs repair_design
+when there are any. On the release build it changed 5 cells, routed 9 nets
+again and left no miss, and the sign-off passed.
+
 Pitch
 -----
 
