@@ -231,10 +231,13 @@ Clock tree
 
 The branches below the root gates are built without useful skew and then
 balanced by buffers and delay cells at the roots of the early branches
-(runs/clock-tree-balance.rst). In release 1.2 the mean arrivals of the nine
-branches lie between 3.521 ns (``u_gate_ana``, 866 clock pins) and 3.653 ns
-(the ``axi_clk`` branch, 215 pins) at the slow corner with placement
-parasitics; 7 cells were added to balance them. The gates of the delay rings
+(runs/clock-tree-balance.rst). From release 1.3 the tree stage first buffers
+every clock wire longer than 600 um, since one 1.3 mm wire between the first
+two buffers of a gated branch broke the slew limit (runs/spare-cells.rst).
+In release 1.3 the mean arrivals of the nine branches lie between 4.201 ns
+(``u_gate_rec``, 2,087 clock pins) and 4.342 ns (``u_gate_llb``, 321 pins)
+at the slow corner with placement parasitics; 18 cells were added to
+balance them (release 1.2: 3.521 to 3.653 ns, 7 cells). The gates of the delay rings
 and of the ``u_ctrl`` and ``u_regs`` groups stand inside these branches
 (specification, Clocks), and the moire counter hangs on the ``u_gate_out``
 branch through its own gate, built by the normal placement and tree. doc/integration.rst gives the insertion

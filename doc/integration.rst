@@ -5,32 +5,34 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
-block needs from the chip, for release 1.2. Every figure names the run that
-made it. Figures from the release run are marked (release-1.2); its record
-is runs/release-1.2.rst.
+block needs from the chip, for release 1.3. Every figure names the run that
+made it. Figures from the release run are marked (release-1.3); its record
+is runs/release-1.3.rst.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 replaces release 1.1 without a change at the chip: the function,
-the register map, the ID (0x444D5202), the outline, the macros and every pin
-with its layer, shape and position are release 1.1's (doc/pins.csv, held by
-``make check-pins``). The design was implemented anew from RTL with its power
-recovered, so the layout, the netlist, the timing views and the clock
-insertion delays below are new. The power grid, its feed points, the
-constraints and the reserved tracks are as before.
+Release 1.3 replaces release 1.2 without a change to the function, the
+register map, the ID (0x444D5202), the outline, the macros or any pin with
+its layer, shape and position (doc/pins.csv, held by ``make check-pins``).
+Release 1.2's RTL was implemented anew with 43 islands of spare cells for
+metal-only changes (Metal-only changes below), so the layout, the netlist,
+the timing views and the clock insertion delays are new. The clock trees
+now buffer every wire over 600 um, which made the mean ``clk`` insertion
+delay at ss 0.64 ns longer than release 1.2's (Clocks). The power grid, its
+feed points, the constraints and the reserved tracks are as before.
 
 ============================  ==============  ==============
-standard-cell power (mW)      release 1.2     release 1.1
+standard-cell power (mW)      release 1.3     release 1.2
 ============================  ==============  ==============
-workload                      49.285          61.421
-bypass frames                 5.201 (10.6%)   8.824 (14.4%)
-hold frames                   1.201 (2.4%)    2.489 (4.1%)
+workload                      48.531          49.285
+bypass frames                 5.110 (10.5%)   5.201 (10.6%)
+hold frames                   1.222 (2.5%)    1.201 (2.4%)
 ============================  ==============  ==============
 
 These figures come from ``make idle-power`` at the typical corner
-(release-1.2 and release-1.1). With the SRAMs, the sign-off's power figure of
-the workload is 80.44 mW against 92.40 mW; figures with the SRAMs are
+(release-1.3 and release-1.2). With the SRAMs, the sign-off's power figure of
+the workload is 79.73 mW against 80.44 mW; figures with the SRAMs are
 estimates, because the macro has a typical view only.
 
 Views
@@ -103,9 +105,9 @@ Use the Liberty views for timing at the chip, and the sign-off reports for
 the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
 files, can read port slacks differently from the sign-off run, because its
 port budgets may take another reference register of the clock tree. In the
-release 1.2 build it matched the sign-off's worst hold slack within 1 ps and
-read 0.13 to 0.36 ns less setup slack than the sign-off run
-(``timing/slack_summary.tsv``, release-1.2).
+release 1.3 build it matched the sign-off's worst hold slack within 1 ps and
+read up to 0.44 ns less functional setup slack than the sign-off run
+(``timing/slack_summary.tsv``, release-1.3).
 
 Clocks
 ------
@@ -119,7 +121,7 @@ pins are on met4 on the south edge (``clk`` at x = 738.30 um, ``axi_clk`` at
 to the root clock gates.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (release-1.2, ``timing/clock_latency.csv``):
+without OCV derates (release-1.3, ``timing/clock_latency.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -129,23 +131,23 @@ without OCV derates (release-1.2, ``timing/clock_latency.csv``):
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - 3.406, 3.631, 3.967
-     - 3.560, 3.610, 3.622
-     - -0.021
+     - 3.870, 4.267, 4.734
+     - 3.886, 4.237, 4.393
+     - -0.030
    * - tt 1.80 V 25 C
-     - 1.890, 1.998, 2.188
-     - 1.975, 2.010, 2.037
-     - +0.012
+     - 2.107, 2.343, 2.579
+     - 2.189, 2.384, 2.462
+     - +0.041
    * - ff 1.95 V -40 C
-     - 1.253, 1.324, 1.436
-     - 1.312, 1.336, 1.352
-     - +0.012
+     - 1.391, 1.548, 1.695
+     - 1.455, 1.582, 1.631
+     - +0.034
 
-The mean arrivals of the two trees inside the block lie within 25 ps of each
-other at every corner. The mean ``clk`` insertion delay at ss is 0.53 ns
-longer than release 1.0's 3.102 ns (run release-1.0), and the clock gates of
-the power changes stand inside the branches, so a chip tree balanced to an
-earlier release must take the new figures. Your tree
+The mean arrivals of the two trees inside the block lie within 41 ps of each
+other at every corner. The mean ``clk`` insertion delay at ss is 0.64 ns
+longer than release 1.2's 3.631 ns (run release-1.2), because the trees now
+buffer their long wires, so a chip tree balanced to an earlier release must
+take the new figures. Your tree
 must therefore deliver both clocks to the block's pins with the same
 insertion delay, within the 0.4 ns setup and 50 ps hold uncertainty that the
 block's constraints assume for skew and jitter together, and with
@@ -200,7 +202,7 @@ counted from the mean clock arrival at its registers.
 
 Every port has a hold budget of 0 ns outside the block. doc/pins.csv
 (generated by flow/pin_table.tcl from the routed DEF of release 1.0, which
-releases 1.1 and 1.2 keep) lists each of the 200 signal pins with its edge, layer and position.
+releases 1.1, 1.2 and 1.3 keep) lists each of the 200 signal pins with its edge, layer and position.
 
 Routing over the block
 ----------------------
@@ -248,7 +250,7 @@ every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
 static drop inside the block is 0.19% on VPWR and 0.30% on VGND
-(release-1.2), so of the 3% limit a rail at least 2.70% remains for your grid
+(release-1.3), so of the 3% limit a rail at least 2.70% remains for your grid
 up to the feed points. The analysis takes each SRAM at the power of its Liberty
 view, about 4.1 mW at 75 MHz, which is more than the 3 mW a macro that the
 requirements assume. The view is typical only, so these figures are
@@ -258,7 +260,7 @@ Test
 ----
 
 The 24 scan chains each stay in one clock domain and hold at most 330
-flops (release-1.2; the limit is 500). ``scan/chains.tsv`` lists each chain's
+flops (release-1.3; the limit is 500). ``scan/chains.tsv`` lists each chain's
 ``scan_in`` and ``scan_out`` bit, length and clock. Shift both clocks at
 25 MHz, with ``axi_clk`` rising with every second ``clk`` edge as in
 function. Hold ``scan_mode`` high through load, capture and unload: it makes
@@ -351,15 +353,15 @@ passes.
    :header-rows: 1
 
    * - row
-     - figure (release-1.2)
+     - figure (release-1.3)
      - cause
    * - ``rule-3-macro-metal``
      - 1,184 reserved-track crossings inside the SRAM outlines
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - 365 routed access shapes at the SRAM met4 pins (397 in
-       release 1.1)
+     - 274 routed access shapes at the SRAM met4 pins (365 in
+       release 1.2, 397 in release 1.1)
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached
        on met4. The grid already leaves its vias off the SRAM bars at

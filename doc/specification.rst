@@ -760,6 +760,9 @@ register's enable (Frames and steps) and the analysis taps held at zero in
 bypass frames. Each answers the power breakdown of release 1.1 or a row of
 the power plan's review (doc/design_review.rst, R28 to R35).
 
+Release 1.3 keeps release 1.2's RTL and adds the spare cells (Spare cells)
+in the layout alone.
+
 Unit interfaces
 ---------------
 

@@ -39,3 +39,11 @@ change-proof-final,2026-12-23,01a44bd,function,,,,,,,"make change-proof on the f
 change-proof-race,2026-12-23,811d478,function,,,,,,,"difference at vout_valid traced to a clock edge at the core reset's end at the timing ring flags; with that edge not counted: undecided (exit 2) at 1,200 s; planted pointer still caught; ring flag removal slack 1.138 ns ff, 3.176 ns ss (runs/change-proof-race.rst)"
 change-sim,2026-12-23,7f55190,function,,,,,,,"differential test against b975405: 6 seeds, 3.57 million cycles, 1.22 million output pairs, 226 resets, no difference; 24 seeds, 888 resets, none; planted pointer fails every seed; period bit 11 survivor fails 3 of 6"
 signoff-head,2026-12-23,b9b7d9b,sign-off,0.694,0.00,0.087,0,0,480712,"make signoff from a clean clone after the change proof records and differential test: SIGNOFF PASS (31 passed, 3 not applicable), same figures as release-1.2 (power 80.436 mW, 24,599 cells)"
+spares-first-route,2026-12-24,116c048,route,,,,0,0,,"first spare stage: 42 islands, 546 spares; clock tree stopped on a spare clock pin, then padding check failed on 36 spares; with both mended 43 islands, 559 spares; rule 3 stub 376 against 365, ECO reroute of 39 detour nets gave 365 (runs/spare-cells.rst)"
+spares-access-gap,2026-12-24,116c048,route,,,,0,0,,"access gap 4.0/3.0/2.0/1.5 um with spares: 376/375/365/376 stub shapes; release 1.2 at 2.0 um: 380; 0.6 um: 305 shapes but 75 router violations; no trend, gap kept at 4 um"
+spares-signoff-1,2026-12-24,49cdaa4,sign-off,0.807,0.00,0.079,0,0,485690,"make signoff with spares (power groups mended first): electrical FAIL, slew 0.83 ns at antbuf16647/A on the reset synchronizers' tie net, tie 2.2 mm from its loads; 30 passed"
+spares-signoff-2,2026-12-24,84d55dc,sign-off,0.573,0.00,0.115,0,0,471900,"ties moved to their loads, 195 um lattice, stub 357 after track-closure trials: electrical FAIL, slew 0.7835 ns at clkbuf_2_0_0__3081_/A after a 1.3 mm clock wire; record FAIL on wire length; 29 passed"
+spares-record-1,2026-12-24,4a037c8,sign-off,0.660,0.00,0.081,0,0,488328,"clock wires over 600 um buffered (stub 274 after the trials): electrical FAIL, slew 0.889 ns at remap13762/Y; everything else passed"
+spares-record-2,2026-12-24,4a037c8,sign-off,0.660,0.00,0.081,0,0,488328,"ECO stage mends the slew misses (5 cells): SIGNOFF PASS, 30 checks, written to runs/signoff.csv with --record"
+ci-1.3,2026-12-24,851f97b,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 3 min 44 s, spare check and both planted copies included"
+release-1.3,2026-12-24,851f97b,sign-off,0.660,0.00,0.081,0,0,488328,"clean-clone make signoff and signoff run --release: SIGNOFF PASS (31 passed); 43 islands, 559 spares (1.53%), farthest register 217.1 um; rule 3 stub 274; bypass 5.110 mW (10.5%), hold 1.222 mW (2.5%), workload 48.531 mW; power 79.73 mW (runs/release-1.3.rst)"
