@@ -13,9 +13,11 @@ Plan
 The spare stage (flow/spares.tcl) runs after placement. It maps the free
 sites of every row, with each placed cell widened by its padding, the hard
 blockages and the macros with their halos taken. It then builds one island
-on every point of a lattice whose Manhattan covering radius is 210 um,
-looking for each cell's slot within 25 um of the point, and fills in islands
-next to the registers that no lattice island reaches within 235 um. Each
+on every point of a lattice whose Manhattan covering radius is 195 um,
+keeping it only where its centre lies within 25 um of the point, and fills
+in islands next to the registers that no lattice island reaches within
+220 um. The first builds below used a radius of 210 um and 235 um (section
+Pitch). Each
 island is one ``conb_1`` and 13 spares. The spares are locked, the tie nets
 and the other spares get ``dont_touch``, and a one-site blockage on each side
 of every spare keeps the later legalisation steps away until fill.
