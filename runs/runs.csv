@@ -47,3 +47,4 @@ spares-record-1,2026-12-24,4a037c8,sign-off,0.660,0.00,0.081,0,0,488328,"clock w
 spares-record-2,2026-12-24,4a037c8,sign-off,0.660,0.00,0.081,0,0,488328,"ECO stage mends the slew misses (5 cells): SIGNOFF PASS, 30 checks, written to runs/signoff.csv with --record"
 ci-1.3,2026-12-24,851f97b,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 3 min 44 s, spare check and both planted copies included"
 release-1.3,2026-12-24,851f97b,sign-off,0.660,0.00,0.081,0,0,488328,"clean-clone make signoff and signoff run --release: SIGNOFF PASS (31 passed); 43 islands, 559 spares (1.53%), farthest register 217.1 um; rule 3 stub 274; bypass 5.110 mW (10.5%), hold 1.222 mW (2.5%), workload 48.531 mW; power 79.73 mW (runs/release-1.3.rst)"
+ci-1.3-final,2026-12-24,08b5bfb,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the release records: PASS in 4 min 20 s"
