@@ -259,10 +259,12 @@ OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
 =======  ===============  ======  ===========  ======================================================
 offset   name             access  reset        bits
 =======  ===============  ======  ===========  ======================================================
-0x00     ID               R       0x444D5202   block identifier and version (0x444D5201 in release 1.0)
+0x00     ID               R       0x444D5203   block identifier and version (0x444D5202 in releases 1.2
+                                               and 1.3, 0x444D5201 in 1.0)
 0x04     CTRL             RW      0            [0] BYPASS, [1] HOLD
 0x08     COMMIT           W       0            [0] write 1 to commit the live registers; reads 0
-0x0C     STATUS           R/W1C   0            sticky error bits, below
+0x0C     STATUS           R/W1C   0            [6:0] sticky error bits, [7] COMMIT_APPLIED (added in
+                                               release 1.4), below
 0x10     T_LH1            RW      0            [11:0] threshold of LH1, sixteenths of a code
 0x14     T_HL1            RW      0            [11:0] threshold of HL1
 0x18     T_HH1            RW      0            [11:0] threshold of HH1
@@ -331,7 +333,66 @@ bit    STATUS name     set when
 4      IDLE_DATA       a valid pair without sof comes while waiting, drain included
 5      HBLANK_SHORT    fewer than 8 clocks between pair 511 and pair 0
 6      SHORT_FRAME     a frame ends with fewer than 8 lines
+7      COMMIT_APPLIED  a sof loads the shadows from a committed bank
 =====  ==============  ==================================================
+
+Bits 0 to 6 report input errors, and bit 7 reports a commit. Every bit is
+sticky, cleared by writing 1 to it (byte lane 0), and reset by ``rst_n``; an
+event wins over a clear in the same ``clk`` cycle. Bits 31:8 read 0.
+
+COMMIT_APPLIED
+~~~~~~~~~~~~~~
+
+Added in release 1.4. COMMIT_APPLIED tells firmware which frame first runs
+with the settings that it committed. A COMMIT write makes a new committed
+bank and marks it pending. The bit is set on the ``clk`` edge at which a
+frame's sof loads the shadow registers while a commit is pending, and the
+pending mark is then dropped. The frame that starts on that edge is the
+first frame with the new settings, so firmware clears the bit, writes the
+settings, writes COMMIT and waits for the bit. FRAME_COUNT read after the
+bit is set counts that frame once its eof is accepted.
+
+A commit is pending from the ``clk`` edge after the ``axi_clk`` edge of the
+COMMIT write (the edge that toggles the commit flag, as in Requests that
+meet) until a sof loads it. A sof accepted on the very next ``clk`` edge
+already loads it. The pending mark is dropped without setting the bit by
+``rst_n``, and on every ``clk`` edge on which the register port is in reset
+(``axi_rst_n`` low, and one ``axi_clk`` cycle after its release, while the
+core still sees the port's reset), because that reset returns the committed
+bank to its defaults.
+
+=============================================  ============================================================
+case                                           outcome
+=============================================  ============================================================
+COMMIT in mid-frame                            the frame goes on with its shadows; the next accepted sof
+                                               loads the bank and sets the bit
+two COMMITs before one sof                     the sof loads the second bank and sets the bit once
+COMMIT with CTRL.HOLD set, then a sof          the sof loads the bank, the bit is set, and the frame is
+                                               held
+COMMIT while frames are held, then a sof       the sof of the next frame loads the bank and sets the bit,
+                                               also where that frame is held again
+COMMIT with CTRL.BYPASS set, then a sof        the sof loads the bank, the bit is set, and the frame
+                                               passes unfiltered
+COMMIT, then a sof that is refused             no load and no bit; the commit stays pending, and the next
+(VBLANK_SHORT)                                 accepted sof loads it and sets the bit
+``axi_rst_n`` low alone, then a sof            the sof loads the default bank and the bit stays clear; a
+                                               commit pending at the reset is dropped. A COMMIT written
+                                               after the release is pending as usual
+``rst_n`` low alone, then a sof                the bit reads 0 from the first ``clk`` edge of the reset.
+                                               The first sof after the release loads the committed bank,
+                                               which is still the last one committed, but the bit stays
+                                               clear, because the core reset drops the pending mark.
+                                               Firmware that waits for the bit across a core reset
+                                               writes COMMIT again after it
+both resets together, then a sof               the bit reads 0; the sof loads the default bank and the bit
+                                               stays clear
+write of 1 to bit 7 in the ``clk`` cycle in    the event wins: the bit stays set. The clear acts on one
+which a sof sets it                            ``clk`` edge only, as for the other bits
+a sof with no commit pending                   no change to the bit, whether or not a load is armed (after
+                                               a reset, or while the register port is in reset)
+read of STATUS on the ``axi_clk`` edge at      the read returns the value before the edge; a read on the
+which the bit is set                           next ``axi_clk`` edge returns 1
+=============================================  ============================================================
 
 AXI4-Lite behaviour
 -------------------
@@ -374,4 +435,10 @@ which a frame's count is taken (added in 1.1)      next ``axi_clk`` edge returns
                                                    after the release until the next frame's ``vout_eof`` pair,
                                                    also where the reset comes in the cycle of the ``vout_eof``
                                                    pair or just after it
+COMMIT on the ``axi_clk`` edge of an accepted      that sof does not load the new bank and does not set
+sof (added in 1.4)                                 COMMIT_APPLIED for it; the next accepted sof loads it and
+                                                   sets the bit. A commit that was already pending is loaded
+                                                   by that sof and sets the bit
+a write of 1 to STATUS bit 7 and a sof that        the bit stays set (the event wins)
+sets it, in the same ``clk`` cycle (added in 1.4)
 =================================================  ============================================================
