@@ -65,6 +65,28 @@ foreach line [lrange $lines 1 end] {
 }
 if {![dict size $listed]} { give_up "$spare_list lists no spares" }
 
+# Read the spares that a metal-only change used
+# Their inputs and outputs join the design, so the tie, output and design-net items pass them over. Each must
+# be a listed spare, and stays held to its place by the frozen item.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_list $::env(SPARE_USED)
+    if {![file readable $used_list]} { give_up "cannot read $used_list" }
+    set channel [open $used_list]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $lines 0] ne "instance,cell,role"} { give_up "$used_list has no header" }
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line ,] name cell role
+        if {![dict exists $listed $name] || [lindex [dict get $listed $name] 0] ne $cell || $role eq "" || [dict exists $used $name]} {
+            give_up "$used_list line unreadable or not a listed spare: $line"
+        }
+        dict set used $name $role
+    }
+    if {![dict size $used]} { give_up "$used_list lists no spares" }
+    puts "check_spares: [dict size $used] spares used by a change, from $used_list"
+}
+
 # Read the layout
 puts "check_spares: reading $layout"
 read_lef $tech_lef
@@ -153,7 +175,7 @@ set flaws {}
 set inputs 0
 foreach inst $spares {
     regexp $spare_name_pattern [$inst getName] -> island
-    if {[$inst getName] eq "spare_${island}_tie"} continue
+    if {[$inst getName] eq "spare_${island}_tie" || [dict exists $used [$inst getName]]} continue
     set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -200,7 +222,7 @@ report ties $flaws "$inputs spare inputs, [dict size $tie_nets] tie nets, [lleng
 set flaws {}
 set outputs 0
 foreach inst $spares {
-    if {[regexp {^spare_[0-9]+_tie$} [$inst getName]]} continue
+    if {[regexp {^spare_[0-9]+_tie$} [$inst getName]] || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         incr outputs
@@ -216,6 +238,7 @@ report outputs $flaws "$outputs spare outputs, [llength $flaws] on a net with an
 set flaws {}
 set nets {}
 foreach inst $spares {
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
@@ -282,4 +305,4 @@ if {[llength $failures]} {
     puts "check_spares: FAIL ([join $failures {, }])"
     exit 1
 }
-puts "check_spares: PASS ([expr {$routed ? 8 : 7}] items held[expr {$routed ? "" : ", layers not checked"}])"
+puts "check_spares: PASS ([expr {$routed ? 8 : 7}] items held[expr {$routed ? "" : ", layers not checked"}][expr {[dict size $used] ? ", [dict size $used] used spares passed over by the tie, output and design-net items" : ""}])"

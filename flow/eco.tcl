@@ -63,12 +63,9 @@ if {[info exists ::env(ECO_EDITS)]} { source $::env(ECO_EDITS) }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and load misses"
 if {$metal_only} {
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
-    if {$setup < 0 || $hold < 0 || $electrical} {
-        puts "eco: FAIL the metal-only change misses timing (setup $setup ns, hold $hold ns, $electrical slew and load misses); mend it with spare cells"
-        exit 1
-    }
+    # New wires have no extraction yet and are estimated, so the routed check at the end decides.
+    report_check_types -max_slew -max_capacitance -violators
+    puts "eco: estimated before routing, setup [worst_slack -max] ns, hold [worst_slack -min] ns, $electrical slew and load misses"
 } else {
     if {$electrical} { repair_design }
     if {[worst_slack -max] < 0} { repair_timing -setup }
@@ -235,6 +232,7 @@ report_tns
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and load misses after routing"
 if {$metal_only && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical)} {
+    report_check_types -max_slew -max_capacitance -violators
     puts "eco: FAIL the routed metal-only change misses timing (setup [worst_slack -max] ns, hold [worst_slack -min] ns, $electrical slew and load misses)"
     exit 1
 }
