@@ -5,8 +5,12 @@ set -euo pipefail
 netlist=$1
 out=$2
 threads=${3:-8}
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# EQUIV_DESIGN names another design file, such as a patched copy's, and EQUIV_SYNTH the synthesis folder
+# whose stages and hints help the proof.
+design=${EQUIV_DESIGN:-design.json}
+synth=${EQUIV_SYNTH:-build/flow/synth}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram=build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
@@ -29,7 +33,7 @@ open(sys.argv[2], 'w').write(text)
 PY
 cp "$sram" "$out/inputs/sram.lib"
 hints=""
-for folder in build/flow/synth/stages build/flow/synth/hints; do
+for folder in $synth/stages $synth/hints; do
   if [ -d "$folder" ]; then
     cp -r "$folder" "$out/inputs/$(basename $folder)"
     hints="$hints, 'inputs/$(basename $folder)'"
