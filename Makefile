@@ -129,25 +129,30 @@ check-rules: $(BUILD)/spares/spares.odb
 
 # Spare cell check
 # CI checks the placed spares against the spare stage's list, and the sign-off target checks them again on the
-# routed design with SPARE_ROUTED=1, which adds the layers of the tie nets.
+# routed design with SPARE_ROUTED=1, which adds the layers of the tie nets. SPARE_USED names the list of the
+# spares that a metal-only change has taken into the design.
 SPARE_DEF ?= $(BUILD)/spares/spares.def
 SPARE_ROUTED ?= 0
+SPARE_LIST ?= $(BUILD)/spares/spares.csv
+SPARE_USED ?=
 SPARE_LOG ?= $(dir $(SPARE_DEF))check_spares.log
-check-spares: $(BUILD)/spares/spares.odb $(SPARE_DEF:.def=.odb)
-	@CHECK_DEF=$(SPARE_DEF) SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=$(SPARE_ROUTED) $(LAYOUT) flow/check_spares.tcl > $(SPARE_LOG) 2>&1; status=$$?; \
+check-spares: $(SPARE_LIST:.csv=.odb) $(SPARE_DEF:.def=.odb)
+	@CHECK_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_USED) SPARE_ROUTED=$(SPARE_ROUTED) $(LAYOUT) flow/check_spares.tcl > $(SPARE_LOG) 2>&1; status=$$?; \
 	  grep check_spares: $(SPARE_LOG) || tail -20 $(SPARE_LOG); exit $$status
 .PHONY: check-spares
 
 # One copy of the placed spares loses the island nearest the most registers, and another has the D pin of one
 # spare flop opened. The target passes only if the spare check then fails on the island at its mix, distance
 # and frozen items alone, and on the open pin at its ties item alone.
+# PLANT_SPARES names the design to plant in, and SPARE_USED the spares that a change used there.
 PLANTED_SPARES ?= $(BUILD)/planted-spares
-check-spares-planted: $(BUILD)/spares/spares.odb
+PLANT_SPARES ?= $(BUILD)/spares/spares.def
+check-spares-planted: $(SPARE_LIST:.csv=.odb) $(PLANT_SPARES:.def=.odb)
 	@mkdir -p $(PLANTED_SPARES)
 	@for kind in island input; do \
-	  PLANT_KIND=$$kind PLANT_SOURCE=$(BUILD)/spares/spares.def PLANT_DEF=$(PLANTED_SPARES)/$$kind.def $(LAYOUT) flow/plant_spares.tcl > $(PLANTED_SPARES)/plant_$$kind.log 2>&1 || { tail -20 $(PLANTED_SPARES)/plant_$$kind.log; exit 1; }; \
+	  PLANT_KIND=$$kind PLANT_SOURCE=$(PLANT_SPARES) PLANT_DEF=$(PLANTED_SPARES)/$$kind.def $(LAYOUT) flow/plant_spares.tcl > $(PLANTED_SPARES)/plant_$$kind.log 2>&1 || { tail -20 $(PLANTED_SPARES)/plant_$$kind.log; exit 1; }; \
 	  grep plant_spares: $(PLANTED_SPARES)/plant_$$kind.log; \
-	  CHECK_DEF=$(PLANTED_SPARES)/$$kind.def SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=0 $(LAYOUT) flow/check_spares.tcl > $(PLANTED_SPARES)/check_$$kind.log 2>&1; echo $$? > $(PLANTED_SPARES)/check_$$kind.status; \
+	  CHECK_DEF=$(PLANTED_SPARES)/$$kind.def SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_USED) SPARE_ROUTED=0 $(LAYOUT) flow/check_spares.tcl > $(PLANTED_SPARES)/check_$$kind.log 2>&1; echo $$? > $(PLANTED_SPARES)/check_$$kind.status; \
 	  grep check_spares: $(PLANTED_SPARES)/check_$$kind.log; \
 	done
 	@island=$$(sed -n 's/^plant_spares: removed island \([0-9]*\) .*/\1/p' $(PLANTED_SPARES)/plant_island.log); \
@@ -187,6 +192,12 @@ check-metal-only: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	@echo "metal_only: PASS, the spare buffer was rewired in metal and the added buffer refused"
 .PHONY: check-metal-only
 
+# Cells of the final layout by the step that made them
+CELL_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def
+cell-classes: $(CELL_DEF:.def=.odb)
+	@python3 flow/cell_classes.py $(CELL_DEF) $(SPARE_USED)
+.PHONY: cell-classes
+
 # Layout picture
 # The pictures of the final stage are the ones that doc/layout.png, doc/channel.png and doc/spares.png show.
 STAGE ?= $(FINAL_STAGE)
@@ -216,10 +227,13 @@ equiv: $(BUILD)/spares/spares.odb
 	$(EQUIVALENCE) $(BUILD)/spares/spares.v build/equiv $(THREADS)
 
 # Continuous integration
-# The function checks with coverage and mutants, the counter test, the flow through placement with its
-# checks, equivalence and the early sign-off.
+# The function checks with coverage and mutants, the design and bench checks of release 1.4's change on its
+# patched copy, the counter test, the flow through placement with its checks, equivalence and the early
+# sign-off.
 ci: model-check
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+	$(MAKE) eco-source
+	signoff run signoff/dmr_eco.toml --only design,bench -j $(THREADS) -D build=$(ECO_BUILD) --out build/ci/eco-function
 	$(MAKE) moire-check moire-check-mutant
 	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early
@@ -277,12 +291,14 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 .PHONY: views
 
 # Whole sign-off
-# The layout is built to GDS with its ECO and hand-off views, the project's own checks run on it, and then
-# the sign-off command judges it.
+# Release 1.3's layout is built to GDS with its ECO stage and hand-off views, the project's own checks run on
+# it, and the sign-off command judges it. Release 1.4's metal-only change is then made on that database and
+# judged in the same way by its own configuration.
 signoff: gds views check-floorplan check-pins check-scan xcheck
 	$(MAKE) check-spares SPARE_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def SPARE_ROUTED=1
 	$(MAKE) idle-power
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
+	$(MAKE) eco-signoff
 .PHONY: signoff
 
 # SRAM derate margins
@@ -310,6 +326,7 @@ sram-derate:
 # before the manifest is written, and one that is missing or does not read fails the target.
 SIGNOFF_OUT ?= build/signoff/dmr
 HANDOFF ?= $(BUILD)/handoff-set
+HANDOFF_EXTRA ?=
 HANDOFF_MODES := func scan
 HANDOFF_EXTRACTIONS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_REPORTED := ss_100C_1v60 ff_n40C_1v95
@@ -352,10 +369,13 @@ handoff: views
 	  test $$status -eq 0 || { echo "handoff: FAIL the rule check of the routed DEF exited $$status"; exit 1; }
 
 # Spare list, once the spare check has held it to the routed DEF
-	@CHECK_DEF=$(HANDOFF)/layout/$(TOP).def SPARE_LIST=$(BUILD)/spares/spares.csv SPARE_ROUTED=1 $(LAYOUT) flow/check_spares.tcl > $(HANDOFF)/checks/spares.log 2>&1 \
+# The list gains a column with the use of each spare that a metal-only change took, empty for the others.
+	@CHECK_DEF=$(HANDOFF)/layout/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_USED) SPARE_ROUTED=1 $(LAYOUT) flow/check_spares.tcl > $(HANDOFF)/checks/spares.log 2>&1 \
 	  || { grep check_spares: $(HANDOFF)/checks/spares.log; echo "handoff: FAIL the spare check of the routed DEF"; exit 1; }
-	@cp $(BUILD)/spares/spares.csv $(BUILD)/spares/islands.csv $(HANDOFF)/spares/
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/spares/spares.csv) - 1)) spare and tie cells in $$(($$(wc -l < $(HANDOFF)/spares/islands.csv) - 1)) islands, spares/spares.csv"
+	@cp $(dir $(SPARE_LIST))islands.csv $(HANDOFF)/spares/
+	@awk -F, 'FILENAME != "$(SPARE_LIST)" { if (FNR > 1) use[$$1] = $$3; next } FNR == 1 { print $$0 ",use"; next } { print $$0 "," use[$$1] }' \
+	  $(SPARE_USED) $(SPARE_LIST) > $(HANDOFF)/spares/spares.csv
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/spares/spares.csv) - 1)) spare and tie cells in $$(($$(wc -l < $(HANDOFF)/spares/islands.csv) - 1)) islands, $$(awk -F, 'NR > 1 && $$NF != ""' $(HANDOFF)/spares/spares.csv | wc -l) used, spares/spares.csv"
 
 # Scan chains of the routed netlist
 	@python3 tests/scan/scan_chains.py $(HANDOFF)/views/$(TOP).v $(HANDOFF)/checks/chains.svh $(HANDOFF)/scan > $(HANDOFF)/checks/chains.log || { echo "handoff: FAIL scan chain tracing"; exit 1; }
@@ -388,6 +408,9 @@ handoff: views
 	done
 	@python3 flow/check_gds.py $(HANDOFF)/layout/$(TOP).gds $(HANDOFF)/layout/$(TOP).def > $(HANDOFF)/checks/gds.log 2>&1; status=$$?; \
 	  cat $(HANDOFF)/checks/gds.log; test $$status -eq 0 || { echo "handoff: FAIL GDS read-back"; exit 1; }
+
+# Files that a change adds to the set, such as the list of changed masks
+	@for file in $(HANDOFF_EXTRA); do $(call handoff_copy,$$file,$(HANDOFF)/checks/); done
 
 # Manifest
 	@cp flow/handoff_readme.rst $(HANDOFF)/README.rst
@@ -554,3 +577,6 @@ survivor-tests:
 	@echo "survivors: period_bit11_stuck0 fails change-sim, as it must"
 	@echo "survivors: PASS"
 .PHONY: mutant-proofs gate-check unit-check survivor-tests
+
+# Release 1.4 change on release 1.3
+include eco/eco.mk

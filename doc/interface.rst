@@ -352,14 +352,19 @@ first frame with the new settings, so firmware clears the bit, writes the
 settings, writes COMMIT and waits for the bit. FRAME_COUNT read after the
 bit is set counts that frame once its eof is accepted.
 
-A commit is pending from the ``clk`` edge after the ``axi_clk`` edge of the
-COMMIT write (the edge that toggles the commit flag, as in Requests that
-meet) until a sof loads it. A sof accepted on the very next ``clk`` edge
-already loads it. The pending mark is dropped without setting the bit by
-``rst_n``, and on every ``clk`` edge on which the register port is in reset
-(``axi_rst_n`` low, and one ``axi_clk`` cycle after its release, while the
-core still sees the port's reset), because that reset returns the committed
-bank to its defaults.
+A commit is pending from the ``axi_clk`` edge of the COMMIT write (the edge
+that toggles the commit flag, as in Requests that meet) until a sof loads
+it. A sof accepted on the next ``clk`` edge already loads it. The pending
+mark is dropped without setting the bit by ``rst_n``, and while the core sees
+the register port's reset: from the ``clk`` edge after the first ``axi_clk``
+edge at which ``axi_rst_n`` is low, to the third ``axi_clk`` edge after
+``axi_rst_n`` rises. That reset returns the committed bank to its defaults
+on its first ``axi_clk`` edge, so a sof accepted on that edge still loads the
+committed bank and sets the bit if a commit is pending.
+
+A write of 1 to bit 7 clears it on the ``clk`` edge after the write's
+``axi_clk`` edge, unless a sof sets it on that edge. A bit set on a ``clk``
+edge between two ``axi_clk`` edges is read on the next ``axi_clk`` edge.
 
 =============================================  ============================================================
 case                                           outcome

@@ -22,17 +22,18 @@ diff -ruN a/rtl/dmr_ctrl.sv b/rtl/dmr_ctrl.sv
  
    // Timing constants
    localparam logic [8:0] LAST_PAIR = 9'(PAIRS - 1);
-@@ -126,6 +128,9 @@
+@@ -126,6 +128,10 @@
    logic              shadow_hold;
    logic [6:0]        clear_seen;
    logic [6:0]        clear_pulse;
++  logic              commit_mark;
 +  logic              commit_pending;
 +  logic              commit_fresh;
 +  logic              applied_clear_seen;
    logic              open_next;
    logic              open_filtered_next;
    logic              shadow_load;
-@@ -168,7 +173,7 @@
+@@ -168,7 +174,7 @@
    // The line count and the measured period change only at a line's first or last pair, and the status and
    // the clear edges only on an event or a clear, so neither needs the clock in between.
    assign position_load = start | ((accept | issue) & (last_pair | (pair_now == '0)));
@@ -41,7 +42,7 @@ diff -ruN a/rtl/dmr_ctrl.sv b/rtl/dmr_ctrl.sv
  
    dmr_clock_gate u_gate_position (
      .clk         (clk),
-@@ -457,7 +462,7 @@
+@@ -457,7 +463,7 @@
  
    // Update the status, the counters and the ready flag
    // These feed the axi_clk domain, so they reset on this clock's edge only. An event wins over a clear.
@@ -50,7 +51,7 @@ diff -ruN a/rtl/dmr_ctrl.sv b/rtl/dmr_ctrl.sv
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -472,11 +477,37 @@
+@@ -472,11 +478,43 @@
        clear_seen <= '0;
        status <= '0;
      end else begin
@@ -60,10 +61,16 @@ diff -ruN a/rtl/dmr_ctrl.sv b/rtl/dmr_ctrl.sv
      end
    end
  
++  // Follow the commit flag with a copy that no reset clears
++  // A core reset clears commit_seen but not the flag, which would look like a commit in the cycle after it.
++  always_ff @(posedge clk) begin
++    commit_mark <= commit_toggle;
++  end
++
 +  // Record a commit that the shadows have not loaded, and the clear request of COMMIT_APPLIED
 +  // The toggle that a reset of the register port makes is no commit, so the record is dropped while that
 +  // domain is in reset.
-+  assign commit_fresh = (commit_pending | commit_change) & ~register_reset;
++  assign commit_fresh = (commit_pending | (commit_toggle ^ commit_mark)) & ~register_reset;
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
