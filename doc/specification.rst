@@ -606,6 +606,15 @@ request is held for one ``axi_clk`` cycle and acts on exactly one ``clk``
 edge (its rising edge is detected); an event in the same ``clk`` cycle wins
 over the clear.
 
+From release 1.4 the ``clk`` domain also records a commit that no shadow
+load has taken yet (``commit_pending``), and STATUS bit 7, COMMIT_APPLIED, is
+set at the sof that loads it (doc/interface.rst, COMMIT_APPLIED). The record
+compares the commit flag with a copy of its own (``commit_mark``), which no
+reset clears, because frame control's copy (``commit_seen``) is cleared by
+``rst_n`` while the flag is not. The record is dropped by ``rst_n`` and while
+the core sees the register port's reset. The bit, its clear edge and the
+record run on the free clock, so the gate of the status group is unchanged.
+
 Scan
 ~~~~
 
@@ -762,6 +771,12 @@ the power plan's review (doc/design_review.rst, R28 to R35).
 
 Release 1.3 keeps release 1.2's RTL and adds the spare cells (Spare cells)
 in the layout alone.
+
+Release 1.4 adds COMMIT_APPLIED and the ID 0x444D5203 by a metal-only ECO
+on release 1.3's routed database, with 24 of its spare cells. Its RTL change
+stands as a patch beside release 1.3's RTL (eco/README.rst), so that the
+flow rebuilds release 1.3's database, and the ECO stage makes release 1.4 on
+it.
 
 Unit interfaces
 ---------------

@@ -97,3 +97,42 @@ eco-masks: eco-gds
 	@mv $(ECO_BUILD)/masks.txt.part $(ECO_BUILD)/masks.txt
 	@grep -E 'CHANGED|layers changed' $(ECO_BUILD)/masks.txt
 .PHONY: eco-masks
+
+# Mutants of the change
+# Each mutant of eco/mutants.tsv is applied to a copy of the patched sources and must fail one of the bench
+# runs that exercise the bit, the register port and the resets. The unchanged copy must pass them all.
+ECO_MUTANTS := $(ECO_BUILD)/mutants
+ECO_MUTANT_RUNS := commit_applied regs resets
+eco_bench = \
+	rm -rf $(ECO_MUTANTS)/$(1) && mkdir -p $(ECO_MUTANTS)/$(1) && cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_MUTANTS)/$(1)/ && \
+	$(if $(filter-out baseline,$(1)),python3 eco/mutate.py eco/mutants.tsv $(1) $(ECO_MUTANTS)/$(1) &&,) \
+	{ printf -- "-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+$(ECO_MUTANTS)/$(1)/tb\n"; \
+	  printf -- '-v %s\n' $(GATE_CELL_MODELS)/primitives.v $(GATE_CELL_MODELS)/sky130_fd_sc_hd.v; \
+	  printf "$(ECO_MUTANTS)/$(1)/%s\n" $(SOURCES) tb/sram_model.sv tb/dmr_tb.sv; } > $(ECO_MUTANTS)/$(1)/files.f && \
+	failed=""; for run in $(ECO_MUTANT_RUNS); do \
+	  $(call simulate_pinned,$(ECO_MUTANTS)/$(1)/files.f,dmr_tb) +test=$$run > $(ECO_MUTANTS)/$(1)/$$run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(ECO_MUTANTS)/$(1)/$$run.log; then failed="$$failed $$run"; \
+	  elif ! grep -q '^BENCH PASS' $(ECO_MUTANTS)/$(1)/$$run.log; then \
+	    tail -3 $(ECO_MUTANTS)/$(1)/$$run.log; echo "eco_mutants: FAIL the $$run run of $(1) did not end"; exit 1; fi; \
+	  test -n "$$failed" -a "$(1)" != baseline && break; \
+	done
+eco-mutants: eco-source
+	@$(call eco_bench,baseline); test -z "$$failed" || { echo "eco_mutants: FAIL the unchanged copy fails$$failed"; exit 1; }; \
+	  echo "eco_mutants: the unchanged copy passes $(ECO_MUTANT_RUNS)"
+	@survivors=""; for name in $$(grep -v '^#' eco/mutants.tsv | cut -f1); do \
+	  $(call eco_bench,$$name); \
+	  if [ -n "$$failed" ]; then echo "eco_mutants: $$name caught by$$failed"; else echo "eco_mutants: $$name survives"; survivors="$$survivors $$name"; fi; \
+	done; \
+	test -z "$$survivors" || { echo "eco_mutants: FAIL survivors:$$survivors"; exit 1; }; \
+	echo "eco_mutants: PASS, every mutant of eco/mutants.tsv caught"
+.PHONY: eco-mutants
+
+# Timing of the paths through the change, at ss and ff, with the ECO's sign-off parasitics
+eco-paths:
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  BUILD=$(ECO_BUILD) NEW_PATHS_CORNER=$$corner SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPARE_USED=$(ECO_BUILD)/eco/used_spares.csv \
+	    openroad -no_splash -exit eco/new_paths.tcl > $(ECO_BUILD)/new_paths_$$corner.log 2>&1; status=$$?; \
+	  grep '^new_paths:' $(ECO_BUILD)/new_paths_$$corner.log; \
+	  test $$status -eq 0 || { tail -5 $(ECO_BUILD)/new_paths_$$corner.log; exit 1; }; \
+	done
+.PHONY: eco-paths

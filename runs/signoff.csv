@@ -20,3 +20,24 @@ dmr,setup_slack_ns,0.659619
 dmr,synth_cells,24599
 dmr,timed_endpoints,42230
 dmr,wire_length_um,2.07215e+06
+dmr-eco,bench_idle_bypass_end_ns,279334
+dmr-eco,bench_idle_bypass_start_ns,1133.4
+dmr-eco,bench_idle_end_ns,697062
+dmr-eco,bench_idle_hold_start_ns,280187
+dmr-eco,bench_latency_clocks,22
+dmr-eco,bench_sustained_msps,147.7
+dmr-eco,bench_workload_end_ns,418008
+dmr-eco,bench_workload_start_ns,1133.4
+dmr-eco,cell_area_um2,488328
+dmr-eco,core_area_um2,3.33572e+06
+dmr-eco,die_area_um2,3.41503e+06
+dmr-eco,excepted_endpoints,12
+dmr-eco,exceptions,6
+dmr-eco,hold_slack_ns,0.082895
+dmr-eco,max_delays_ns,4.4
+dmr-eco,period_ns,13.333
+dmr-eco,power_mw,79.7628
+dmr-eco,setup_slack_ns,0.654316
+dmr-eco,synth_cells,24512
+dmr-eco,timed_endpoints,42254
+dmr-eco,wire_length_um,2.07605e+06
