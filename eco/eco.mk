@@ -10,7 +10,7 @@ ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 
 # Patched sources
 # The committed RTL, bench and model are copied and patched; the copy's design file names the copy's files.
-$(ECO_BUILD)/src/inputs.md5: $(ECO_PATCHES) design.json $(SOURCES) $(wildcard tb/* model/* tests/cases/*) eco/eco.mk eco/source_design.py FORCE
+$(ECO_BUILD)/src/inputs.md5: $(ECO_PATCHES) design.json $(SOURCES) $(filter-out %/__pycache__,$(wildcard tb/* model/* tests/cases/*)) eco/eco.mk eco/source_design.py FORCE
 	$(record_inputs)
 $(ECO_SOURCE)/design.json: $(ECO_BUILD)/src/inputs.md5
 	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/design.json

@@ -42,12 +42,12 @@ set registers {}
 set gates {}
 foreach name $spares {
     set cell [get_cells $name]
-    if {[get_property $cell is_sequential]} { lappend registers $cell } else { lappend gates $cell }
+    if {[llength [get_pins -of_objects $cell -filter "name == CLK"]]} { lappend registers $cell } else { lappend gates $cell }
 }
 puts "new_paths: [llength $registers] registers and [llength $gates] gates of the change"
 
 # Report the worst path of each kind
-# Paths into and out of the new registers, and through the new gates, each with its clocks.
+# Paths into and out of the new registers, through the new gates, and from the bit to the read data.
 proc worst {label delay args} {
     set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 {*}$args]
     if {![llength $ends]} {
@@ -63,9 +63,6 @@ set data_pins [get_pins -of_objects $registers -filter "direction == input && na
 worst "into the new registers" $side -to $data_pins
 worst "from the new registers" $side -from $registers
 worst "through the new gates" $side -through [get_pins -of_objects $gates -filter "direction == output"]
-foreach {from to} {clk axi_clk axi_clk clk} {
-    worst "$from to $to through the change" $side -from [get_clocks $from] -to [get_clocks $to] \
-        -through [get_pins -of_objects [concat $registers $gates] -filter "direction == output"]
-}
+worst "into the read data" $side -from $registers -to [get_cells -filter "ref_name =~ *sdfrtp*" {u_regs.s_axi_rdata*}]
 report_checks -path_delay $side -through [get_pins -of_objects [concat $registers $gates] -filter "direction == output"] \
     -group_path_count 3 -format full_clock_expanded
