@@ -19,7 +19,11 @@ given the requirements, the specification's Spare cells section, the
 floorplan notes, the integration notes and the rule script, and worked its
 cases on the placed and routed design with the spares, with trial hook-ups
 timed in the layout tool and the scan and four-state checks run on the
-routed netlist.
+routed netlist. Rows R44 to R46 come from the review of the release 1.4 ECO
+plan (eco/README.rst), which was given the requirements, the interface, the
+specification and the integration notes with the change's patch, edit script
+and routed result, and worked its cases in simulation of the RTL and of the
+routed netlist and in timing with the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +433,41 @@ routed netlist.
      - The wording is corrected. The buffer's transition (0.32 ns at
        70 fF) stands.
      - Review of the specification.
+   * - R44
+     - After ``rst_n`` alone, with the commit flag at 1 (an odd number of
+       COMMITs since the register port's reset), the first plan's pending
+       mark was set in the first cycle after the release, because frame
+       control's copy of the flag, ``commit_seen``, is cleared by ``rst_n``
+       and the flag is not. The next sof set COMMIT_APPLIED, where the
+       interface says that the bit stays clear, at the RTL and on the
+       routed netlist.
+     - major
+     - The record compares the flag with a copy of its own,
+       ``commit_mark``, which follows the flag on every edge and has no
+       reset. The bench's new run had found the same fault.
+     - Bench runs ``commit_applied`` (``rst_n`` at its minimum length after
+       odd and even COMMIT counts) and ``resets``, on the RTL and the ECO
+       netlist in the sign-off run; ``make eco-mutants`` (mutant
+       ``flag_copy_reset``).
+   * - R45
+     - The first budget on ``nets_rerouted`` was 54, and the first routed
+       ECO rerouted 55 nets: 22 created, 27 rewired and 6 neighbours that the
+       router moved. The comment's derivation also miscounted its parts.
+     - minor
+     - The budget is the ECO stage's own count of created and rewired nets
+       (56 for the final edit script, each part counted in the comment)
+       and a quarter more for neighbours, 70. The final run rerouted 64.
+     - The ``[frozen]`` check of signoff/dmr_eco.toml (goal
+       ``nets_rerouted``), runs/eco-commit-applied.rst.
+   * - R46
+     - With a commit pending and ``axi_rst_n`` falling 2 ns before the edge
+       that accepts a sof, the sof loaded the committed bank and set the
+       bit, since the core sees the port's reset only after the port's
+       first ``axi_clk`` edge in reset. The first interface text said that
+       the mark was dropped on every edge with ``axi_rst_n`` low.
+     - minor
+     - The interface (COMMIT_APPLIED) and the specification's reset table
+       say when the core sees the port's reset, and that a sof up to the
+       port's first edge in reset still loads the committed bank.
+     - Bench run ``commit_applied`` (``axi_rst_n`` 3 to 1 ``clk`` edges
+       before a sof, on and between ``axi_clk`` edges).

@@ -5,9 +5,69 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
-block needs from the chip, for release 1.3. Every figure names the run that
-made it. Figures from the release run are marked (release-1.3); its record
-is runs/release-1.3.rst.
+block needs from the chip, for release 1.4. Every figure names the run that
+made it. Figures from the release runs are marked (release-1.4) or
+(release-1.3); their records are runs/release-1.4.rst and
+runs/release-1.3.rst.
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 7, COMMIT_APPLIED, and changes the ID to
+0x444D5203 (doc/interface.rst). Everything else is release 1.3's: the other
+registers, the video behaviour and latency, the outline, the macros and
+every pin with its layer, shape and position (``make check-pins``). The
+change was made in metal alone on release 1.3's routed database, with 24 of
+its spare cells (eco/README.rst, runs/eco-commit-applied.rst). Every cell,
+its place, the fill and the layers up to li1 are release 1.3's, and so are
+via4 and met5.
+
+Comparing the two GDS files layer by layer (``make eco-masks``, which
+writes ``checks/masks.txt`` into release 1.4's set) gives these layers that
+differ, so these are the masks to make again:
+
+=====  =========  ==========================================================
+GDS    layer      change
+=====  =========  ==========================================================
+67/44  mcon       contacts to the pins of the spares that the change took
+                  and of the pins whose nets it moved
+68/20  met1       wires of the new and rewired nets
+68/44  via        vias of those wires
+69/20  met2       wires
+69/44  via2       vias
+70/20  met3       wires
+70/44  via3       vias
+71/20  met4       wires, off the reserved tracks
+=====  =========  ==========================================================
+
+Every other layer of the GDS (li1, licon, poly, diffusion, implants, wells,
+via4, met5 and the SRAMs' own layers) is unchanged (release-1.4).
+
+To take release 1.4 in place of release 1.3, replace the layout (GDS, DEF),
+the netlist, the parasitics and the timing views with those of release 1.4's
+hand-off set, which ``make eco-handoff`` builds under
+``build/eco/handoff-set``. The abstract (LEF) keeps its pins and its met3,
+met4 and met5 obstructions, so the chip's placement and its routing over the
+block stay. Twenty-two of its met1 and met2 obstruction rectangles moved with
+the new wires, on layers that the abstract obstructs over nearly the whole
+block (release-1.4). Time the chip again
+with the new views: the new paths are inside the block, and the figures
+below hardly move. Firmware that reads the ID must accept 0x444D5203, and
+firmware that reads STATUS must not take bit 7 for an error bit. A chip
+that is already taped out with release 1.3 can take release 1.4 by making
+the eight metal masks above again.
+
+=================================  ==============  ==============
+figure                             release 1.4     release 1.3
+=================================  ==============  ==============
+setup slack, func, ss              +0.654 ns       +0.660 ns
+hold slack, ff                     +0.083 ns       +0.081 ns
+standard-cell power, workload      48.569 mW       48.531 mW
+bypass frames                      5.145 mW, 10.6% 5.110 mW, 10.5%
+hold frames                        1.255 mW, 2.6%  1.222 mW, 2.5%
+power with the SRAMs (estimate)    79.76 mW        79.73 mW
+scan registers, longest chain      7,788, 330      7,783, 330
+=================================  ==============  ==============
 
 Release 1.3
 -----------

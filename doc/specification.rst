@@ -579,9 +579,13 @@ event                         effect
                               registers.
 ``axi_rst_n`` low, alone      Every ready and valid output of the AXI port is
                               low. The registers and the committed bank return
-                              to their defaults, and a shadow load is armed in
-                              the ``clk`` domain, so the defaults reach the core
-                              at its next sof. Video continues.
+                              to their defaults on the first ``axi_clk`` edge
+                              of the reset, and from the next ``clk`` edge a
+                              shadow load is armed in the ``clk`` domain, so the
+                              defaults reach the core at its next sof. A sof
+                              accepted on or before that first edge still loads
+                              the bank committed before the reset. Video
+                              continues.
 both                          Both of the above.
 ============================  ==================================================
 

@@ -20,6 +20,9 @@ file                            contents
 ``commit_applied.tcl``          edit script, run by flow/eco.tcl in its metal-only mode
 ``eco.mk``                      make rules of the ECO build (``build/eco``)
 ``source_design.py``            design file of the patched copy of the sources
+``mutants.tsv``, ``mutate.py``  mutants of the change, which ``make eco-mutants`` runs through
+                                the bench
+``new_paths.tcl``               timing of the paths through the change (``make eco-paths``)
 ==============================  ============================================================
 
 The bit's behaviour at the ports is specified in doc/interface.rst (section
