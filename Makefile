@@ -334,7 +334,7 @@ HANDOFF_REPORTS := effective.sdc setup.rpt hold.rpt max_skew.rpt min_period.rpt 
 handoff_copy = test -s $(1) && cp $(1) $(2) || { echo "handoff: FAIL missing or empty $(1)"; exit 1; }
 handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/checks/$(2).log 2>&1; status=$$?; \
   grep '^handoff:' $(HANDOFF)/checks/$(2).log; test $$status -eq 0 || { tail -5 $(HANDOFF)/checks/$(2).log; echo "handoff: FAIL $(1) step $(2)"; exit 1; }
-handoff: views
+handoff-set: views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,layout views parasitics constraints timing ir rules scan spares checks)
 	@$(call handoff_copy,$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,$(HANDOFF)/layout/$(TOP).odb)
@@ -422,6 +422,11 @@ handoff: views
 	    done; \
 	  } > manifest.tsv; \
 	  echo "handoff: PASS, $$(grep -vc '^#' manifest.tsv) files, $$(awk -F'\t' '!/^#/ {total += $$2} END {printf "%.1f MB", total / 1e6}' manifest.tsv), commit $$commit, tree $$tree"
+.PHONY: handoff-set
+
+# Hand-off set of the current release, release 1.4
+# Release 1.3's set is still built from this folder by make handoff-set.
+handoff: eco-handoff
 .PHONY: handoff
 
 # Rule check on a planted violation

@@ -45,7 +45,7 @@ via4, met5 and the SRAMs' own layers) is unchanged (release-1.4).
 
 To take release 1.4 in place of release 1.3, replace the layout (GDS, DEF),
 the netlist, the parasitics and the timing views with those of release 1.4's
-hand-off set, which ``make eco-handoff`` builds under
+hand-off set, which ``make handoff`` builds under
 ``build/eco/handoff-set``. The abstract (LEF) keeps its pins and its met3,
 met4 and met5 obstructions, so the chip's placement and its routing over the
 block stay. Twenty-two of its met1 and met2 obstruction rectangles moved with
@@ -98,7 +98,8 @@ estimates, because the macro has a typical view only.
 Views
 -----
 
-``make handoff`` builds the whole set under ``build/flow/handoff-set`` from a
+``make handoff`` builds release 1.4's whole set under ``build/eco/handoff-set``
+(``make handoff-set`` release 1.3's under ``build/flow/handoff-set``) from a
 build that ``make signoff`` has judged, reads every view back, and writes
 ``manifest.tsv`` with the commit and the SHA-256 of each file. The set's own
 README.rst repeats this table.

@@ -87,7 +87,7 @@ eco-checks: eco-views
 eco-signoff: eco-checks
 	signoff run signoff/dmr_eco.toml -j $(THREADS) -D build=$(ECO_BUILD) -D release=$(ECO_RELEASE) --out $(ECO_SIGNOFF_OUT)
 eco-handoff: eco-views eco-masks
-	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF=$(ECO_BUILD)/handoff-set HANDOFF_EXTRA=$(ECO_BUILD)/masks.txt $(ECO_SPARES)
+	$(ECO_MAKE) handoff-set SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF=$(ECO_BUILD)/handoff-set HANDOFF_EXTRA=$(ECO_BUILD)/masks.txt $(ECO_SPARES)
 .PHONY: eco-gds eco-views eco-checks eco-signoff eco-handoff
 
 # Masks that differ from the release's

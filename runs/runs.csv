@@ -48,3 +48,10 @@ spares-record-2,2026-12-24,4a037c8,sign-off,0.660,0.00,0.081,0,0,488328,"ECO sta
 ci-1.3,2026-12-24,851f97b,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 3 min 44 s, spare check and both planted copies included"
 release-1.3,2026-12-24,851f97b,sign-off,0.660,0.00,0.081,0,0,488328,"clean-clone make signoff and signoff run --release: SIGNOFF PASS (31 passed); 43 islands, 559 spares (1.53%), farthest register 217.1 um; rule 3 stub 274; bypass 5.110 mW (10.5%), hold 1.222 mW (2.5%), workload 48.531 mW; power 79.73 mW (runs/release-1.3.rst)"
 ci-1.3-final,2026-12-24,08b5bfb,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the release records: PASS in 4 min 20 s"
+eco-trial-spread,2026-12-24,e2ec56b,eco edits,0.096,,0.089,,,488328,"first edit script, one anchor, spares of islands 33, 07 and 28: 47 slew and load misses estimated before routing (a spare register output at 0.31 pF, the o21ai_0 of read bit 7 at 1.83 ns); not routed"
+eco-trial-routed,2026-12-24,e2ec56b,eco route,0.093,0.00,0.089,,0,488328,"groups with anchors of their own, read changes on the selects' A2 inputs: routed, 0 misses, then 7 to 10 after later trials (xor2_1 of the commit flag 0.88 ns over 113 um, xor2_2 as a buffer 1.27 ns over 309 um, a register output over a 162 um shift path 0.79 ns)"
+eco-trial-ready,2026-12-24,1dbf67b,eco route,0.087,0.00,0.089,,0,488328,"core_ready masking of the cycle after rst_n: buf_4 from the south edge to island 33 at 0.95 ns and an inv_1 reset copy at 0.92 ns; replaced by the flag copy commit_mark"
+eco-layout,2026-12-24,1dbf67b,eco route,0.094,0.00,0.089,0,0,488328,"final edit script: islands 07, 39, 33, 28, 24 spares, 56 nets rewired, 0 slew and load misses after routing; rules 1 and 2 held, rule 3 stub 274 and macro 1,184 as listed"
+eco-signoff-1,2026-12-24,1dbf67b,sign-off,0.654,0.00,0.083,0,0,488328,"make eco-signoff: 31 passed, record failed (no row for dmr-eco); frozen 0 cells added, removed, resized or moved, 64 nets rerouted, via4 and met5 unchanged; idle bypass 5.145 mW (10.6%), hold 1.255 mW (2.6%), workload 48.569 mW"
+eco-record,2026-12-24,1dbf67b,sign-off,0.654,0.00,0.083,0,0,488328,"signoff run signoff/dmr_eco.toml --record: SIGNOFF PASS (31 passed, record written); power 79.76 mW"
+ci-1.4,2026-12-24,458cbdd,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the ECO configuration's design and bench checks: PASS in 5 min 46 s"
