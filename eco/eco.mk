@@ -77,7 +77,7 @@ eco-gds: eco-layout
 	$(ECO_MAKE) gds
 eco-views: eco-gds
 	$(ECO_MAKE) views
-eco-checks: eco-views
+eco-checks: eco-views eco-source eco-synth
 	$(ECO_MAKE) check-pins check-scan SCAN_TEST=$(ECO_BUILD)/scan-test
 	$(ECO_MAKE) xcheck XCHECK=$(ECO_BUILD)/xcheck XCHECK_NETLIST=$(ECO_BUILD)/eco/eco.v DESIGN=$(ECO_SOURCE)/design.json
 	$(ECO_MAKE) check-spares SPARE_DEF=$(ECO_BUILD)/eco/eco.def SPARE_ROUTED=1 $(ECO_SPARES)
