@@ -57,17 +57,17 @@ firmware that reads STATUS must not take bit 7 for an error bit. A chip
 that is already taped out with release 1.3 can take release 1.4 by making
 the eight metal masks above again.
 
-=================================  ==============  ==============
-figure                             release 1.4     release 1.3
-=================================  ==============  ==============
-setup slack, func, ss              +0.654 ns       +0.660 ns
-hold slack, ff                     +0.083 ns       +0.081 ns
-standard-cell power, workload      48.569 mW       48.531 mW
-bypass frames                      5.145 mW, 10.6% 5.110 mW, 10.5%
-hold frames                        1.255 mW, 2.6%  1.222 mW, 2.5%
-power with the SRAMs (estimate)    79.76 mW        79.73 mW
-scan registers, longest chain      7,788, 330      7,783, 330
-=================================  ==============  ==============
+=================================  ================  ================
+figure                             release 1.4       release 1.3
+=================================  ================  ================
+setup slack, func, ss              +0.654 ns         +0.660 ns
+hold slack, ff                     +0.083 ns         +0.081 ns
+standard-cell power, workload      48.569 mW         48.531 mW
+bypass frames                      5.145 mW, 10.6%   5.110 mW, 10.5%
+hold frames                        1.255 mW, 2.6%    1.222 mW, 2.5%
+power with the SRAMs (estimate)    79.76 mW          79.73 mW
+scan registers, longest chain      7,788, 330        7,783, 330
+=================================  ================  ================
 
 Release 1.3
 -----------

@@ -33,16 +33,16 @@ Logic
 
 The patched RTL adds five registers.
 
-=========================  ==========  ========================  ==========================================
-register                   clock       reset                     next value
-=========================  ==========  ========================  ==========================================
-``u_regs.clear_request``   ``axi_clk`` synchronous,              data bit 7 of a write of STATUS with
-bit 7                                  ``axi_rst_n``             strobe 0, else 0 (as bits 0 to 6)
-``commit_mark``            ``clk``     none                      the commit flag
-``commit_pending``         ``clk``     asynchronous, ``rst_n``   ``fresh & ~shadow_load``
-``applied_clear_seen``     ``clk``     asynchronous, ``rst_n``   clear request bit 7
-``commit_applied``         ``clk``     synchronous, ``rst_n``    ``(bit & ~clear) | (shadow_load & fresh)``
-=========================  ==========  ========================  ==========================================
+=========================  ===========  ========================  ==========================================
+register                   clock        reset                     next value
+=========================  ===========  ========================  ==========================================
+``u_regs.clear_request``   ``axi_clk``  synchronous,              data bit 7 of a write of STATUS with
+bit 7                                   ``axi_rst_n``             strobe 0, else 0 (as bits 0 to 6)
+``commit_mark``            ``clk``      none                      the commit flag
+``commit_pending``         ``clk``      asynchronous, ``rst_n``   ``fresh & ~shadow_load``
+``applied_clear_seen``     ``clk``      asynchronous, ``rst_n``   clear request bit 7
+``commit_applied``         ``clk``      synchronous, ``rst_n``    ``(bit & ~clear) | (shadow_load & fresh)``
+=========================  ===========  ========================  ==========================================
 
 Here ``fresh = (commit_pending | (flag ^ commit_mark)) & ~register_reset``,
 and ``clear`` is clear request bit 7 while ``applied_clear_seen`` is low. The

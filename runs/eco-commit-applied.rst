@@ -93,7 +93,7 @@ the commit flag's xor2_1 to island 07 (113 um)              0.88      island 07'
                                                                       flag and its copy again
 an xor2_2 used as a buffer, island 33 to 07 (309 um)        1.27      an inv_2 drives the request
                                                                       inverted
-a spare register's output over a 162 um shift path         0.79      registers go on islands with a
+a spare register's output over a 162 um shift path          0.79      registers go on islands with a
                                                                       scan register within 120 um
 core_ready by a buf_4 from the south edge to island 33      0.95      dropped with the copy below
 an inv_1 of the core reset to island 39                     0.92      a mux2 applies the reset from a
