@@ -66,7 +66,7 @@ standard-cell power, workload      48.569 mW         48.531 mW
 bypass frames                      5.145 mW, 10.6%   5.110 mW, 10.5%
 hold frames                        1.255 mW, 2.6%    1.222 mW, 2.5%
 power with the SRAMs (estimate)    79.76 mW          79.73 mW
-scan registers, longest chain      7,788, 330        7,783, 330
+scan registers, longest chain      7,788, 332        7,783, 330
 =================================  ================  ================
 
 Release 1.3
@@ -182,7 +182,9 @@ pins are on met4 on the south edge (``clk`` at x = 738.30 um, ``axi_clk`` at
 to the root clock gates.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (release-1.3, ``timing/clock_latency.csv``):
+without OCV derates (release-1.3, ``timing/clock_latency.csv``). Release
+1.4's differ from these by at most 1 ps, and its trees have four more
+``clk`` sinks and one more ``axi_clk`` sink (runs/release-1.4.rst):
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +322,9 @@ estimates.
 Test
 ----
 
-The 24 scan chains each stay in one clock domain and hold at most 330
-flops (release-1.3; the limit is 500). ``scan/chains.tsv`` lists each chain's
+The 24 scan chains each stay in one clock domain and hold at most 332
+flops (release-1.4, which links its five new registers into three chains;
+the limit is 500). ``scan/chains.tsv`` lists each chain's
 ``scan_in`` and ``scan_out`` bit, length and clock. Shift both clocks at
 25 MHz, with ``axi_clk`` rising with every second ``clk`` edge as in
 function. Hold ``scan_mode`` high through load, capture and unload: it makes
@@ -349,13 +352,18 @@ set to 1, ``ECO_EDITS`` naming the edit script and ``BUILD`` a folder of
 your own that holds the ``views`` and ``route`` folders of the build. In that mode the stage adds, moves and resizes no cell, leaves the fill in
 place and repairs no timing. It routes again only the nets whose
 connections the edits changed, and it stops with a failure if a cell was
-added, moved, resized or removed, or if setup or hold fails before or after
-routing. Mend a timing miss in the edit script itself, with spare buffers
-and inverters. ``make check-metal-only`` shows both outcomes on copies of
-the final database: a spare buffer's input moved onto a design net passes,
-and an added buffer is refused. Sign the change off with its own
-configuration, whose ``[frozen]`` table holds the base layers and the
-placement of every cell.
+added, moved, resized or removed, or if setup, hold, slew or load fails
+after routing. Before routing it only reports the estimated figures,
+because new wires have no extraction yet and their estimates ran well over
+the routed values (runs/eco-commit-applied.rst). Mend a timing miss in the
+edit script itself, with spare buffers and inverters. ``make
+check-metal-only`` shows both outcomes on copies of the final database: a
+spare buffer's input moved onto a design net passes, and an added buffer is
+refused. Release 1.4 is such a change (eco/commit_applied.tcl, run by
+``make eco-layout``), signed off with its own configuration,
+signoff/dmr_eco.toml, whose ``[frozen]`` table holds the base layers, via4,
+met5, the pins and the outline, and whose goals allow no added, removed,
+resized or moved cell.
 
 A change may alter the metal and via layers from ``mcon`` to met4: mcon,
 met1, via, met2, via2, met3, via3 and met4. Everything below (the cells and

@@ -36,8 +36,9 @@ their clock and join its chain before it: island 33's clear request on
 (26.6 um), island 07's two on leaves 6 and 7 of ``clk`` before
 ``u_ctrl.pair[1]`` and ``pair[3]`` (98.5 and 115.2 um), and island 39's two
 on leaf 12 before ``u_ctrl.drain[4]`` (15.9 um). The scan test counts
-7,788 scan registers, five more than release 1.3, and the longest of the 24
-chains still holds 330.
+7,788 scan registers, five more than release 1.3. The ``axi_clk`` chain
+grew from 215 to 216 and two ``clk`` chains by two each, so the longest of the
+24 chains now holds 332 (330 in release 1.3; the limit is 500).
 
 Nets routed again
 -----------------

@@ -92,7 +92,7 @@ rule check of the routed DEF           rules 1 and 2 held; rule 3 open as       
                                        no flow shape
 pins (``make check-pins``)             200 pins equal doc/pins.csv                 the same
 scan flush (``make check-scan``)       7,788 registers in 24 chains, longest       7,783 registers, longest 330
-                                       330; pattern back unchanged, capture of
+                                       332; pattern back unchanged, capture of
                                        725 registers checked
 four-state check (``make xcheck``)     6,791 ``clk`` edges, no unknown control     PASS on release 1.3's RTL
                                        output, on the ECO's netlist
