@@ -106,10 +106,12 @@ island     group                                         cells
            the read data logic
 =========  ============================================  =========================================
 
-Three cells serve as others where an island had no free cell of the kind
-or no net of the polarity ran close by: an a21oi_2 with one input low as a
-nand2, a mux2_2 with one input low as an and2 that applies the core reset,
-and, in the read changes, an a21oi_2 with one input high as a nor2.
+Some cells serve as others where an island had no free cell of the kind or
+no net of the polarity ran close by: an a21oi_2 with one input low serves as
+a nand2 (island 39) and one with one input high as a nor2 (island 28), and
+each mux2_2 has one data input tied, so that it serves as an and2 with one
+input inverted or not (the pending mark, the clear request, the core reset
+of the bit, the read of bit 7).
 
 The first placements, which kept the bit beside the status registers on
 island 33, failed the slew limit of 0.75 ns after routing: the commit flag's
