@@ -23,6 +23,8 @@ file                            contents
 ``mutants.tsv``, ``mutate.py``  mutants of the change, which ``make eco-mutants`` runs through
                                 the bench
 ``new_paths.tcl``               timing of the paths through the change (``make eco-paths``)
+``pending_check.sv``            checker of the pending commit bound into frame control
+                                (``make eco-invariant``)
 ==============================  ============================================================
 
 The bit's behaviour at the ports is specified in doc/interface.rst (section

@@ -136,3 +136,31 @@ eco-paths:
 	  test $$status -eq 0 || { tail -5 $(ECO_BUILD)/new_paths_$$corner.log; exit 1; }; \
 	done
 .PHONY: eco-paths
+
+# Pending commit check
+# The bench runs that exercise the bit run with eco/pending_check.sv bound into frame control, which fails
+# a run wherever a commit is pending with no shadow load armed.
+# INVARIANT_MUTANT names a mutant of eco/mutants.tsv to apply first; eco-invariant-mutant shows the check
+# failing on pending_kept_at_load, which leaves the mark set after its load.
+INVARIANT_MUTANT ?=
+eco-invariant: eco-source
+	@rm -rf $(ECO_MUTANTS)/invariant && mkdir -p $(ECO_MUTANTS)/invariant && cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_MUTANTS)/invariant/
+	@$(if $(INVARIANT_MUTANT),python3 eco/mutate.py eco/mutants.tsv $(INVARIANT_MUTANT) $(ECO_MUTANTS)/invariant,true)
+	@{ printf -- "-D FUNCTIONAL\n-D UNIT_DELAY=\n+incdir+$(ECO_MUTANTS)/invariant/tb\n"; \
+	  printf -- '-v %s\n' $(GATE_CELL_MODELS)/primitives.v $(GATE_CELL_MODELS)/sky130_fd_sc_hd.v; \
+	  printf "$(ECO_MUTANTS)/invariant/%s\n" $(SOURCES) tb/sram_model.sv tb/dmr_tb.sv; echo eco/pending_check.sv; } > $(ECO_MUTANTS)/invariant/files.f
+	@for run in $(ECO_MUTANT_RUNS); do \
+	  $(call simulate_pinned,$(ECO_MUTANTS)/invariant/files.f,dmr_tb) +test=$$run > $(ECO_MUTANTS)/invariant/$$run.log 2>&1; \
+	  grep -q '^BENCH PASS' $(ECO_MUTANTS)/invariant/$$run.log && ! grep -q 'PENDING FAIL' $(ECO_MUTANTS)/invariant/$$run.log \
+	    && grep -q '^PENDING [1-9][0-9]* clk edges checked' $(ECO_MUTANTS)/invariant/$$run.log \
+	    || { grep -m 3 'PENDING\|BENCH\|rror' $(ECO_MUTANTS)/invariant/$$run.log; echo "eco_invariant: FAIL in the $$run run"; exit 1; }; \
+	  echo "eco_invariant: $$run run, $$(sed -n 's/^PENDING \([0-9]*\) clk edges checked/\1/p' $(ECO_MUTANTS)/invariant/$$run.log) clk edges, no commit pending without a load armed"; \
+	done
+	@echo "eco_invariant: PASS"
+.PHONY: eco-invariant
+eco-invariant-mutant:
+	@if $(MAKE) --no-print-directory eco-invariant INVARIANT_MUTANT=pending_kept_at_load; then \
+	  echo "eco_invariant: FAIL the check passed pending_kept_at_load"; exit 1; fi
+	@echo "eco_invariant: pending_kept_at_load fails the check, as it must"
+.PHONY: eco-invariant-mutant
+

@@ -131,8 +131,13 @@ the flag, which arms a load in the same cycle, and a start without a load
 clears neither. So a pending mark always has a load armed, every start with
 a fresh commit loads, and a mark left after its load is only read again at
 a load that a new commit, the port reset or a core reset caused, which set
-or clear it anyway. This was argued, not proved, and the two stand in
-tb/pending under ``eco-mutants``.
+or clear it anyway. ``make eco-invariant`` binds a checker into frame
+control (eco/pending_check.sv) that fails wherever a commit is pending with
+no load armed. It held on every ``clk`` edge of the ``commit_applied``,
+``regs`` and ``resets`` runs (258,632, 87,258 and 245,337 edges), and
+``make eco-invariant-mutant`` shows it failing on ``pending_kept_at_load``.
+That is a simulation, not a proof, and the two survivors stand in tb/pending
+under ``eco-mutants``.
 
 Not checked
 -----------
