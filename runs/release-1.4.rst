@@ -75,6 +75,11 @@ mutants caught (all, control)    86.7%, 100%      86.7%, 100%
 coverage (lines, branches)       100%, 97.3%      100%, 97.3%
 ===============================  ===============  ===============
 
+In dmr-eco's run, ``bench`` ran the eleven bench runs (the locked ten and
+``commit_applied``) on the patched RTL, and ``gatesim`` ran them on the
+patched RTL's synthesis and on the ECO's routed netlist, each from three
+random start states and from all ones; all passed.
+
 The power and drop figures rest on the SRAM's typical-only view and are
 estimates. The mutation check drew no mutant in the new logic; the change's
 own mutants are below.
