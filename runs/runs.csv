@@ -58,3 +58,4 @@ ci-1.4,2026-12-24,458cbdd,placement,,,,,,,"bash .ci/run with an empty HOME on a 
 release-1.4,2026-12-24,9cd30f8,sign-off,0.654,0.00,0.083,0,0,488328,"clean-clone make signoff: SIGNOFF PASS for dmr (31 passed, release 1.3 rebuilt) and dmr-eco (32 passed); signoff run --release PASS for both; 24 spares, 0 cells added, removed, resized or moved, 64 nets rerouted, 8 masks changed (mcon to met4); bypass 5.145 mW (10.6%), hold 1.255 mW (2.6%), workload 48.569 mW; power 79.76 mW; hand-off sets of 113 and 114 files (runs/release-1.4.rst)"
 eco-equiv,2026-12-24,1dbf67b,equivalence,,,,,,,"make eco-equiv: no answer at 3,000 s (exit 2); ladder through the patched synthesis's stages left s_axi_rdata[7], the direct search the 16 bits of u_recon.sum_pixel; release 1.3's routed netlist proved against its RTL in 12 s"
 ci-1.4-final,2026-12-24,8573468,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the release records and the pending-commit check: PASS in 5 min 52 s"
+eco-equiv-long,2026-12-24,ca51845,equivalence,,,,,,,"make eco-equiv job run once by hand with 5,400 s on 6 threads: no answer (exit 2), as at 3,000 s"
