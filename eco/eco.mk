@@ -161,6 +161,8 @@ eco-invariant: eco-source
 eco-invariant-mutant:
 	@if $(MAKE) --no-print-directory eco-invariant INVARIANT_MUTANT=pending_kept_at_load; then \
 	  echo "eco_invariant: FAIL the check passed pending_kept_at_load"; exit 1; fi
+	@grep -q 'PENDING FAIL' $(ECO_MUTANTS)/invariant/commit_applied.log \
+	  || { echo "eco_invariant: FAIL pending_kept_at_load failed for another reason than the check"; exit 1; }
 	@echo "eco_invariant: pending_kept_at_load fails the check, as it must"
 .PHONY: eco-invariant-mutant
 
