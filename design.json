@@ -67,7 +67,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=malformed",
       "+test=gaps",
-      "+test=border"
+      "+test=border",
+      "+test=commit_applied +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,10 +22,11 @@ module dmr_ctrl
   input  logic              committed_hold,
   input  logic [1:0][2:0][11:0] committed_threshold,
   input  logic              commit_toggle,
-  input  logic [6:0]        clear_request,
+  input  logic [7:0]        clear_request,
   input  logic              register_reset,
   output logic              core_ready,
   output logic [6:0]        status,
+  output logic              commit_applied,
   output logic [15:0]       frame_count,
   output logic [11:0]       line_count,
 
@@ -57,6 +58,7 @@ module dmr_ctrl
   localparam int IDLE_DATA = 4;
   localparam int HBLANK_SHORT = 5;
   localparam int SHORT_FRAME = 6;
+  localparam int COMMIT_APPLIED = 7;
 
   // Timing constants
   localparam logic [8:0] LAST_PAIR = 9'(PAIRS - 1);
@@ -126,6 +128,10 @@ module dmr_ctrl
   logic              shadow_hold;
   logic [6:0]        clear_seen;
   logic [6:0]        clear_pulse;
+  logic              commit_mark;
+  logic              commit_pending;
+  logic              commit_fresh;
+  logic              applied_clear_seen;
   logic              open_next;
   logic              open_filtered_next;
   logic              shadow_load;
@@ -168,7 +174,7 @@ module dmr_ctrl
   // The line count and the measured period change only at a line's first or last pair, and the status and
   // the clear edges only on an event or a clear, so neither needs the clock in between.
   assign position_load = start | ((accept | issue) & (last_pair | (pair_now == '0)));
-  assign status_load = (event_flags != '0) | (clear_request != clear_seen);
+  assign status_load = (event_flags != '0) | (clear_request[6:0] != clear_seen);
 
   dmr_clock_gate u_gate_position (
     .clk         (clk),
@@ -457,7 +463,7 @@ module dmr_ctrl
 
   // Update the status, the counters and the ready flag
   // These feed the axi_clk domain, so they reset on this clock's edge only. An event wins over a clear.
-  assign clear_pulse = clear_request & ~clear_seen;
+  assign clear_pulse = clear_request[6:0] & ~clear_seen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -472,8 +478,40 @@ module dmr_ctrl
       clear_seen <= '0;
       status <= '0;
     end else begin
-      clear_seen <= clear_request;
+      clear_seen <= clear_request[6:0];
       status <= (status & ~clear_pulse) | event_flags;
+    end
+  end
+
+  // Follow the commit flag with a copy that no reset clears
+  // A core reset clears commit_seen but not the flag, which would look like a commit in the cycle after it.
+  always_ff @(posedge clk) begin
+    commit_mark <= commit_toggle;
+  end
+
+  // Record a commit that the shadows have not loaded, and the clear request of COMMIT_APPLIED
+  // The toggle that a reset of the register port makes is no commit, so the record is dropped while that
+  // domain is in reset.
+  assign commit_fresh = (commit_pending | (commit_toggle ^ commit_mark)) & ~register_reset;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      commit_pending <= 1'b0;
+      applied_clear_seen <= 1'b0;
+    end else begin
+      commit_pending <= commit_fresh & ~shadow_load;
+      applied_clear_seen <= clear_request[COMMIT_APPLIED];
+    end
+  end
+
+  // Set COMMIT_APPLIED when a sof loads a committed bank
+  // The bit and its clear edge run on the free clock, so the status gate keeps its enable. The bit feeds
+  // the register port, so it resets on this clock's edge only.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_applied <= 1'b0;
+    end else begin
+      commit_applied <= (commit_applied & ~(clear_request[COMMIT_APPLIED] & ~applied_clear_seen)) | (shadow_load & commit_fresh);
     end
   end
 

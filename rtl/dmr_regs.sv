@@ -37,12 +37,13 @@ module dmr_regs #(
   output logic              committed_hold,
   output logic [1:0][2:0][11:0] committed_threshold,
   output logic              commit_toggle,
-  output logic [6:0]        clear_request,
+  output logic [7:0]        clear_request,
   output logic              register_reset,
 
   // Core state
   input  logic              core_ready,
   input  logic [6:0]        status,
+  input  logic              commit_applied,
   input  logic [15:0]       frame_count,
   input  logic [11:0]       line_count,
   input  logic [21:0]       moire_count
@@ -64,7 +65,7 @@ module dmr_regs #(
   localparam logic [5:0] CONFIG_INDEX = 6'h0C;
   localparam logic [5:0] MOIRE_COUNT_INDEX = 6'h0D;
 
-  localparam logic [31:0] BLOCK_ID = 32'h444D_5202;
+  localparam logic [31:0] BLOCK_ID = 32'h444D_5203;
   localparam logic [4:0] WINDOW_SIZE = 5'(CLS_WINDOW);
 
   logic              port_open;
@@ -211,7 +212,7 @@ module dmr_regs #(
     if (!axi_reset_n) begin
       clear_request <= '0;
     end else if (write_now && write_index == STATUS_INDEX && write_strobe[0]) begin
-      clear_request <= write_data[6:0];
+      clear_request <= write_data[7:0];
     end else begin
       clear_request <= '0;
     end
@@ -230,7 +231,7 @@ module dmr_regs #(
     case (read_index)
       ID_INDEX: read_value = BLOCK_ID;
       CTRL_INDEX: read_value[1:0] = {live_hold, live_bypass};
-      STATUS_INDEX: read_value[6:0] = status;
+      STATUS_INDEX: read_value[7:0] = {commit_applied, status};
       T_LH1_INDEX: read_value[11:0] = live_threshold[0][0];
       T_HL1_INDEX: read_value[11:0] = live_threshold[0][1];
       T_HH1_INDEX: read_value[11:0] = live_threshold[0][2];

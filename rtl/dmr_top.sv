@@ -81,10 +81,11 @@ module dmr_top
   logic committed_hold;
   logic [1:0][2:0][11:0] committed_threshold;
   logic commit_toggle;
-  logic [6:0] clear_request;
+  logic [7:0] clear_request;
   logic register_reset;
   logic core_ready;
   logic [6:0] status;
+  logic commit_applied;
   logic [15:0] frame_count;
   logic [11:0] line_count;
   logic [21:0] moire_count;
@@ -243,6 +244,7 @@ module dmr_top
     .register_reset      (register_reset),
     .core_ready          (core_ready),
     .status              (status),
+    .commit_applied      (commit_applied),
     .frame_count         (frame_count),
     .line_count          (line_count),
     .moire_count         (moire_count)
@@ -266,6 +268,7 @@ module dmr_top
     .register_reset      (register_reset),
     .core_ready          (core_ready),
     .status              (status),
+    .commit_applied      (commit_applied),
     .frame_count         (frame_count),
     .line_count          (line_count),
     .step_valid          (step_valid),
