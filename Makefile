@@ -18,7 +18,12 @@ $(if $(TOP),,$(error $(DESIGN) names no top module))
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-export BUILD THREADS TOP
+# Speed grade
+# The flow closes the block at 90 MHz; the same layout is the 75 MHz grade. constraints/func.sdc takes the
+# clk period from this variable alone.
+CLK_PERIOD_NS ?= 11.111
+
+export BUILD THREADS TOP CLK_PERIOD_NS
 
 .PHONY: all synth floorplan scan pdn place spares cts route eco gds check-floorplan check-rules picture FORCE
 all: place

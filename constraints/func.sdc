@@ -1,9 +1,15 @@
 # Functional mode
 
+# Clock period
+# One file serves both speed grades. CLK_PERIOD_NS gives the clk period: 11.111 for the 90 MHz grade and
+# 13.333 for the 75 MHz one. The build and each sign-off configuration set it; there is no default.
+if {![info exists ::env(CLK_PERIOD_NS)]} { error "func.sdc: CLK_PERIOD_NS is not set" }
+set clk_period $::env(CLK_PERIOD_NS)
+
 # Clocks
 # axi_clk comes from the same source as clk and rises with every second clk edge, so both are timed together.
-create_clock -name clk -period 13.333 -waveform {0 6.6665} [get_ports clk]
-create_clock -name axi_clk -period 26.666 -waveform {0 13.333} [get_ports axi_clk]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name axi_clk -period [expr {2.0 * $clk_period}] -waveform [list 0 $clk_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -57,9 +63,10 @@ set_output_delay {*}$register_clock -min 0.0 $axi_outputs
 
 # Resets
 # rst_n and axi_rst_n assert at any time and reach only the clear pins of their synchronisers in this mode.
-# Bound the wire to a third of the clk period, and drop the hold check that an asynchronous input cannot have.
+# Bound the wire to a third of the clk period (4.4 ns at 75 MHz, 3.7 ns at 90 MHz), and drop the hold check
+# that an asynchronous input cannot have.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set_max_delay 4.4 -ignore_clock_latency -from $reset_inputs
+set_max_delay [format %.1f [expr {$clk_period / 3.0}]] -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan chain ports

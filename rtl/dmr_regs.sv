@@ -8,6 +8,8 @@ module dmr_regs #(
   // The handshake resets at once, the registers that feed the clk domain on the next edge.
   input  logic              axi_reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  // The core's reset, which closes the port at once
+  input  logic              core_reset_n,
   input  logic              scan_en,
 
   // AXI4-Lite slave
@@ -91,10 +93,23 @@ module dmr_regs #(
   logic              commit_now;
   logic              clk_live;
   logic              clk_commit;
+  logic              core_open;
 
   // Accept nothing while either domain is in reset
-  // core_ready is launched on a clk edge between axi_clk edges, so its path to the ready pins is the tightest of the port.
-  assign port_open = axi_reset_n & core_ready;
+  // core_ready is a clk register, which may change on a clk edge between two axi_clk edges, where the port's
+  // budget leaves too little time for the way to the pins. It is taken into this domain on each axi_clk edge,
+  // so that every clocked path to the pins starts at an axi_clk register. The core reset clears the copy at
+  // once, so that the ready outputs are low from the first clk edge of a core reset, as before; its release
+  // comes on a clk edge and is timed against axi_clk as recovery and removal.
+  always_ff @(posedge axi_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_ready;
+    end
+  end
+
+  assign port_open = axi_reset_n & core_open;
 
   // Decode the handshakes
   assign s_axi_awready = port_open & ~address_held & ~write_response;

@@ -218,6 +218,7 @@ module dmr_top
   ) u_regs (
     .axi_clk             (axi_clk),
     .axi_reset_n         (register_reset_n),
+    .core_reset_n        (core_reset_n),
     .scan_en             (scan_en),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),

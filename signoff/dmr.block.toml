@@ -1,12 +1,5 @@
-# Guyandotte-DMR: modes, macros, scan, resets and register port, shared by the release and its ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/scan.sdc"]
+# Guyandotte-DMR: macros, scan, resets and register port, shared by both speed grades
+# The modes stand in each grade's configuration, which gives the functional mode its clk period.
 
 # The flow's copy of the SRAM abstract, with the gate area of each input pin for antenna repair
 [[macro]]
