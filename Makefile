@@ -231,14 +231,22 @@ check-place: $(BUILD)/spares/spares.odb
 equiv: $(BUILD)/spares/spares.odb
 	$(EQUIVALENCE) $(BUILD)/spares/spares.v build/equiv $(THREADS)
 
+# Design file of the 90 MHz grade
+# design_90.json is generated from design.json and committed; CI fails where the two part.
+design-90:
+	python3 flow/grade_design.py design.json 11.111 > design_90.json.part && mv design_90.json.part design_90.json
+check-design-90:
+	@python3 flow/grade_design.py design.json 11.111 | cmp -s - design_90.json \
+	  || { echo "design_90: FAIL design_90.json differs from what make design-90 writes"; exit 1; }
+	@echo "design_90: design_90.json follows design.json"
+.PHONY: design-90 check-design-90
+
 # Continuous integration
-# The function checks with coverage and mutants, the design and bench checks of release 1.4's change on its
-# patched copy, the counter test, the flow through placement with its checks, equivalence and the early
-# sign-off.
-ci: model-check
+# The function checks with coverage and mutants, the bench at the 90 MHz period, the counter test, the flow
+# through placement with its checks, equivalence and the early sign-off.
+ci: model-check check-design-90
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
-	$(MAKE) eco-source
-	signoff run signoff/dmr_eco.toml --only design,bench -j $(THREADS) -D build=$(ECO_BUILD) --out build/ci/eco-function
+	signoff run signoff/dmr_90.toml --only design,bench -j $(THREADS) --out build/ci/function-90
 	$(MAKE) moire-check moire-check-mutant
 	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early
@@ -296,14 +304,14 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 .PHONY: views
 
 # Whole sign-off
-# Release 1.3's layout is built to GDS with its ECO stage and hand-off views, the project's own checks run on
-# it, and the sign-off command judges it. Release 1.4's metal-only change is then made on that database and
-# judged in the same way by its own configuration.
+# The layout is built to GDS with its ECO stage and hand-off views, the project's own checks run on it, and
+# the sign-off command judges the one database as the 90 MHz grade and as the 75 MHz grade.
+SIGNOFF_90_OUT ?= build/signoff/dmr-90
 signoff: gds views check-floorplan check-pins check-scan xcheck
 	$(MAKE) check-spares SPARE_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def SPARE_ROUTED=1
 	$(MAKE) idle-power
-	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD)
-	$(MAKE) eco-signoff
+	signoff run signoff/dmr_90.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_90_OUT)
+	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT)
 .PHONY: signoff
 
 # SRAM derate margins
@@ -326,13 +334,16 @@ sram-derate:
 .PHONY: sram-derate
 
 # Hand-off set
-# The routed database, GDS and views of a build that sign-off has judged, with that run's parasitics, timing
-# and drop reports, the rule lists and the rule check, the scan chains and a manifest. Every view is read back
-# before the manifest is written, and one that is missing or does not read fails the target.
+# The routed database, GDS and views of a build that sign-off has judged at both grades, with the runs'
+# parasitics, timing and drop reports, each grade's constraints, the rule lists and the rule check, the scan
+# chains and a manifest. Every view is read back before the manifest is written, and one that is missing or
+# does not read fails the target. The parasitics and the drop are the 90 MHz run's, whose extraction is the
+# same and whose power is the higher.
 SIGNOFF_OUT ?= build/signoff/dmr
 HANDOFF ?= $(BUILD)/handoff-set
 HANDOFF_EXTRA ?=
 HANDOFF_MODES := func scan
+HANDOFF_GRADES := 90mhz:11.111:$(SIGNOFF_90_OUT) 75mhz:13.333:$(SIGNOFF_OUT)
 HANDOFF_EXTRACTIONS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_REPORTED := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_REPORTS := effective.sdc setup.rpt hold.rpt max_skew.rpt min_period.rpt min_pulse_width.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt sta.tsv
@@ -349,20 +360,33 @@ handoff-set: views
 	  $(call handoff_copy,$(BUILD)/handoff/$$view,$(HANDOFF)/views/$$view); \
 	done
 	@for corner in $(HANDOFF_EXTRACTIONS); do \
-	  $(call handoff_copy,$(SIGNOFF_OUT)/parasitics/$$corner.spef,$(HANDOFF)/parasitics/$(TOP)_$$corner.spef); \
+	  $(call handoff_copy,$(SIGNOFF_90_OUT)/parasitics/$$corner.spef,$(HANDOFF)/parasitics/$(TOP)_$$corner.spef); \
 	done
-	@for mode in $(HANDOFF_MODES); do $(call handoff_copy,constraints/$$mode.sdc,$(HANDOFF)/constraints/$$mode.sdc); done
-	@$(call handoff_copy,$(SIGNOFF_OUT)/report.json,$(HANDOFF)/signoff_report.json)
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORTED); do \
-	  mkdir -p $(HANDOFF)/timing/$$mode/$$corner; \
-	  for report in $(HANDOFF_REPORTS); do \
-	    test -f $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report || { echo "handoff: FAIL missing $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report"; exit 1; }; \
-	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$report $(HANDOFF)/timing/$$mode/$$corner/; \
-	  done; \
-	done; done
+
+# Constraints of each grade, with the clk period written in, and the reports of each grade's sign-off run
+	@$(call handoff_copy,constraints/scan.sdc,$(HANDOFF)/constraints/scan.sdc)
+	@for entry in $(HANDOFF_GRADES); do \
+	  IFS=: read grade period run <<< "$$entry"; \
+	  grep -q '^set clk_period $$::env(CLK_PERIOD_NS)$$' constraints/func.sdc || { echo "handoff: FAIL constraints/func.sdc does not take CLK_PERIOD_NS"; exit 1; }; \
+	  sed -e '/^if {!\[info exists ::env(CLK_PERIOD_NS)\]}/d' -e "s/^set clk_period \$$::env(CLK_PERIOD_NS)$$/set clk_period $$period/" \
+	    constraints/func.sdc > $(HANDOFF)/constraints/func_$$grade.sdc; \
+	  grep -qx "set clk_period $$period" $(HANDOFF)/constraints/func_$$grade.sdc || { echo "handoff: FAIL no clk period in func_$$grade.sdc"; exit 1; }; \
+	  $(call handoff_copy,$$run/report.json,$(HANDOFF)/signoff_report_$$grade.json); \
+	  grep -q '"verdict": *"PASS"' $$run/report.json || echo "handoff: the $$grade sign-off run in $$run did not pass"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_REPORTED); do \
+	    mkdir -p $(HANDOFF)/timing/$$grade/$$mode/$$corner; \
+	    for report in $(HANDOFF_REPORTS); do \
+	      test -f $$run/timing/$$mode/$$corner/$$report || { echo "handoff: FAIL missing $$run/timing/$$mode/$$corner/$$report"; exit 1; }; \
+	      cp $$run/timing/$$mode/$$corner/$$report $(HANDOFF)/timing/$$grade/$$mode/$$corner/; \
+	    done; \
+	  done; done; \
+	  echo "handoff: $$grade constraints at $$period ns and sign-off reports from $$run"; \
+	done
+
+# Drop of the 90 MHz grade
 	@for rail in VPWR VGND; do \
-	  for report in log voltage.csv current.csv; do $(call handoff_copy,$(SIGNOFF_OUT)/ir/$$rail.$$report,$(HANDOFF)/ir/); done; \
-	  grep -q 'Worstcase IR drop' $(HANDOFF)/ir/$$rail.log || { echo "handoff: FAIL no drop figure in $(SIGNOFF_OUT)/ir/$$rail.log"; exit 1; }; \
+	  for report in log voltage.csv current.csv; do $(call handoff_copy,$(SIGNOFF_90_OUT)/ir/$$rail.$$report,$(HANDOFF)/ir/); done; \
+	  grep -q 'Worstcase IR drop' $(HANDOFF)/ir/$$rail.log || { echo "handoff: FAIL no drop figure in $(SIGNOFF_90_OUT)/ir/$$rail.log"; exit 1; }; \
 	  echo "handoff: $$rail $$(grep -E 'Percentage drop' $(HANDOFF)/ir/$$rail.log | tr -s ' ')"; \
 	done
 
@@ -387,12 +411,12 @@ handoff-set: views
 	@! grep -P '\tbroken\t' $(HANDOFF)/scan/chains.tsv || { echo "handoff: FAIL broken scan chain"; exit 1; }
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/scan/chains.tsv) - 1)) scan chains, $$(($$(wc -l < $(HANDOFF)/scan/chain_order.tsv) - 1)) registers"
 
-# Read-back of the netlist, parasitics and constraints in the timer, with timing at each corner and mode
-	@for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
-	  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner; $(call handoff_step,timing,timing_$${mode}_$$corner); \
-	done; done
-	@{ printf 'mode\tcorner\tsetup_signoff_ns\tsetup_flow_ns\tsetup_tns_flow_ns\thold_signoff_ns\thold_flow_ns\thold_tns_flow_ns\tendpoints_flow\n'; \
-	  cat $(HANDOFF)/timing/*/*/flow_summary.tsv; } > $(HANDOFF)/timing/slack_summary.tsv && rm $(HANDOFF)/timing/*/*/flow_summary.tsv
+# Read-back of the netlist, parasitics and constraints in the timer, with timing at each grade, corner and mode
+	@for entry in $(HANDOFF_GRADES); do grade=$${entry%%:*}; for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
+	  export HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner; $(call handoff_step,timing,timing_$${grade}_$${mode}_$$corner); \
+	done; done; done
+	@{ printf 'grade\tmode\tcorner\tsetup_signoff_ns\tsetup_flow_ns\tsetup_tns_flow_ns\thold_signoff_ns\thold_flow_ns\thold_tns_flow_ns\tendpoints_flow\n'; \
+	  cat $(HANDOFF)/timing/*/*/*/flow_summary.tsv; } > $(HANDOFF)/timing/slack_summary.tsv && rm $(HANDOFF)/timing/*/*/*/flow_summary.tsv
 
 # Clock insertion delays at each corner, and the pin table
 	@for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
@@ -429,9 +453,8 @@ handoff-set: views
 	  echo "handoff: PASS, $$(grep -vc '^#' manifest.tsv) files, $$(awk -F'\t' '!/^#/ {total += $$2} END {printf "%.1f MB", total / 1e6}' manifest.tsv), commit $$commit, tree $$tree"
 .PHONY: handoff-set
 
-# Hand-off set of the current release, release 1.4
-# Release 1.3's set is still built from this folder by make handoff-set.
-handoff: eco-handoff
+# Hand-off set of the current release
+handoff: handoff-set
 .PHONY: handoff
 
 # Rule check on a planted violation
@@ -588,5 +611,3 @@ survivor-tests:
 	@echo "survivors: PASS"
 .PHONY: mutant-proofs gate-check unit-check survivor-tests
 
-# Release 1.4 change on release 1.3
-include eco/eco.mk

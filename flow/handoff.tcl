@@ -97,12 +97,14 @@ if {$step eq "rules"} {
 if {$step eq "timing"} {
     set corner $::env(HANDOFF_CORNER)
     set mode $::env(HANDOFF_MODE)
+    set grade $::env(HANDOFF_GRADE)
     set extraction [dict get $extraction_corners $corner]
     set netlist $handoff/views/$top.v
     set spef $handoff/parasitics/${top}_$extraction.spef
-    set sdc $handoff/constraints/$mode.sdc
-    foreach path [list $netlist $spef $sdc] { require $path }
-    set reports $handoff/timing/$mode/$extraction
+    set sdc $handoff/constraints/[expr {$mode eq "func" ? "func_$grade" : $mode}].sdc
+    set signoff_json $handoff/signoff_report_$grade.json
+    foreach path [list $netlist $spef $sdc $signoff_json] { require $path }
+    set reports $handoff/timing/$grade/$mode/$extraction
     file mkdir $reports
 
     read_lef $tech_lef
@@ -155,7 +157,7 @@ if {$step eq "timing"} {
     }
 
     # Put the sign-off run's figures beside the timer's
-    set channel [open $handoff/signoff_report.json]
+    set channel [open $signoff_json]
     set report [read $channel]
     close $channel
     set signoff_slack {}
@@ -165,11 +167,11 @@ if {$step eq "timing"} {
         lappend signoff_slack $value
     }
     set channel [open $reports/flow_summary.tsv w]
-    puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%d" $mode $extraction \
+    puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%d" $grade $mode $extraction \
         [lindex $signoff_slack 0] $setup_slack $setup_total [lindex $signoff_slack 1] $hold_slack $hold_total $endpoints]
     close $channel
-    puts [format "handoff: %s %s setup %.3f ns (sign-off %.3f), hold %.3f ns (sign-off %.3f), %d endpoints" \
-        $mode $extraction $setup_slack [lindex $signoff_slack 0] $hold_slack [lindex $signoff_slack 1] $endpoints]
+    puts [format "handoff: %s %s %s setup %.3f ns (sign-off %.3f), hold %.3f ns (sign-off %.3f), %d endpoints" \
+        $grade $mode $extraction $setup_slack [lindex $signoff_slack 0] $hold_slack [lindex $signoff_slack 1] $endpoints]
     exit 0
 }
 
@@ -240,8 +242,8 @@ if {$step eq "abstract"} {
 
     # Time the view with both clocks
     # The block's own clock latency lies in its arcs, so the clocks stay ideal here.
-    create_clock -name clk -period 13.333 [get_ports clk]
-    create_clock -name axi_clk -period 26.666 [get_ports axi_clk]
+    create_clock -name clk -period $::env(CLK_PERIOD_NS) [get_ports clk]
+    create_clock -name axi_clk -period [expr {2.0 * $::env(CLK_PERIOD_NS)}] [get_ports axi_clk]
     set_input_delay 0 -clock clk [all_inputs -no_clocks]
     set_output_delay 0 -clock clk [all_outputs]
     with_output_to_variable paths { report_checks -path_delay min_max -group_path_count 1 }

@@ -1,6 +1,6 @@
 # Idle power against the sustained workload
 
-POWER_BUILD ?= build/power
+POWER_BUILD ?= build/power/$(CLK_PERIOD_NS)ns
 POWER_FLOW ?= $(or $(BUILD),build/flow)
 POWER_JOBS ?= 2
 POWER_WINDOWS := workload bypass hold
@@ -51,7 +51,7 @@ $(POWER_WORK)/files.f: $(POWER_LAYOUT).v tests/power/power.mk
 $(POWER_WORK)/times/%.log: $(POWER_WORK)/files.f $(POWER_LAYOUT).v $(POWER_BENCH)
 	@mkdir -p $(dir $@)
 	@echo "power: timing the $* run on the $(POWER_STAGE) netlist"
-	@$(call simulate,$<,dmr_power_tb) +test=$* > $@.part 2>&1 || { tail -20 $@.part; echo "power: FAIL the $* run"; exit 1; }
+	@$(call simulate,$<,dmr_power_tb) +period_ns=$(CLK_PERIOD_NS) +test=$* > $@.part 2>&1 || { tail -20 $@.part; echo "power: FAIL the $* run"; exit 1; }
 	@grep -q '^BENCH PASS' $@.part && ! grep -q 'BENCH FAIL' $@.part || { tail -20 $@.part; echo "power: FAIL the $* run"; exit 1; }
 	@mv $@.part $@
 
@@ -76,7 +76,7 @@ $(POWER_WINDOWS:%=$(POWER_WORK)/%/dump.vcd): $(POWER_WORK)/%/dump.vcd: $(POWER_W
 	@mkdir -p $(dir $@)
 	@set -- $$(awk '$$1 == "$*" { print $$2, $$3, $$4, $$5, $$6 }' $<) && test $$# -eq 5 || { echo "power: FAIL no window $*"; exit 1; }; \
 	  echo "power: dumping $* from the $$1 run, $$4 ns to $$5 ns"; \
-	  $(call simulate,$(POWER_WORK)/files.f,dmr_power_tb) +test=$$1 +dump_file=$@.part +dump_from_ns=$$4 +dump_to_ns=$$5 \
+	  $(call simulate,$(POWER_WORK)/files.f,dmr_power_tb) +period_ns=$(CLK_PERIOD_NS) +test=$$1 +dump_file=$@.part +dump_from_ns=$$4 +dump_to_ns=$$5 \
 	    > $(dir $@)simulation.log 2>&1 || { tail -20 $(dir $@)simulation.log; echo "power: FAIL the $$1 run"; exit 1; }; \
 	  grep -q "^FIGURE $$2 $$4\$$" $(dir $@)simulation.log && grep -q "^FIGURE $$3 $$5\$$" $(dir $@)simulation.log \
 	    || { echo "power: FAIL the $$1 run printed other times for the window $*"; exit 1; }

@@ -7,6 +7,15 @@ set stage [lindex $argv 1]
 set windows {workload bypass hold}
 set failures {}
 
+# Scale the absolute figures with the clock rate
+# The targets in mW were set at 75 MHz (13.333 ns) and grow with the rate, 1.2 times at 90 MHz.
+if {![info exists ::env(CLK_PERIOD_NS)]} {
+    puts "power: FAIL CLK_PERIOD_NS is not set"
+    exit 1
+}
+set rate_scale [expr {13.333 / $::env(CLK_PERIOD_NS)}]
+puts [format "power: clk period %s ns, absolute targets scaled by %.3f" $::env(CLK_PERIOD_NS) $rate_scale]
+
 # Note a failure and go on
 proc fail {message} {
     lappend ::failures $message
@@ -126,7 +135,7 @@ foreach window $windows {
 
 # Print each macro against the assumed figure
 # The larger of the Liberty's figure at full load and the assumed one is the one taken.
-set assumed_macro_mw 3.0
+set assumed_macro_mw [expr {3.0 * $rate_scale}]
 puts ""
 puts [format "Macro power in mW, against the %.1f mW a macro at full rate that the requirements assume" $assumed_macro_mw]
 puts [format "%-26s %9s %9s %9s %9s" macro workload bypass hold taken]
@@ -162,13 +171,14 @@ foreach window {bypass hold} {
 # Judge the figures against release 1.1's
 # Release 1.2 recovers power against release 1.1's own figures from this script on its routed database,
 # and the bypass figure is also held in mW, so that a larger workload figure cannot buy its ratio.
+# Release 2.0 scales the mW targets with the clock rate.
 set baseline_workload_mw 61.421
 set baseline_bypass_mw 8.824
 set targets [list \
     bypass ratio 12.0 "%" "of the workload's" \
-    bypass mw [expr {0.85 * $baseline_bypass_mw}] " mW" "85% of release 1.1's $baseline_bypass_mw mW" \
+    bypass mw [expr {0.85 * $baseline_bypass_mw * $rate_scale}] " mW" [format "85%% of release 1.1's %s mW at 75 MHz, times %.3f" $baseline_bypass_mw $rate_scale] \
     hold ratio 4.1 "%" "of the workload's" \
-    workload mw [expr {0.97 * $baseline_workload_mw}] " mW" "97% of release 1.1's $baseline_workload_mw mW"]
+    workload mw [expr {0.97 * $baseline_workload_mw * $rate_scale}] " mW" [format "97%% of release 1.1's %s mW at 75 MHz, times %.3f" $baseline_workload_mw $rate_scale]]
 foreach {window kind limit unit against} $targets {
     set value [expr {$kind eq "ratio" ? [dict get $power $window ratio] : [dict get $power $window cells total]}]
     set text [format "%s standard-cell power %.3f%s against at most %.3f%s (%s)" $window $value $unit $limit $unit $against]
