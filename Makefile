@@ -5,6 +5,7 @@ include model/model.mk
 include tests/power/power.mk
 include tests/moire/moire.mk
 include tests/change/change.mk
+include tests/commit/commit.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -227,9 +228,11 @@ check-place: $(BUILD)/spares/spares.odb
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Equivalence of the placed netlist with the RTL
-equiv: $(BUILD)/spares/spares.odb
-	$(EQUIVALENCE) $(BUILD)/spares/spares.v build/equiv $(THREADS)
+# Equivalence of a netlist with the RTL
+# CI proves the placed netlist, and the sign-off target the routed one, each in one proof.
+EQUIV_NETLIST ?= $(BUILD)/spares/spares.v
+equiv: $(EQUIV_NETLIST:.v=.odb)
+	EQUIV_SYNTH=$(BUILD)/synth $(EQUIVALENCE) $(EQUIV_NETLIST) build/equiv $(THREADS)
 
 # Design file of the 90 MHz grade
 # design_90.json is generated from design.json and committed; CI fails where the two part.
@@ -309,6 +312,7 @@ views: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/gds/$(TOP).gds
 SIGNOFF_90_OUT ?= build/signoff/dmr-90
 signoff: gds views check-floorplan check-pins check-scan xcheck
 	$(MAKE) check-spares SPARE_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def SPARE_ROUTED=1
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).v
 	$(MAKE) idle-power
 	signoff run signoff/dmr_90.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_90_OUT)
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT)

@@ -447,7 +447,7 @@ routed netlist and in timing with the extracted layout.
        reset. The bench's new run had found the same fault.
      - Bench runs ``commit_applied`` (``rst_n`` at its minimum length after
        odd and even COMMIT counts) and ``resets``, on the RTL and the ECO
-       netlist in the sign-off run; ``make eco-mutants`` (mutant
+       netlist in the sign-off run; ``make commit-mutants`` (mutant
        ``flag_copy_reset``).
    * - R45
      - The first budget on ``nets_rerouted`` was 54, and the first routed
