@@ -4,6 +4,7 @@ module dmr_regs #(
   parameter int CLS_WINDOW = 8
 ) (
   input  logic              axi_clk,
+  input  logic              clk,
   /* verilator lint_off SYNCASYNCNET */
   // The handshake resets at once, the registers that feed the clk domain on the next edge.
   input  logic              axi_reset_n,
@@ -94,18 +95,61 @@ module dmr_regs #(
   logic              clk_live;
   logic              clk_commit;
   logic              core_open;
+  logic              core_clear_n;
+  logic              phase_toggle;
+  logic              phase_seen;
+  logic              phase_check_idle;
+  logic              first_half;
+
+  // Tell the first clk cycle of each axi_clk cycle from the second
+  // phase_toggle changes on every axi_clk edge and phase_seen follows it on every clk edge, so the two differ
+  // from an axi_clk edge to the clk edge between two axi_clk edges. Only one of them changes on any edge, so
+  // first_half does not glitch.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      phase_toggle <= 1'b0;
+    end else begin
+      phase_toggle <= ~phase_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_seen <= phase_toggle;
+  end
+
+  assign first_half = phase_toggle ^ phase_seen;
+
+  // Check that first_half follows axi_clk once the port is out of reset
+  always @(negedge clk) begin
+    if (axi_reset_n && !phase_check_idle) begin
+      assert (first_half == axi_clk)
+        else $error("first_half does not follow axi_clk");
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      phase_check_idle <= 1'b1;
+    end else begin
+      phase_check_idle <= 1'b0;
+    end
+  end
 
   // Accept nothing while either domain is in reset
   // core_ready is a clk register, which may change on a clk edge between two axi_clk edges, where the port's
-  // budget leaves too little time for the way to the pins. It is taken into this domain on each axi_clk edge,
-  // so that every clocked path to the pins starts at an axi_clk register. The core reset clears the copy at
-  // once, so that the ready outputs are low from the first clk edge of a core reset, as before; its release
-  // comes on a clk edge and is timed against axi_clk as recovery and removal.
-  always_ff @(posedge axi_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  // budget leaves too little time for the way to the pins, so the ready outputs come from core_open, its
+  // copy on axi_clk. A core reset that begins in the first clk cycle of an axi_clk cycle clears the copy at
+  // once, so that the ready outputs are low from the next clk edge, a whole clk period before the handshake
+  // edge. One that begins in the second clk cycle, too close to the handshake edge for a master to see the
+  // change, takes effect on that edge, through the copy's input. The clear's release comes on a clk edge and is
+  // timed against axi_clk as recovery and removal.
+  assign core_clear_n = core_reset_n | ~first_half;
+
+  always_ff @(posedge axi_clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
       core_open <= 1'b0;
     end else begin
-      core_open <= core_ready;
+      core_open <= core_ready & core_reset_n;
     end
   end
 

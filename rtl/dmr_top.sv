@@ -217,6 +217,7 @@ module dmr_top
     .CLS_WINDOW (CLS_WINDOW)
   ) u_regs (
     .axi_clk             (axi_clk),
+    .clk                 (clk),
     .axi_reset_n         (register_reset_n),
     .core_reset_n        (core_reset_n),
     .scan_en             (scan_en),
