@@ -6,6 +6,7 @@ include tests/power/power.mk
 include tests/moire/moire.mk
 include tests/change/change.mk
 include tests/commit/commit.mk
+include tests/axi/axi.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -324,13 +325,14 @@ signoff: gds views check-floorplan check-pins check-scan xcheck
 # OpenROAD times it, as the sign-off does. The layout tool picks other reference registers for the port
 # budgets and misses the sign-off's worst setup slack by 330 ps, which the script's baseline check catches.
 SIGNOFF_OUT ?= build/signoff/dmr
+SRAM_DERATE_SIGNOFF ?= $(SIGNOFF_90_OUT)
 SRAM_DERATE ?= $(BUILD)/sram-derate
 SRAM_DERATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 sram-derate:
 	@mkdir -p $(SRAM_DERATE)
 	@for corner in $(SRAM_DERATE_CORNERS); do \
 	  rm -f $(SRAM_DERATE)/$$corner.txt; \
-	  SRAM_DERATE_CORNER=$$corner SRAM_DERATE_OUT=$(SRAM_DERATE) SIGNOFF_OUT=$(SIGNOFF_OUT) openroad -no_splash -exit flow/sram_derate.tcl > $(SRAM_DERATE)/$$corner.log 2>&1; status=$$?; \
+	  SRAM_DERATE_CORNER=$$corner SRAM_DERATE_OUT=$(SRAM_DERATE) SIGNOFF_OUT=$(SRAM_DERATE_SIGNOFF) openroad -no_splash -exit flow/sram_derate.tcl > $(SRAM_DERATE)/$$corner.log 2>&1; status=$$?; \
 	  grep '^sram_derate:' $(SRAM_DERATE)/$$corner.log; \
 	  test $$status -eq 0 -a -f $(SRAM_DERATE)/$$corner.txt || { tail -5 $(SRAM_DERATE)/$$corner.log; exit 1; }; \
 	done
@@ -424,7 +426,7 @@ handoff-set: views
 
 # Clock insertion delays at each corner, and the pin table
 	@for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
-	  FINAL_STAGE=$(FINAL_STAGE) LATENCY_CORNER=$${corner%%:*} LATENCY_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	  FINAL_STAGE=$(FINAL_STAGE) LATENCY_CORNER=$${corner%%:*} LATENCY_SPEF=$(SIGNOFF_90_OUT)/parasitics/$${corner#*:}.spef \
 	    LATENCY_REPORT=$(HANDOFF)/timing/clock_latency_$${corner%%:*}.csv $(LAYOUT) flow/clock_latency.tcl > $(HANDOFF)/checks/clock_latency_$${corner%%:*}.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/checks/clock_latency_$${corner%%:*}.log; echo "handoff: FAIL clock latency at $${corner%%:*}"; exit 1; }; \
 	done
@@ -449,7 +451,7 @@ handoff-set: views
 	@cp flow/handoff_readme.rst $(HANDOFF)/README.rst
 	@commit=$$(git rev-parse HEAD); tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo modified); \
 	  cd $(HANDOFF) && { \
-	    printf '# commit %s, tree %s, sign-off run %s\n# sha256\tbytes\tfile\n' $$commit $$tree $(abspath $(SIGNOFF_OUT)); \
+	    printf '# commit %s, tree %s, sign-off runs %s\n# sha256\tbytes\tfile\n' $$commit $$tree "$(abspath $(SIGNOFF_90_OUT)) $(abspath $(SIGNOFF_OUT))"; \
 	    find . -type f ! -name manifest.tsv -printf '%P\n' | sort | while read file; do \
 	      printf '%s\t%s\t%s\n' $$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") "$$file"; \
 	    done; \

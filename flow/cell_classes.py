@@ -19,7 +19,7 @@ CLASSES = [
     ("timing repair", lambda name, master: re.match(r"(rebuffer|remap)", name)),
     ("slew, load and wire repair", lambda name, master: re.match(r"(load_slew|max_cap|wire)\d", name)),
     ("antenna diodes and buffers", lambda name, master: re.match(r"(ANTENNA_|antload|antbuf)", name)),
-    ("port buffers", lambda name, master: re.match(r"(input\d|output\d|scan_in_\d|scan_en_port_buffer|"
+    ("port buffers", lambda name, master: re.match(r"(input\d|output\d|port_buffer\d|scan_in_\d|scan_en_port_buffer|"
                                                     r"scan_mode_port_buffer)", name)),
     ("ties", lambda name, master: master.endswith("__conb_1")),
     ("synthesized logic", lambda name, master: re.match(r"(u_|_\d+_)", name)),
