@@ -18,17 +18,37 @@ set block [ord::get_db_block]
 # Build the trees below the trunks
 # The trunk nets are held, so each tree starts at a root gate or a branch buffer. The tool's own options for
 # balancing the gated branches come from a hook where one is named.
+# No tree wire is longer than clock_buffer_distance. Buffers added to a built tree escape its balance and
+# leave late leaves, so long wires get strong drivers below instead.
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
     source $::env(CLOCK_TREE_HOOK)
 } else {
-    clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $tree_buffers
+    clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $tree_buffers \
+        -distance_between_buffers $clock_buffer_distance
 }
 
-# Buffer the long clock wires
-# The tree builder left a 1.3 mm wire between the first two buffers of a gated branch, whose slew at ss missed
-# the sign-off's 0.75 ns limit. No clock wire stays longer than clock_wire_limit.
-repair_clock_nets -max_wire_length $clock_wire_limit
+# Size up the drivers of long clock wires
+# A tree buffer that drives more than strong_clock_wire of wire becomes a clkbuf_16, so that the slew of the
+# long wires from the root gates stays well inside the 0.75 ns limit at ss after routing.
+set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} continue
+    if {[$driver getMaster] eq $strongest} continue
+    set box [$net getTermBBox]
+    set length [expr {double([$box getDX] + [$box getDY]) / [$block getDbUnitsPerMicron]}]
+    if {$length <= $strong_clock_wire} continue
+    $driver swapMaster $strongest
+    incr resized
+}
+puts "cts: $resized clock buffers sized up for long wires"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -57,6 +77,7 @@ proc branch_root {iterm} {
 # Group the clock pins of registers and macros by branch
 # The spare flip-flops' clock pins are tied low and hang on no branch.
 set branch_pins {}
+set register_pins {}
 set tie_nets [spare_tie_nets]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,7 +88,9 @@ foreach inst [$block getInsts] {
         if {!([$master isBlock] && [string match clk* $pin_name]) && !([$master isSequential] && [$iterm isClocked])} continue
         set root [branch_root $iterm]
         if {$root eq "NULL"} { error "cts: no branch above [$inst getName]/$pin_name" }
-        dict lappend branch_pins $root [get_pins [$inst getName]/$pin_name]
+        set pin [get_pins [$inst getName]/$pin_name]
+        dict lappend branch_pins $root $pin
+        if {![$master isBlock]} { dict lappend register_pins $root $pin }
     }
 }
 
@@ -75,12 +98,16 @@ foreach inst [$block getInsts] {
 # The tree builder evens the trees behind the root gates and the branch buffers out only coarsely, and never
 # between clk and axi_clk, whose registers talk to each other. A branch whose mean arrival lies more than
 # balance_tolerance ahead of the latest one, as built, gets a strong buffer at its root, then delay cells ahead
-# of it.
+# of it. A branch whose last register already lies within balance_tolerance of the last register of the tree
+# is left as it is, because a delay there would widen the skew, which runs from the first register to the last.
 # The held root gates are released for each insertion alone; they stay where the floorplan put them.
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
     return [expr {$total / [llength $pins]}]
+}
+proc last_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
 }
 # Each delay cell is picked by its delay at the slow corner, so that it never overshoots by much.
 set delay_cells {
@@ -89,6 +116,7 @@ set delay_cells {
 }
 set added 0
 set latest [tcl::mathfunc::max {*}[lmap pins [dict values $branch_pins] { mean_arrival $pins }]]
+set last_register [tcl::mathfunc::max {*}[lmap pins [dict values $register_pins] { last_arrival $pins }]]
 for {set round 0} {$round < 16} {incr round} {
     set means {}
     dict for {root pins} $branch_pins { dict set means $root [mean_arrival $pins] }
@@ -96,6 +124,7 @@ for {set round 0} {$round < 16} {incr round} {
     dict for {root mean} $means {
         set lag [expr {$latest - $mean}]
         if {$lag <= $balance_tolerance} continue
+        if {[last_arrival [dict get $register_pins $root]] + $balance_tolerance > $last_register} continue
         incr behind
         set net [[$root getFirstOutput] getNet]
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]

@@ -134,12 +134,12 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
 
 # Route the accesses to the SRAM pins on reserved tracks again
 # The router reaches most of these pins with a wire down the reserved track to a via, three or four shapes that
-# count against rule 3's stub figure, where a step sideways off the track at the pin would take one. Each net
-# with more than one stub shape a pin, or any on another pin's track, is routed again in a trial, with the
-# track closed from stub_closures of the macro's edge to the end of the access gap, so that only the step
-# sideways is left. The trial is kept if the net's shapes fall and the router leaves no violation. A closure
-# much nearer the edge breaks the spacing to the pin. The tool's trials come from a hook; without one the
-# accesses stay as routed.
+# count against rule 3's stub figure, where a via at the pin with a short jog into it takes two. Each net with
+# more than one stub shape a pin, or any on another pin's track, is routed again in a trial, with the track
+# closed from stub_closures of the macro's edge to the end of the access gap. The trial is kept if the net's
+# shapes fall and the rule check of the router finds no violation once the closure is gone. A closure much
+# nearer the edge breaks the spacing to the pin. The tool's trials come from a hook; without one the accesses
+# stay as routed.
 set reserved_pins [reserved_macro_pins]
 set macros [lsort -unique [lmap pin $reserved_pins { lindex $pin 0 }]]
 set track_layer [[ord::get_db_tech] findLayer $reserved_layer]
@@ -168,6 +168,65 @@ proc close_pin_tracks {net near} {
     }
     return $closures
 }
+
+# Find the access rows of a net's pins on reserved tracks
+# Each row is a y in DBU at stub_access_inset inside the macro edge of such a pin.
+proc access_rows {net} {
+    global reserved_layer stub_access_inset scale
+    set rows {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set inset [expr {round($stub_access_inset * $scale)}]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer pin
+            if {[$layer getName] ne $reserved_layer || ![on_reserved_track [$pin xMin] [$pin xMax]]} continue
+            if {[$pin yMin] == [$box yMin]} { lappend rows [expr {[$box yMin] + $inset}] }
+            if {[$pin yMax] == [$box yMax]} { lappend rows [expr {[$box yMax] - $inset}] }
+        }
+    }
+    return [lsort -integer -unique $rows]
+}
+
+# Lay the horizontal tracks of the access layer through one row, or back on the kit's pattern
+# The routed design lies off the kit's tracks in part (GRT-9013), and the router then sets vias and jogs at
+# the pins on rows of the line-to-via pitch from the kit's first track. No such row falls within the narrow
+# band inside a macro edge where a via clears both the closure and the macro's own met3 and met4, so each
+# trial lays the rows through that band and the kit's tracks come back before the trial ends. A via 0.16 um
+# inside the edge clears a closure at 0.5 um and the macro's blockage, which starts 0.62 um in, and 0.615 um is
+# met3's line-to-via pitch.
+set stub_access_layer met3
+set stub_access_inset 0.16
+set stub_access_pitch 0.615
+set access_layer [[ord::get_db_tech] findLayer $stub_access_layer]
+set kit_rows_x [[$block findTrackGrid $access_layer] getGridPatternX 0]
+set kit_rows_y [[$block findTrackGrid $access_layer] getGridPatternY 0]
+proc lay_access_rows {pattern_y} {
+    global block access_layer kit_rows_x
+    odb::dbTrackGrid_destroy [$block findTrackGrid $access_layer]
+    set grid [odb::dbTrackGrid_create $block $access_layer]
+    $grid addGridPatternX {*}$kit_rows_x
+    $grid addGridPatternY {*}$pattern_y
+}
+proc access_pattern {row} {
+    global block stub_access_pitch scale
+    set pitch [expr {round($stub_access_pitch * $scale)}]
+    set offset [expr {$row % $pitch}]
+    return [list $offset [expr {([[$block getDieArea] yMax] - $offset) / $pitch + 1}] $pitch]
+}
+
+# Count the router's violations in the design as it stands
+proc router_violations {report} {
+    global bottom top_layer
+    file delete $report
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer -output_drc $report -check_only -verbose 0
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 set candidates {}
 set before 0
 foreach net [$block getNets] {
@@ -183,23 +242,29 @@ if {$metal_only} {
     source $::env(TRIAL_HOOK)
     set saved 0
     set kept 0
+    set tries 0
     foreach candidate [lsort -index 1 -integer -decreasing $candidates] {
         lassign $candidate net stubs
-        foreach near $stub_closures {
+        set layouts {}
+        foreach row [access_rows $net] {
+            foreach near $stub_closures { lappend layouts [list [access_pattern $row] $near] }
+        }
+        foreach near $stub_closures { lappend layouts [list $kit_rows_y $near] }
+        foreach layout $layouts {
+            lassign $layout pattern near
+            incr tries
             trial_begin
+            lay_access_rows $pattern
             set closures [close_pin_tracks $net $near]
-            file delete $build/eco/drc_trial.rpt
             global_route -start_incremental
             odb::dbWire_destroy [$net getWire]
             global_route -end_incremental
             detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer \
                 -output_drc $build/eco/drc_trial.rpt -droute_end_iter 64 -verbose 0
-            set after [lindex [net_reserved_stubs $net $reserved_pins $macros] 0]
-            set channel [open $build/eco/drc_trial.rpt]
-            set violations [regexp -all {violation type} [read $channel]]
-            close $channel
             foreach closure $closures { odb::dbObstruction_destroy $closure }
-            if {$after < $stubs && $violations == 0} {
+            lay_access_rows $kit_rows_y
+            set after [lindex [net_reserved_stubs $net $reserved_pins $macros] 0]
+            if {$after < $stubs && [router_violations $build/eco/drc_check.rpt] == 0} {
                 trial_end 1
                 incr saved [expr {$stubs - $after}]
                 incr kept
@@ -208,7 +273,17 @@ if {$metal_only} {
             trial_end 0
         }
     }
-    puts "eco: $kept of [llength $candidates] nets routed again with the track closed, [expr {$before - $saved}] stub shapes left"
+    puts "eco: $kept of [llength $candidates] nets routed again with the track closed in $tries trials, [expr {$before - $saved}] stub shapes left"
+    if {[[$block findTrackGrid $access_layer] getGridPatternY 0] ne $kit_rows_y} {
+        puts "eco: FAIL the $stub_access_layer tracks did not return to the kit's tracks"
+        exit 1
+    }
+    set left [router_violations $build/eco/drc_trials.rpt]
+    puts "eco: $left router violations after the trials"
+    if {$left} {
+        puts "eco: FAIL the trials left router violations ($build/eco/drc_trials.rpt)"
+        exit 1
+    }
 } else {
     puts "eco: no trial hook, so the accesses stay as routed"
 }

@@ -108,8 +108,11 @@ set spare_tie_layers met1-met2
 set stub_closures {0.5 0.6}
 
 # Clock tree
+# A buffer distance below the longest wire of the built tree (1.24 mm from a root gate) adds a stage to the
+# first wire of every gated branch and about 0.12 ns to the mean arrival, so the limit stays above it.
 set balance_tolerance 0.10
-set clock_wire_limit 600.0
+set clock_buffer_distance 1400.0
+set strong_clock_wire 800.0
 
 # Power grid
 set strap_width 1.6
