@@ -315,6 +315,7 @@ signoff: gds views check-floorplan check-pins check-scan xcheck
 	$(MAKE) check-spares SPARE_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def SPARE_ROUTED=1
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).v
 	$(MAKE) idle-power
+	$(MAKE) idle-power CLK_PERIOD_NS=13.333
 	signoff run signoff/dmr_90.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_90_OUT)
 	signoff run signoff/dmr.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT)
 .PHONY: signoff

@@ -24,9 +24,7 @@ if {[info exists ::env(ECO_SPEF_FOLDER)]} {
         read_spef -corner $corner $::env(ECO_SPEF_FOLDER)/$corner.spef
     }
 } else {
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build/eco/extracted.spef
-    read_spef $build/eco/extracted.spef
+    extract_corners $build/eco/extracted
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -70,6 +68,17 @@ if {$metal_only} {
     if {$electrical} { repair_design }
     if {[worst_slack -max] < 0} { repair_timing -setup }
     if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0.05 }
+
+    # Repair removal in the scan shift
+    # The flow times the functional mode, where scan_mode keeps the reset pins off the clear pins. In the shift
+    # they reach every clear pin against the tester's clock, and a register whose clock comes late missed
+    # removal there by 0.33 ns at ss, so that mode's hold and removal are repaired as well.
+    read_sdc constraints/scan.sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: scan shift, hold [worst_slack -min] ns"
+    if {[worst_slack -min] < 0.05} { repair_timing -hold -hold_margin 0.05 }
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
     buffer_bare_ports
     set locked {}
     foreach name $unchanged {
@@ -296,9 +305,7 @@ write_checkpoint_files eco
 
 # Report
 # The timer sees no wires from an extraction until its parasitics are written and read back.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/eco/eco.spef
-read_spef $build/eco/eco.spef
+extract_corners $build/eco/eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns

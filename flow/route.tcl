@@ -18,6 +18,9 @@ hold_spares
 # Route globally and repair
 global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
+# Mend slew and load with a margin, because the sign-off's extraction of the routed wires reads higher than
+# the global routes' estimate: two pins passed here at 0.75 ns and read 0.91 and 0.93 ns at sign-off.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 buffer_bare_ports
@@ -49,7 +52,7 @@ check_placement -verbose
 write_checkpoint_files route
 
 # Report
-extract_parasitics -ext_model_file $rc_rules
+extract_corners $build/route/route
 report_worst_slack -max
 report_worst_slack -min
 report_tns

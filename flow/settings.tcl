@@ -9,6 +9,9 @@ set slow_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 set fast_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_liberty $pdk_root/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules $platform/rcx_patterns.rules
+# The sign-off extracts the slow corner with the kit's max rules and the fast one with its min rules.
+set rc_rules_corners [dict create slow $pdk_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $pdk_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 set track_file $pdk_root/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -177,6 +180,19 @@ proc buffer_bare_ports {} {
         incr mended
     }
     puts "ports: $mended bare ports buffered again"
+}
+
+# Extract the routed design at the slow and the fast corner as the sign-off does
+# Each corner's parasitics are written to PREFIX_CORNER.spef and read back for that corner.
+proc extract_corners {prefix} {
+    global rc_rules_corners
+    dict for {corner rules} $rc_rules_corners {
+        extract_parasitics -ext_model_file $rules
+        write_spef ${prefix}_$corner.spef
+    }
+    dict for {corner rules} $rc_rules_corners {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
 }
 
 # Write a checkpoint for the next stage and a DEF for other tools
