@@ -20,10 +20,16 @@ floorplan notes, the integration notes and the rule script, and worked its
 cases on the placed and routed design with the spares, with trial hook-ups
 timed in the layout tool and the scan and four-state checks run on the
 routed netlist. Rows R44 to R46 come from the review of the release 1.4 ECO
-plan (eco/README.rst), which was given the requirements, the interface, the
+plan (the ECO plan of commit 9cd30f8), which was given the requirements, the interface, the
 specification and the integration notes with the change's patch, edit script
 and routed result, and worked its cases in simulation of the RTL and of the
-routed netlist and in timing with the extracted layout.
+routed netlist and in timing with the extracted layout. Rows R47 to R58 come
+from the review of the release 2.0 plan of the 90 MHz grade (runs/speed-90.rst,
+Plan), which was given the requirements, the interface, the specification,
+the integration and floorplan notes, the constraints, the sign-off
+configurations and the register port's RTL, and worked its cases by
+arithmetic on the budgets and, for R47, in simulation of the register port
+with the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +463,7 @@ routed netlist and in timing with the extracted layout.
      - The budget is the ECO stage's own count of created and rewired nets
        (56 for the final edit script, each part counted in the comment)
        and a quarter more for neighbours, 70. The final run rerouted 64.
-     - The ``[frozen]`` check of signoff/dmr_eco.toml (goal
+     - The ``[frozen]`` check of release 1.4's ECO configuration (goal
        ``nets_rerouted``), runs/eco-commit-applied.rst.
    * - R46
      - With a commit pending and ``axi_rst_n`` falling 2 ns before the edge
@@ -471,3 +477,127 @@ routed netlist and in timing with the extracted layout.
        port's first edge in reset still loads the committed bank.
      - Bench run ``commit_applied`` (``axi_rst_n`` 3 to 1 ``clk`` edges
        before a sof, on and between ``axi_clk`` edges).
+   * - R47
+     - At 90 MHz a write has ``awvalid`` and ``wvalid`` high from just after
+       an ``axi_clk`` rise, and ``rst_n`` falls 3.3 ns before the next rise.
+       The first plan cleared ``u_regs.core_open`` with the core reset at
+       once, so ``awready`` and ``wready`` fell before that rise. A master
+       that had already taken them as high (the bench samples half a
+       ``clk`` period before the edge, and a master held to the 10.7 ns
+       budget about 0.4 ns after the mid edge) counted both handshakes, the
+       port took neither, and no write response ever came. Simulated at 7.8
+       and 11.0 ns after the mid edge. A change near the edge could also
+       write part of a threshold.
+     - major
+     - The clear acts at once only in the first ``clk`` cycle of an
+       ``axi_clk`` cycle (``first_half``, from an ``axi_clk`` toggle and its
+       ``clk`` copy, held to ``axi_clk`` by an assertion); a reset that
+       begins in the second cycle closes the port on the handshake edge
+       through ``core_open``'s input. A core reset within about 1 ns before
+       the mid edge still reaches the pins after the point that a master
+       held to the full budget needs, which the README lists as a weakness.
+     - ``make axi-reset-check`` (72 cases, ``rst_n`` at 0.1 to 0.9 of a
+       ``clk`` period after either edge, writes, lone halves and reads) and
+       ``make axi-reset-check-plant`` (the first plan's clear fails 36
+       cases); the bench's ``resets`` and ``commit_applied`` runs.
+   * - R48
+     - The plan gave release 1.4's ready paths 2.63 and 0.41 ns, without the
+       0.4 ns setup uncertainty (2.233 and 0.011 ns), and the recovery of
+       the clear's release 11.111 ns where it is 10.711 ns.
+     - minor
+     - Figures corrected in the plan.
+     - Review of the plan; sign-off ``slack`` (recovery items).
+   * - R49
+     - The plan took the SRAM reads from 2.74 to about 0.5 ns of slack at
+       90 MHz. The view launches read data on the falling edge, so a read
+       loses half of the 2.222 ns change of period: about 1.63 ns remain,
+       from release 1.0's derate run. A half-period path also loses any
+       duty-cycle error of ``clk``, which nothing limited.
+     - minor
+     - Figure and source corrected; the integration notes require a 50%
+       duty cycle on ``clk`` and say why.
+     - ``make sram-derate`` on the 90 MHz sign-off run (estimates, on the
+       typical-only view).
+   * - R50
+     - The video budgets counted a clock to Q at the inputs and left out
+       the port registers' offset from the mean arrival, which the sign-off
+       allows up to 0.5 ns: the worst input has 4.211 ns and the worst
+       output 3.511 ns. ``vin_valid`` also enables a clock gate, whose check
+       comes earlier than the registers' mean.
+     - minor
+     - The plan budgets the ports with those terms.
+     - Sign-off ``slack`` and ``port_skew`` items of signoff/dmr_90.toml.
+   * - R51
+     - The plan left out two path classes: the root gate enables, launched
+       at the leaves and captured beside the clock pins, which lose the whole
+       insertion delay, and the scan ports in the functional mode, which
+       keep the video budgets while the chains end anywhere in the block.
+     - minor
+     - Both classes added to the plan's table.
+     - Sign-off setup in the functional mode at ss.
+   * - R52
+     - The clock tree section aimed at release 1.2's ``clk`` figures only,
+       with no target for ``axi_clk`` or for the gap between the two trees'
+       means, named no tree-build setting, and did not say that a chip
+       balanced to release 1.4's insertion must be balanced again.
+     - minor
+     - The plan holds the two means within 0.1 ns at every corner; the tree
+       builder's distance between buffers is the setting; the integration
+       notes give both trees' insertion delays of release 2.0.
+     - Sign-off ``clocks`` and hold at ff; ``timing/clock_latency.csv`` of
+       the hand-off set.
+   * - R53
+     - Adding pipeline stages would change the 22 clocks of latency that
+       the specification states and that release 1.4's function includes,
+       at both grades, and the line buffer paths cannot take one.
+     - minor
+     - Latency stays 22 clocks. A trial that added three stages in the
+       classifier and shrink units (placed worst slack -0.081 ns against
+       -0.956 ns) was not taken: it cost 3 clocks of latency, 1,564
+       registers and eight times the bench's run time, and the grade closes
+       without it (runs/speed-90.rst).
+     - Bench ``bench_latency_clocks`` at both grades.
+   * - R54
+     - The plan held the drop to the whole 3%, which the requirements share
+       between the levels, and the 3.6 mW floor for an SRAM was applied in
+       the idle-power table only.
+     - minor
+     - The integration notes restate the block's own drop at 90 MHz and
+       the rest of the 3% left to the chip; the record compares each
+       SRAM's power in the sign-off run with 3.6 mW.
+     - Sign-off ``ir`` and ``power`` of signoff/dmr_90.toml,
+       runs/release-2.0.rst.
+   * - R55
+     - Port behaviour that moves was not stated: after a core reset's
+       release the ready outputs rise one ``axi_clk`` edge later than in
+       release 1.4, the port tables still gave 75 MHz, and the reset bound
+       is now a third of either period. The ID stays 0x444D5203.
+     - minor
+     - The interface and the specification's reset table give the ready
+       edges and both grades' clocks; the ID stays, because the register
+       map and function are release 1.4's.
+     - ``make axi-reset-check``; the bench's ``resets`` run.
+   * - R56
+     - ``axi_rst_n`` alone drops the ready and valid outputs at once, so a
+       master that is not reset with the port can lose a handshake in
+       flight, as in R47. This is release 1.4's behaviour.
+     - minor
+     - The integration notes require the AXI4-Lite master to be reset with
+       ``axi_rst_n``.
+     - Review of the integration notes.
+   * - R57
+     - The idle-power check ran at 11.111 ns only, so the 75 MHz grade that
+       the same layout is sold as was not measured.
+     - note
+     - ``make signoff`` runs ``make idle-power`` at both periods.
+     - ``make idle-power`` with ``CLK_PERIOD_NS`` at 13.333.
+   * - R58
+     - A new placement cannot keep release 1.3's spare islands as placed,
+       the plan named no check of a metal-only change at 90 MHz, and the
+       integration notes still cited release 1.4's ECO targets and folders.
+     - note
+     - The spare stage places the islands again by the same rules, with
+       their check and planted failures; ``make check-metal-only`` runs on
+       the 90 MHz build; the integration notes no longer cite the ECO build.
+     - ``make check-spares``, ``check-spares-planted`` and
+       ``check-metal-only`` on the release build.

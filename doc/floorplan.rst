@@ -231,9 +231,13 @@ Clock tree
 
 The branches below the root gates are built without useful skew and then
 balanced by buffers and delay cells at the roots of the early branches
-(runs/clock-tree-balance.rst). From release 1.3 the tree stage first buffers
-every clock wire longer than 600 um, since one 1.3 mm wire between the first
-two buffers of a gated branch broke the slew limit (runs/spare-cells.rst).
+(runs/clock-tree-balance.rst). Releases 1.3 and 1.4 buffered every clock
+wire longer than 600 um after the tree was built, since one 1.3 mm wire
+between the first two buffers of a gated branch broke the slew limit
+(runs/spare-cells.rst). Release 2.0 builds the tree with a distance of
+1,400 um between buffers and no buffering after it, sizes up a tree buffer
+that drives over 800 um of wire, and leaves alone a branch whose last
+register is already within 0.1 ns of the latest (runs/speed-90.rst).
 In release 1.3 the mean arrivals of the nine branches lie between 4.201 ns
 (``u_gate_rec``, 2,087 clock pins) and 4.342 ns (``u_gate_llb``, 321 pins)
 at the slow corner with placement parasitics; 18 cells were added to

@@ -5,102 +5,83 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 2258.14 x 1512.32 um on sky130hd, routed on met1 to met4 with power straps on
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
-block needs from the chip, for release 1.4. Every figure names the run that
-made it. Figures from the release runs are marked (release-1.4) or
-(release-1.3); their records are runs/release-1.4.rst and
-runs/release-1.3.rst.
+block needs from the chip, for release 2.0. Every figure names the run that
+made it. Figures from release 2.0's release run are marked (release-2.0),
+and figures of earlier releases name their release.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 adds STATUS bit 7, COMMIT_APPLIED, and changes the ID to
-0x444D5203 (doc/interface.rst). Everything else is release 1.3's: the other
-registers, the video behaviour and latency, the outline, the macros and
-every pin with its layer, shape and position (``make check-pins``). The
-change was made in metal alone on release 1.3's routed database, with 24 of
-its spare cells (eco/README.rst, runs/eco-commit-applied.rst). Every cell,
-its place, the fill and the layers up to li1 are release 1.3's, and so are
-via4 and met5.
+Release 2.0 is release 1.4's function closed at 90 MHz as well as at
+75 MHz, from one routed database. Both grades are the same layout, the same
+views and the same block, and differ only in the clocks that you give it:
 
-Comparing the two GDS files layer by layer (``make eco-masks``, which
-writes ``checks/masks.txt`` into release 1.4's set) gives these layers that
-differ, so these are the masks to make again:
+=========  ===============  ===================  ==================================
+grade      ``clk``          ``axi_clk``          constraints in the hand-off set
+=========  ===============  ===================  ==================================
+90 MHz     11.111 ns        22.222 ns            ``constraints/func_90mhz.sdc``
+75 MHz     13.333 ns        26.666 ns            ``constraints/func_75mhz.sdc``
+=========  ===============  ===================  ==================================
 
-=====  =========  ==========================================================
-GDS    layer      change
-=====  =========  ==========================================================
-67/44  mcon       contacts to the pins of the spares that the change took
-                  and of the pins whose nets it moved
-68/20  met1       wires of the new and rewired nets
-68/44  via        vias of those wires
-69/20  met2       wires
-69/44  via2       vias
-70/20  met3       wires
-70/44  via3       vias
-71/20  met4       wires, off the reserved tracks
-=====  =========  ==========================================================
+Release 2.0 keeps release 1.4's function: COMMIT_APPLIED, the ID
+0x444D5203, the register map, the latency in clocks (22) and the video
+behaviour. It also keeps the outline, the macros and every pin with its
+layer, shape and position (``make check-pins``), so it replaces release 1.4
+in place at either speed. Firmware needs no change, and cannot tell the two
+releases apart. At the ports only the AXI4-Lite ready outputs around a core
+reset behave differently (interface specification, AXI4-Lite behaviour):
+where ``rst_n`` is asserted in the second ``clk`` cycle of an ``axi_clk``
+cycle, the handshake on the next ``axi_clk`` edge is still accepted and
+answered, and after ``rst_n`` is released the ready outputs rise one
+``axi_clk`` edge later than in release 1.4.
 
-Every other layer of the GDS (li1, licon, poly, diffusion, implants, wells,
-via4, met5 and the SRAMs' own layers) is unchanged (release-1.4).
+Release 2.0 is a new implementation of the RTL in which release 1.4's change
+now stands, so every layer of the GDS changes, and with it the netlist, the
+parasitics, the timing views, the clock insertion delays and the spare
+islands, and the abstract's obstructions of the signal layers may move. A
+chip that is already taped out with release 1.4 therefore needs a whole
+mask set to take release 2.0.
+The pins, the outline, the reserved met4 tracks and the met5 straps stay, so
+your placement and your routing over the block stay.
 
-To take release 1.4 in place of release 1.3, replace the layout (GDS, DEF),
-the netlist, the parasitics and the timing views with those of release 1.4's
-hand-off set, which ``make handoff`` builds under
-``build/eco/handoff-set``. The abstract (LEF) keeps its pins and its met3,
-met4 and met5 obstructions, so the chip's placement and its routing over the
-block stay. Twenty-two of its met1 and met2 obstruction rectangles moved with
-the new wires, on layers that the abstract obstructs over nearly the whole
-block (release-1.4). Time the chip again
-with the new views: the new paths are inside the block, and the figures
-below hardly move. Firmware that reads the ID must accept 0x444D5203, and
-firmware that reads STATUS must not take bit 7 for an error bit. A chip
-that is already taped out with release 1.3 can take release 1.4 by making
-the eight metal masks above again.
+To take release 2.0 in place of release 1.4, replace the layout (GDS, DEF),
+the abstract, the netlist, the parasitics and the timing views with those of
+release 2.0's hand-off set, which ``make handoff`` builds. Time the chip
+with the functional constraints of the grade that you build and with
+``constraints/scan.sdc``. The block's own timing reports of each grade are
+under ``timing/90mhz`` and ``timing/75mhz``. The views are one set for both
+grades.
 
-=================================  ================  ================
-figure                             release 1.4       release 1.3
-=================================  ================  ================
-setup slack, func, ss              +0.654 ns         +0.660 ns
-hold slack, ff                     +0.083 ns         +0.081 ns
-standard-cell power, workload      48.569 mW         48.531 mW
-bypass frames                      5.145 mW, 10.6%   5.110 mW, 10.5%
-hold frames                        1.255 mW, 2.6%    1.222 mW, 2.5%
-power with the SRAMs (estimate)    79.76 mW          79.73 mW
-scan registers, longest chain      7,788, 332        7,783, 330
-=================================  ================  ================
+=================================  =================  =================  ================
+figure                             2.0 at 90 MHz      2.0 at 75 MHz      release 1.4
+=================================  =================  =================  ================
+setup slack, func, ss              [2.0 FIGURE]       [2.0 FIGURE]       +0.654 ns
+hold slack, ff                     [2.0 FIGURE]       [2.0 FIGURE]       +0.083 ns
+standard-cell power, workload      [2.0 FIGURE]       [2.0 FIGURE]       48.569 mW
+bypass frames                      [2.0 FIGURE]       [2.0 FIGURE]       5.145 mW, 10.6%
+hold frames                        [2.0 FIGURE]       [2.0 FIGURE]       1.255 mW, 2.6%
+power with the SRAMs (estimate)    [2.0 FIGURE]       [2.0 FIGURE]       79.76 mW
+scan registers, longest chain      [2.0 FIGURE]       as at 90 MHz       7,788, 332
+=================================  =================  =================  ================
 
-Release 1.3
------------
+The power figures come from ``make idle-power`` at the typical corner, run
+at each grade's ``clk`` period on the same layout. Figures with the SRAMs
+are estimates, because the macro has a typical view only.
 
-Release 1.3 replaces release 1.2 without a change to the function, the
-register map, the ID (0x444D5202), the outline, the macros or any pin with
-its layer, shape and position (doc/pins.csv, held by ``make check-pins``).
-Release 1.2's RTL was implemented anew with 43 islands of spare cells for
-metal-only changes (Metal-only changes below), so the layout, the netlist,
-the timing views and the clock insertion delays are new. The clock trees
-now buffer every wire over 600 um, which made the mean ``clk`` insertion
-delay at ss 0.64 ns longer than release 1.2's (Clocks). The power grid, its
-feed points, the constraints and the reserved tracks are as before.
+Earlier releases
+----------------
 
-============================  ==============  ==============
-standard-cell power (mW)      release 1.3     release 1.2
-============================  ==============  ==============
-workload                      48.531          49.285
-bypass frames                 5.110 (10.5%)   5.201 (10.6%)
-hold frames                   1.222 (2.5%)    1.201 (2.4%)
-============================  ==============  ==============
-
-These figures come from ``make idle-power`` at the typical corner
-(release-1.3 and release-1.2). With the SRAMs, the sign-off's power figure of
-the workload is 79.73 mW against 80.44 mW; figures with the SRAMs are
-estimates, because the macro has a typical view only.
+Release 1.4 added COMMIT_APPLIED and the ID 0x444D5203 by a metal-only
+change on release 1.3's routed database, and release 1.3 added the spare
+cells to release 1.2's RTL. Both were closed at 75 MHz only. Each rebuilds,
+with its hand-off set, from its own commit (release 1.4 from 9cd30f8).
 
 Views
 -----
 
-``make handoff`` builds release 1.4's whole set under ``build/eco/handoff-set``
-(``make handoff-set`` release 1.3's under ``build/flow/handoff-set``) from a
-build that ``make signoff`` has judged, reads every view back, and writes
+``make handoff`` builds release 2.0's whole set under
+``build/flow/handoff-set`` from a build that ``make signoff`` has judged at
+both grades, reads every view back, times it at both grades, and writes
 ``manifest.tsv`` with the commit and the SHA-256 of each file. The set's own
 README.rst repeats this table.
 
@@ -132,23 +113,31 @@ README.rst repeats this table.
        same table)
    * - ``parasitics/dmr_top_<corner>.spef``
      - ss, tt, ff
-     - parasitics of the routed netlist, extracted by the sign-off run
-   * - ``constraints/func.sdc``, ``scan.sdc``
-     - func, scan
-     - the block's constraints. The port budgets use the sign-off command's
-       SDC helper; ``timing/<mode>/<corner>/effective.sdc`` has them resolved
-       to a pin of this netlist.
-   * - ``timing/<mode>/<corner>/``
-     - func and scan at ss and ff
-     - the sign-off run's setup, hold, slew, capacitance and fanout reports,
-       and the flow timer's worst paths and clock skew at all three corners
+     - parasitics of the routed netlist, extracted by the 90 MHz sign-off
+       run (the extraction does not depend on the grade)
+   * - ``constraints/func_90mhz.sdc``, ``func_75mhz.sdc``, ``scan.sdc``
+     - func at each grade, scan
+     - the block's constraints, with the ``clk`` period of each grade
+       written in. The port budgets use the sign-off command's SDC helper;
+       ``timing/<grade>/<mode>/<corner>/effective.sdc`` has them resolved to a
+       pin of this netlist.
+   * - ``timing/90mhz/<mode>/<corner>/``, ``timing/75mhz/<mode>/<corner>/``
+     - func and scan at ss and ff, each grade
+     - each grade's sign-off setup, hold, slew, capacitance and fanout
+       reports, and the flow timer's worst paths and clock skew at all three
+       corners
+   * - ``signoff_report_90mhz.json``, ``signoff_report_75mhz.json``
+     - each grade
+     - the sign-off command's report of each grade
    * - ``timing/clock_latency.csv``, ``timing/slack_summary.tsv``
      - each corner
-     - clock insertion delays, and the worst slacks of each mode and corner
+     - clock insertion delays, and the worst slacks of each grade, mode and
+       corner
    * - ``ir/VPWR.*``, ``ir/VGND.*``
      - tt
-     - the sign-off run's static drop of each rail, with the voltage and
-       current of every instance
+     - the 90 MHz sign-off run's static drop of each rail, with the voltage
+       and current of every instance. The 90 MHz grade draws the most
+       current, so its drop also bounds the 75 MHz grade's.
    * - ``rules/``
      - none
      - the rule script's lists for this kit (pin-dense masters, reserved
@@ -166,25 +155,33 @@ Use the Liberty views for timing at the chip, and the sign-off reports for
 the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
 files, can read port slacks differently from the sign-off run, because its
 port budgets may take another reference register of the clock tree. In the
-release 1.3 build it matched the sign-off's worst hold slack within 1 ps and
-read up to 0.44 ns less functional setup slack than the sign-off run
-(``timing/slack_summary.tsv``, release-1.3).
+release 2.0 build it matched the sign-off's worst hold slack within
+[2.0 FIGURE] and read up to [2.0 FIGURE] less functional setup slack than
+the sign-off run (``timing/slack_summary.tsv``, release-2.0).
 
 Clocks
 ------
 
-``clk`` (75 MHz) and ``axi_clk`` (37.5 MHz) must come from one source, with
-``axi_clk`` rising on every second rising edge of ``clk``. The block times
-every crossing between them as a synchronous path of one ``clk`` period, so
-do not declare them asynchronous or put them in separate clock groups. Both
-pins are on met4 on the south edge (``clk`` at x = 738.30 um, ``axi_clk`` at
-1515.70 um). Each drives a port buffer beside it and a trunk on met3 and met4
-to the root clock gates.
+``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` at half
+the rate of ``clk`` and rising on every second rising edge of ``clk``:
+11.111 and 22.222 ns for the 90 MHz grade, 13.333 and 26.666 ns for the
+75 MHz grade. The block times every crossing between them as a synchronous
+path of one ``clk`` period, so do not declare them asynchronous or put them
+in separate clock groups. Both pins are on met4 on the south edge (``clk``
+at x = 738.30 um, ``axi_clk`` at 1515.70 um). Each drives a port buffer
+beside it and a trunk on met3 and met4 to the root clock gates.
+
+The block assumes a 50% duty cycle on ``clk``, and your clock must deliver
+it at the pin. An SRAM read is launched on the falling edge of ``clk`` and
+captured on the next rising edge, so it has the low half of the period, and
+a high phase longer than half the period is taken straight from its setup
+slack. At 90 MHz that slack is [2.0 FIGURE] at ss (an estimate, on the
+SRAM's typical-only view), and the duty-cycle error at the pin, counted in
+time, must stay below it.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (release-1.3, ``timing/clock_latency.csv``). Release
-1.4's differ from these by at most 1 ps, and its trees have four more
-``clk`` sinks and one more ``axi_clk`` sink (runs/release-1.4.rst):
+without OCV derates (release-2.0, ``timing/clock_latency.csv``). The delays
+do not depend on the grade:
 
 .. list-table::
    :header-rows: 1
@@ -194,29 +191,29 @@ without OCV derates (release-1.3, ``timing/clock_latency.csv``). Release
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - 3.870, 4.267, 4.734
-     - 3.886, 4.237, 4.393
-     - -0.030
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
    * - tt 1.80 V 25 C
-     - 2.107, 2.343, 2.579
-     - 2.189, 2.384, 2.462
-     - +0.041
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
    * - ff 1.95 V -40 C
-     - 1.391, 1.548, 1.695
-     - 1.455, 1.582, 1.631
-     - +0.034
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
+     - [2.0 FIGURE]
 
-The mean arrivals of the two trees inside the block lie within 41 ps of each
-other at every corner. The mean ``clk`` insertion delay at ss is 0.64 ns
-longer than release 1.2's 3.631 ns (run release-1.2), because the trees now
-buffer their long wires, so a chip tree balanced to an earlier release must
-take the new figures. Your tree
-must therefore deliver both clocks to the block's pins with the same
-insertion delay, within the 0.4 ns setup and 50 ps hold uncertainty that the
-block's constraints assume for skew and jitter together, and with
-``axi_clk`` derived so that its rising edge coincides with a ``clk`` rising
-edge. A skew between the pins adds directly to every ``clk``-to-``axi_clk``
-path in both directions.
+The mean arrivals of the two trees inside the block lie within
+[2.0 FIGURE] of each other at every corner. Release 2.0's trees are new, so
+their insertion delays differ from release 1.4's (a mean ``clk`` insertion
+of 4.267 ns at ss). A
+chip tree balanced to release 1.4 must take the new figures. Your tree
+must deliver both clocks to the block's pins with the same insertion delay,
+within the 0.4 ns setup and 50 ps hold uncertainty that the block's
+constraints assume for skew and jitter together, and with ``axi_clk``
+derived so that its rising edge coincides with a ``clk`` rising edge. A
+skew between the pins adds directly to every ``clk``-to-``axi_clk`` path in
+both directions.
 
 Ports
 -----
@@ -236,7 +233,8 @@ counted from the mean clock arrival at its registers.
      - ``vin_*``
      - west, met3
      - 6.0 ns input delay (the denoise stage abuts)
-     - the rest of the 13.333 ns period less 0.4 ns uncertainty
+     - the rest of the ``clk`` period (11.111 or 13.333 ns) less 0.4 ns
+       uncertainty
    * - video output
      - ``vout_*``
      - east, met3
@@ -245,13 +243,15 @@ counted from the mean clock arrival at its registers.
    * - AXI4-Lite
      - ``s_axi_*``
      - south, met2
-     - 10.7 ns input and output delay of the 26.666 ns period
+     - 10.7 ns input and output delay of the ``axi_clk`` period (22.222 or
+       26.666 ns)
      - the rest of the period less 0.4 ns
    * - resets
      - ``rst_n``, ``axi_rst_n``
      - south, met2
      - asynchronous assertion
-     - 4.4 ns from the pin to the synchronizers' clear pins
+     - a third of the ``clk`` period from the pin to the synchronizers'
+       clear pins: 3.7 ns at 90 MHz, 4.4 ns at 75 MHz
    * - scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - south, met2
@@ -265,7 +265,7 @@ counted from the mean clock arrival at its registers.
 
 Every port has a hold budget of 0 ns outside the block. doc/pins.csv
 (generated by flow/pin_table.tcl from the routed DEF of release 1.0, which
-releases 1.1, 1.2 and 1.3 keep) lists each of the 200 signal pins with its edge, layer and position.
+every later release keeps, release 2.0 included) lists each of the 200 signal pins with its edge, layer and position.
 
 Routing over the block
 ----------------------
@@ -312,22 +312,22 @@ The block's met5 straps run east to west across the whole block, 1.6 um wide
 every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
-static drop inside the block is 0.19% on VPWR and 0.30% on VGND
-(release-1.3), so of the 3% limit a rail at least 2.70% remains for your grid
-up to the feed points. The analysis takes each SRAM at the power of its Liberty
-view, about 4.1 mW at 75 MHz, which is more than the 3 mW a macro that the
+static drop inside the block at 90 MHz is [2.0 FIGURE] on VPWR and
+[2.0 FIGURE] on VGND (release-2.0), so of the 3% limit a rail at least
+[2.0 FIGURE] remains for your grid up to the feed points, at either grade.
+The analysis takes each SRAM at the power of its Liberty view, about 4.9 mW
+at 90 MHz (4.1 mW at 75 MHz), which is more than the 3 mW a macro that the
 requirements assume. The view is typical only, so these figures are
 estimates.
 
 Test
 ----
 
-The 24 scan chains each stay in one clock domain and hold at most 332
-flops (release-1.4, which links its five new registers into three chains;
-the limit is 500). ``scan/chains.tsv`` lists each chain's
-``scan_in`` and ``scan_out`` bit, length and clock. Shift both clocks at
-25 MHz, with ``axi_clk`` rising with every second ``clk`` edge as in
-function. Hold ``scan_mode`` high through load, capture and unload: it makes
+The 24 scan chains each stay in one clock domain and hold at most
+[2.0 FIGURE] flops (release-2.0; the limit is 500). ``scan/chains.tsv``
+lists each chain's ``scan_in`` and ``scan_out`` bit, length and clock.
+Shift both clocks at 25 MHz at either grade, with ``axi_clk`` rising with
+every second ``clk`` edge as in function. Hold ``scan_mode`` high through load, capture and unload: it makes
 the internal resets follow the ``rst_n`` and ``axi_rst_n`` pins, so keep both
 pins high unless the pattern tests a reset. ``scan_en`` high selects the
 shift path and opens every clock gate, and low captures. In functional use
@@ -359,11 +359,11 @@ the routed values (runs/eco-commit-applied.rst). Mend a timing miss in the
 edit script itself, with spare buffers and inverters. ``make
 check-metal-only`` shows both outcomes on copies of the final database: a
 spare buffer's input moved onto a design net passes, and an added buffer is
-refused. Release 1.4 is such a change (eco/commit_applied.tcl, run by
-``make eco-layout``), signed off with its own configuration,
-signoff/dmr_eco.toml, whose ``[frozen]`` table holds the base layers, via4,
-met5, the pins and the outline, and whose goals allow no added, removed,
-resized or moved cell.
+refused. The stage times the change at the flow's ``clk`` period, 11.111
+ns, which also covers the 75 MHz grade, since the port budgets outside the
+block are fixed in nanoseconds and hold does not depend on the period. A
+change to release 2.0 has less slack to spend than release 1.4's had at
+75 MHz (setup slack [2.0 FIGURE] at 90 MHz).
 
 A change may alter the metal and via layers from ``mcon`` to met4: mcon,
 met1, via, met2, via2, met3, via3 and met4. Everything below (the cells and
@@ -401,7 +401,20 @@ required between them. A reset of ``clk`` alone stops the video at once and
 keeps the registers, and the next frame after release runs with the
 committed registers. A reset of ``axi_clk`` alone returns the registers to
 their defaults, which the video takes at its next frame start, and the video
-continues. While a domain is in reset its ports accept no transfer.
+continues.
+
+While a domain is in reset its ports accept no transfer, with one exception.
+Where ``rst_n`` is asserted in the second ``clk`` cycle of an ``axi_clk``
+cycle, the port closes on the next ``axi_clk`` edge, so a handshake on that
+edge is accepted and gets its response. After ``rst_n`` is released the
+ready outputs rise one ``axi_clk`` edge later than in release 1.4. The
+interface specification (AXI4-Lite behaviour) gives both cases edge by
+edge.
+
+``axi_rst_n`` drops every ready and valid output of the register port at
+once, as in release 1.4. You must therefore reset the AXI4-Lite master with
+the same ``axi_rst_n``, or a master that keeps running can take a handshake
+that the port has dropped and wait for a response that never comes.
 
 Video
 -----
@@ -415,22 +428,22 @@ specification's video format requires.
 Open items
 ----------
 
-These rows stay open in tb/pending. Every check of the sign-off command
-passes.
+These rows stay open in tb/pending. The sign-off command's report of each
+grade is in the hand-off set.
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - figure (release-1.3)
+     - figure (release-2.0)
      - cause
    * - ``rule-3-macro-metal``
-     - 1,184 reserved-track crossings inside the SRAM outlines
+     - [2.0 FIGURE] reserved-track crossings inside the SRAM outlines
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - 274 routed access shapes at the SRAM met4 pins (365 in
-       release 1.2, 397 in release 1.1)
+     - [2.0 FIGURE] routed access shapes at the SRAM met4 pins (274 in
+       releases 1.3 and 1.4, 365 in release 1.2, 397 in release 1.1)
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached
        on met4. The grid already leaves its vias off the SRAM bars at

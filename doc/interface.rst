@@ -2,8 +2,9 @@ Guyandotte-DMR interface
 ========================
 
 This document gives what is seen at the block's ports and registers, fully
-enough to verify the block from. The algorithm is in the specification
-(doc/specification.rst).
+enough to verify the block from. The algorithm is in the specification.
+Release 2.0 is sold in two speed grades from one layout, 90 MHz and 75 MHz,
+and both grades behave as given here.
 
 Ports
 -----
@@ -20,12 +21,13 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz
+     - core clock, 90 MHz (11.111 ns) or 75 MHz (13.333 ns) by grade
    * - ``axi_clk``
      - in
      - 1
      -
-     - register clock, 37.5 MHz, rises with every second rising edge of ``clk``
+     - register clock at half the ``clk`` rate, 45 MHz (22.222 ns) or
+       37.5 MHz (26.666 ns), rises with every second rising edge of ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -259,8 +261,8 @@ OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
 =======  ===============  ======  ===========  ======================================================
 offset   name             access  reset        bits
 =======  ===============  ======  ===========  ======================================================
-0x00     ID               R       0x444D5203   block identifier and version (0x444D5202 in releases 1.2
-                                               and 1.3, 0x444D5201 in 1.0)
+0x00     ID               R       0x444D5203   block identifier and version (0x444D5203 in releases 1.4
+                                               and 2.0, 0x444D5202 in 1.2 and 1.3, 0x444D5201 in 1.0)
 0x04     CTRL             RW      0            [0] BYPASS, [1] HOLD
 0x08     COMMIT           W       0            [0] write 1 to commit the live registers; reads 0
 0x0C     STATUS           R/W1C   0            [6:0] sticky error bits, [7] COMMIT_APPLIED (added in
@@ -283,6 +285,9 @@ committed bank or the shadows. FRAME_COUNT and LINE_COUNT are updated when a
 frame's eof is accepted (held frames count too). All registers of the
 ``clk`` domain (STATUS, FRAME_COUNT, LINE_COUNT, MOIRE_COUNT) reset with
 ``rst_n``; all others with ``axi_rst_n``.
+
+Release 2.0 keeps release 1.4's register map, function and ID, so firmware
+cannot tell the two releases apart and needs no change for either grade.
 
 MOIRE_COUNT
 ~~~~~~~~~~~
@@ -410,6 +415,59 @@ pending, and ``wready`` likewise for data. The write takes effect on the
 pending; the read data is taken on the edge of the read address handshake
 and ``rvalid`` rises on that edge.
 
+The ready outputs are also low while the port is closed. It is closed while
+``axi_rst_n`` is low, and from a core reset until the core is ready again.
+In the rest of this section an ``axi_clk`` rising edge is called A(k). The
+``clk`` edge that coincides with A(k) is the coincident edge, and the
+``clk`` edge between A(k) and A(k+1) is the mid edge.
+
+Core reset
+~~~~~~~~~~
+
+In release 2.0 the port opens and closes on an ``axi_clk`` register, so the
+clock cycle in which ``rst_n`` is asserted decides when the ready outputs
+fall:
+
+====================================  ==========================================================
+``rst_n`` asserted                    ``awready``, ``wready`` and ``arready``
+====================================  ==========================================================
+between A(k) and the mid edge, in     fall at once (asynchronously) and are low from the mid
+the first ``clk`` cycle of the        edge on. No handshake is accepted on A(k+1)
+``axi_clk`` cycle (``axi_clk`` high)
+between the mid edge and A(k+1), in   fall on A(k+1). A handshake on A(k+1) is still accepted
+the second ``clk`` cycle              and gets its response
+(``axi_clk`` low)
+====================================  ==========================================================
+
+In the second case the handshakes of A(k+1), at most one write and one
+read, are accepted while ``rst_n`` is already low. A write accepted on
+A(k+1) takes effect, and a read accepted on A(k+1) returns the value that
+the register held before the reset. Its ``bvalid`` or ``rvalid`` rises on A(k+1) and stays high until the
+master takes it, because responses are held in the ``axi_clk`` domain. A
+COMMIT accepted on A(k+1) reaches the core at the first sof after the core
+reset, like any commit made before it, and does not set COMMIT_APPLIED.
+
+The core reset ends on a ``clk`` edge, the second one after ``rst_n`` rises,
+through the block's synchronizer. The ready outputs then rise one
+``axi_clk`` edge later than in release 1.4:
+
+==============================  ==============================  ==============================
+core reset ends on              first handshake, release 2.0    first handshake, release 1.4
+==============================  ==============================  ==============================
+the coincident edge of A(k)     A(k+2)                          A(k+1)
+the mid edge after A(k)         A(k+3)                          A(k+2)
+==============================  ==============================  ==============================
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+``axi_rst_n`` low drops every ready and valid output of the port at once,
+asynchronously, whatever the phase, as in release 1.4. A master that is not
+reset with the port can take a handshake on a ready output that has already
+fallen and then wait for a response that never comes, and a response that
+it has not yet taken is lost. The AXI4-Lite master must therefore be reset
+together with the port, by the same ``axi_rst_n``.
+
 Requests that meet
 ------------------
 
@@ -430,7 +488,11 @@ same ``clk`` cycle
 a write-one-to-clear and an event one ``clk``      the clear acts on one ``clk`` edge only, so an event in the
 cycle later                                        next cycle sets the bit again and it stays set
 ``vin_sof`` during the end-of-frame replay         the replay completes; that frame is ignored (VBLANK_SHORT)
-a request while ``rst_n`` or ``axi_rst_n`` is low  not accepted; see the reset table in the specification
+a request while ``axi_rst_n`` is low                not accepted; every ready and valid output is low
+a request while ``rst_n`` is low                   not accepted, except on the first ``axi_clk`` edge after
+                                                   ``rst_n`` is asserted between a mid edge and that ``axi_clk``
+                                                   edge: a handshake there is accepted and gets its response
+                                                   (Core reset)
 CTRL.HOLD and CTRL.BYPASS both set                 HOLD wins: the frame is not processed
 a read of MOIRE_COUNT on the ``axi_clk`` edge on     the read returns the previous frame's count; a read on the
 which a frame's count is taken (added in 1.1)      next ``axi_clk`` edge returns the new one. A count taken on a

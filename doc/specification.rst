@@ -5,12 +5,15 @@ Guyandotte-DMR removes moire from one 1,024-column stripe of a 3840x2160p60
 luma plane. The camera processor carries four slices. Each slice receives 960
 picture columns plus a 32-column apron from each neighbour, filters the stripe
 in an undecimated wavelet domain, and returns the central 960 columns three
-lines later. The block runs at 75 MHz on sky130hd and takes two 10-bit samples
-a clock, which gives 150 Msample/s against the 138.4 Msample/s that a
-3840x2160p60 line needs within its 7.4 us.
+lines later. The block takes two 10-bit samples a clock on sky130hd. Release
+2.0 is designed for 90 MHz, which gives 180 Msample/s against the 166.1
+Msample/s that the camera head's 3840x2160 mode at 72 frames/s needs a
+slice, and the same layout is also sold as a 75 MHz grade, which gives 150
+Msample/s against the 138.4 Msample/s that a 3840x2160p60 line needs within
+its 7.4 us.
 
 The ports, the frame format and the register map are in the interface
-specification (doc/interface.rst). This document gives the algorithm with
+specification. This document gives the algorithm with
 every word width, the pipeline, the memories, clocks and resets, and the
 physical plan.
 
@@ -389,7 +392,7 @@ are localparams in dmr_pkg:
      - 2
 
 With ``W = 16`` the lookahead ``K`` is 6 pairs, and the testbench measures a
-fixed latency of 22 clocks beyond three line periods.
+fixed latency of 22 clocks beyond three line periods at both grades.
 
 Delay rings
 ~~~~~~~~~~~
@@ -480,11 +483,34 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-``clk`` (75 MHz) and ``axi_clk`` (37.5 MHz) come from one source, and
-``axi_clk`` rises with every second rising edge of ``clk``. The two are timed
-together with no clock groups, so every crossing is a synchronous path with
-one ``clk`` period. No crossing needs a synchronizer. Both clocks enter on the
-south edge.
+``clk`` and ``axi_clk`` come from one source, and ``axi_clk`` rises with
+every second rising edge of ``clk``. One layout serves two grades:
+
+=========  ==================  ==================  ==========================  ==========================
+grade      ``clk``             ``axi_clk``         sustained rate              bench workload
+=========  ==================  ==================  ==========================  ==========================
+90 MHz     11.111 ns           22.222 ns           180 Msample/s               177.2 Msample/s
+75 MHz     13.333 ns           26.666 ns           150 Msample/s               147.7 Msample/s
+=========  ==================  ==================  ==========================  ==========================
+
+The 90 MHz grade is the design target, and the flow builds and repairs the
+layout at its period. The sustained rate is two samples a ``clk`` cycle, and
+the bench's workload, which has gaps between lines and frames, measures a
+little less. The latency is 22 clocks at both grades.
+
+The two clocks are timed together with no clock groups, so every crossing is
+a synchronous path with one ``clk`` period. No crossing needs a
+synchronizer. Both clocks enter on the south edge. ``clk`` is assumed to
+have a 50% duty cycle, because an SRAM read is launched on the falling edge
+and captured on the next rising edge, so any duty-cycle error comes out of
+its half period.
+
+Every clocked path to an ``s_axi_*`` output starts at an ``axi_clk``
+register, and every ``s_axi_*`` input ends at one. The ready outputs come
+from ``u_regs.core_open``, an ``axi_clk`` copy of ``u_ctrl.core_ready``,
+because a ``clk`` register that changes on the mid ``clk`` edge leaves the
+pins half an ``axi_clk`` period less the 10.7 ns output budget and the setup
+uncertainty, which is 0.011 ns at 90 MHz.
 
 Root clock gates (dmr_clock_gate on sky130_fd_sc_hd__sdlclkp_4, test enable on
 ``scan_en``) stand beside the clock pin. Each gate's enable is a register in
@@ -565,18 +591,40 @@ status bits, the core-ready flag) are reset synchronously on their own clock
 edge, so an asynchronous reset never changes a signal inside the other
 domain's setup window. Datapath valid bits are reset asynchronously.
 
+``u_regs.core_open`` is the one register that the other domain's reset
+clears asynchronously. The core reset clears it at once only in the first
+``clk`` cycle of an ``axi_clk`` cycle, which ``first_half`` marks from an
+``axi_clk`` toggle register and its ``clk`` copy. The ready outputs then
+fall a whole ``clk`` period before the next ``axi_clk`` edge, so they are low
+from the mid ``clk`` edge and a master held to the 10.7 ns output budget sees
+them low. A core reset that begins in the second ``clk`` cycle is too close
+to the handshake edge for the master to see a change, so it reaches
+``core_open`` through its D input on that edge instead, and the port and the
+master agree on the handshake. The clear is released on a ``clk`` edge and
+is timed as recovery and removal against ``axi_clk``.
+
 ============================  ==================================================
 event                         effect
 ============================  ==================================================
 ``rst_n`` low, alone          Video stops at once: no pair is accepted and
                               ``vout_valid`` is low. Frame control, shadows and
-                              status return to their defaults, and the AXI port
-                              accepts no new address or data (``awready``,
-                              ``wready`` and ``arready`` low); a response that
-                              is already valid stays valid. After release the
-                              block waits for a sof, and a shadow load is armed,
-                              so the next frame runs with the committed
-                              registers.
+                              status return to their defaults. The AXI port
+                              closes: ``awready``, ``wready`` and ``arready``
+                              fall at once where ``rst_n`` is asserted in the
+                              first ``clk`` cycle of an ``axi_clk`` cycle
+                              (``axi_clk`` high), and on the next ``axi_clk``
+                              edge where it is asserted in the second, so a
+                              handshake on that edge is still accepted and
+                              answered. A response that is already valid stays
+                              valid. After release the block waits for a sof,
+                              and a shadow load is armed, so the next frame
+                              runs with the committed registers.
+``rst_n`` released            The core reset ends on the second ``clk`` edge
+                              after ``rst_n`` rises. Where that edge coincides
+                              with an ``axi_clk`` edge A(k), the first
+                              handshake can be taken on A(k+2); where it is
+                              the mid edge after A(k), on A(k+3). Both are one
+                              ``axi_clk`` edge later than in release 1.4.
 ``axi_rst_n`` low, alone      Every ready and valid output of the AXI port is
                               low. The registers and the committed bank return
                               to their defaults on the first ``axi_clk`` edge
@@ -666,8 +714,8 @@ Power
 Met1 rails, upright met4 straps placed between reserved tracks, and
 horizontal met5 straps of 1.6 um at a 27.2 um pitch, which cross the SRAMs'
 met4 supply bars. The static drop limit is 3% on each rail. Each macro's
-power is taken from its Liberty view (about 4.1 mW at 75 MHz), which exceeds
-the 3 mW a macro that the requirements assume.
+power is taken from its Liberty view (about 4.1 mW at 75 MHz and 4.9 mW at
+90 MHz), which exceeds the 3 mW a macro that the requirements assume.
 
 Spare cells
 ~~~~~~~~~~~
@@ -743,7 +791,9 @@ fail hold, because read data is launched on the falling edge. Paths into the
 macros do not depend on the delay derate and keep 6.63 ns of setup slack at
 ss and 0.14 ns of hold slack at ff against the view's setup and hold times.
 These are estimates from the typical-only view (run record "SRAM derate
-margins").
+margins"). A read has half a ``clk`` period, so at 90 MHz it loses 1.111 ns
+of that slack and keeps about 1.63 ns, also an estimate, which ``make
+sram-derate`` measures on the 90 MHz sign-off run.
 
 RTL freeze
 ----------
@@ -777,10 +827,16 @@ Release 1.3 keeps release 1.2's RTL and adds the spare cells (Spare cells)
 in the layout alone.
 
 Release 1.4 adds COMMIT_APPLIED and the ID 0x444D5203 by a metal-only ECO
-on release 1.3's routed database, with 24 of its spare cells. Its RTL change
-stands as a patch beside release 1.3's RTL (eco/README.rst), so that the
-flow rebuilds release 1.3's database, and the ECO stage makes release 1.4 on
-it.
+on release 1.3's routed database, with 24 of its spare cells. It rebuilds
+from its own commit, 9cd30f8, where its RTL change stands as a patch beside
+release 1.3's RTL.
+
+Release 2.0 folds release 1.4's change into the RTL and is implemented anew
+at 90 MHz with the same outline, macros and pins. Its one other RTL change
+is the register port's ``core_open`` and ``first_half`` (Resets), which
+moves the edge on which the ready outputs rise after a core reset and the
+edge on which they fall for a reset in the second ``clk`` cycle of an
+``axi_clk`` cycle (interface specification, AXI4-Lite behaviour).
 
 Unit interfaces
 ---------------

@@ -29,7 +29,8 @@ video input                    ``vin_*`` pins to clk registers  6.933 ns (6.0 ou
 video output                   clk registers to ``vout_*``      6.233 ns (6.7 outside)  4.011 ns (6.7 outside)
 AXI4-Lite input                ``s_axi_*`` to axi_clk           15.566 ns               11.122 ns
                                registers
-AXI4-Lite output               axi_clk registers to ``s_axi_*`` 15.566 ns               11.122 ns
+AXI4-Lite output               axi_clk registers to the         15.566 ns               11.122 ns
+                               ``s_axi_*`` pins
 clk to axi_clk                 clk register on an edge between  12.933 ns               10.711 ns
                                two axi_clk edges, to an
                                axi_clk register
@@ -150,3 +151,145 @@ the video ports, so the grade first closes by placement, sizing and changes
 within the stages, and adds a stage only where those fail. The line buffer
 paths cannot take one, because the read-ahead equals the registers between
 a read and its write.
+
+Trial placement at 90 MHz
+-------------------------
+
+The first trial (build ``f90``) ran release 1.4's RTL through synthesis and
+placement with ``CLK_PERIOD_NS`` at 11.111, with scan flops, clock gates,
+OCV and uncertainty in and ideal clocks. ``flow/trial_paths.tcl`` listed the
+1,200 worst endpoints: worst slack -1.378 ns, 171 endpoints negative and 403
+within 5% of the period (0.55 ns). By class (worst slack, endpoints):
+
+======================================================  =========  =========
+start and end                                           slack ns   endpoints
+======================================================  =========  =========
+``u_ctrl.core_ready`` to the three ready outputs        -1.378     3
+classifier window columns to window sums                -0.956     23 to 27
+window sums to ``u_classifier.energy2``                 -0.785     13
+``u_classifier.cls_score`` to ``u_shrink.amount2``      -0.530     20
+window sums to ``u_classifier.rest``                    -0.509     28
+``u_level2.d2_q`` to window columns                     -0.410     10
+``u_linebuf.l_live_tag`` to ``u_level2.v2h``            -0.361     7
+``u_level2.v2l`` to ``u_level2.ll2_q``                  -0.340     7
+``energy2`` to ``scale_margin``                         -0.299     24
+``u_ctrl.threshold`` to ``u_shrink.amount1``            -0.281     7
+``u_ctrl.bypass`` to ``u_level1.vl``                    -0.271     5
+``u_shrink.sh_ll2`` to ``u_recon.sum_pixel``            -0.216     10
+======================================================  =========  =========
+
+RTL fixes
+---------
+
+The ready outputs were the one class that no layout can mend, since their
+budget is less than a register's clock to Q. The register port now opens
+from ``core_open`` (AXI edge alignment above); the synthesis estimate then
+met 11.111 ns with 0.01 ns to spare, and the worst placed path became the
+classifier window at -0.956 ns.
+
+A second trial changed the classifier and shrink units: the window sums in
+two stages, the rest and the levels in a stage of their own, and a first
+shrink stage that registers the scores and thresholds, with the
+classifier's latency from 5 to 7 clocks and the shrink's from 2 to 3. It
+placed at -0.081 ns, but it raised the latency from 22 to 25 clocks, added
+1,564 registers (9,353 in all, about 55% utilization) and made each bench
+run about eight times as long, because the new window code evaluates its
+constant functions on every pass. Placement also moved by about 0.8 ns
+between syntheses of the same RTL. The grade closes without it (below), so
+it was not taken, and the latency stays 22 clocks (design review R53).
+
+Layout runs
+-----------
+
+Each run started from the last one's database at the stage that changed.
+Sign-off figures are from ``signoff run signoff/dmr_90.toml --only
+slack,clocks,electrical`` on the run's ECO stage.
+
+===========  ==========================================  ==============================================
+run          change                                      result
+===========  ==========================================  ==============================================
+f90          the register port fix, release 1.4's flow   setup +0.378 ns, hold +0.098 ns; clocks FAIL
+             at 11.111 ns                                (port skew 0.784 ns at ss, ``line_count``
+                                                         4.777 ns against a mean of 3.993 ns); skew
+                                                         1.634 ns; 2 slew misses (0.931, 0.905 ns);
+                                                         rule 3 stub 356 (limit 274)
+x1           no repair in timing-driven placement        35,035 cells against 36,066, flow slack
+                                                         +0.16 ns against +0.31 ns; not taken
+x2           the ECO stage extracts with the kit's max   the ECO saw the 2 misses, but its repair left
+             and min rules, as the sign-off does         a buffer input at 1.408 ns; setup +0.130 ns
+x3           x2, and repair of slew and load with a 20%  setup +0.702 ns, hold +0.080 ns, electrical
+             margin at global route                      passes
+trees        the clock tree plan (below)                 skew 0.422 ns, mean 3.542 ns, clocks pass,
+                                                         setup +0.378 ns, hold +0.092 ns
+stubs        the SRAM pin trials on shifted met3 rows    stub 356 to 212, 0 router violations
+             (below)
+flow         x3, trees and stubs together, from the      setup +0.393 ns, clocks and electrical pass,
+             floorplan                                   skew 0.532 ns; removal in the scan shift
+                                                         -0.333 ns (``axi_rst_n`` to
+                                                         ``u_regs.write_response``); stub 217
+===========  ==========================================  ==============================================
+
+Clock tree
+----------
+
+The late leaves of the first trial had three causes. ``repair_clock_nets
+-max_wire_length 600`` put 20 plain buffers on wires that the tree builder
+had already balanced, and that delay was never evened out. The ungated
+branch to ``u_ctrl`` detoured through two of those buffers on its way to
+``u_ctrl.u_gate_count``, so ``line_count`` came 0.8 ns after the mean. And
+``flow/cts.tcl`` raised every early branch to the latest branch's mean,
+which raised the overall mean.
+
+The tree is now built with the tree builder's distance between buffers
+(1,400 um), with no buffering after the build. A tree buffer that drives
+over 800 um of wire is sized up to ``clkbuf_16`` instead. A distance below
+the longest wire of the built tree (1.24 mm from a root gate) adds a stage
+to the first wire of every gated branch, at 0.12 to 1.2 ns on the mean. The
+balancer leaves alone a branch whose last register is already within
+0.1 ns of the tree's last register. Figures at ss from placement parasitics
+(trials) and from the sign-off (last three rows):
+
+=====================  ===========================================  =========  ==========
+build                  change                                       mean ns    spread ns
+=====================  ===========================================  =========  ==========
+f90                    release 1.4's tree stage                     3.966      1.681
+e1                     no repair, distance 300 um                   4.750      0.606
+e_d500 to e_d900       distance 500, 700, 900 um                    4.34 to    0.62 to
+                                                                    3.68       0.70
+e_d1000 to e_d1300     distance 1,000 to 1,300 um                   3.68       0.45 to
+                                                                               0.62
+e_none                 no repair, no limit below the longest wire   3.557      0.366
+e_tol                  balance tolerance 0.05, 0.15, 0.20 ns        3.48 to    0.27 to
+                                                                    3.65       0.34
+final                  distance 1,400 um, strong drivers, balance   3.509      0.337
+                       by the last register
+sign-off f90                                                        3.993      1.634
+sign-off e_none                                                     3.597      0.509
+sign-off final                                                      3.542      0.422
+=====================  ===========================================  =========  ==========
+
+SRAM pin accesses
+-----------------
+
+The route stage of the 90 MHz trial ran out of room on the upper layers and
+routed off the tracks there (33.8% of the wire, against 8.7% in release
+1.3). The ECO stage's trials then laid the via and jog at each SRAM pin on
+met3 rows 0.615 um apart, none of which falls in the narrow band inside a
+macro edge where a via clears both the trial's closure and the macro's own
+met3 and met4; 148 of 150 trials ended with a spacing violation, and 20 of
+103 nets kept a trial (356 stub shapes left). Each trial now lays the met3
+rows through a point 0.16 um inside the macro edge of its pin and puts the
+kit's tracks back before it ends, judges the trial with the router's own
+check once the closure is gone, and the stage fails if the met3 tracks do
+not end on the kit's pattern or any router violation is left. 101 of 103
+nets kept a trial in the release build, and the stub class fell to 217
+shapes.
+
+Repair cells by cause
+---------------------
+
+``python3 flow/repair_causes.py build/flow`` counts each repair cell of the
+final layout at the stage that made it. Timing-driven placement buffers for
+slew, load, fanout and timing in one step, and its buffers carry one name;
+run x1, which turned that step off, shows the split: its repair of slew
+and load then added 2,403 buffers and setup repair 2,616.
