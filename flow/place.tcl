@@ -32,7 +32,9 @@ foreach port {scan_en scan_mode} {
 }
 
 # Place globally
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+# At 90 MHz timing-driven placement buffers more, and a target of 0.60 left the central region at 60.0%
+# with padding, on the floorplan's limit; 0.58 leaves it at 58.6%.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.58}]
 global_placement -timing_driven -routability_driven -density $density
 
 # Stitch the scan chains by location
