@@ -1,5 +1,10 @@
 # Guyandotte-DMR build
 
+# Speed grade
+# The flow closes the block at 90 MHz; the same layout is the 75 MHz grade. constraints/func.sdc takes the
+# clk period from this variable alone, which the included makefiles read too.
+CLK_PERIOD_NS ?= 11.111
+
 include tools/tools.mk
 include model/model.mk
 include tests/power/power.mk
@@ -19,11 +24,6 @@ SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 $(if $(TOP),,$(error $(DESIGN) names no top module))
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-
-# Speed grade
-# The flow closes the block at 90 MHz; the same layout is the 75 MHz grade. constraints/func.sdc takes the
-# clk period from this variable alone.
-CLK_PERIOD_NS ?= 11.111
 
 export BUILD THREADS TOP CLK_PERIOD_NS
 
@@ -246,12 +246,14 @@ check-design-90:
 .PHONY: design-90 check-design-90
 
 # Continuous integration
-# The function checks with coverage and mutants, the bench at the 90 MHz period, the counter test, the flow
-# through placement with its checks, equivalence and the early sign-off.
+# The function checks with coverage and mutants, the bench at the 90 MHz period, the counter test, the
+# register port across a core reset, the proofs of COMMIT_APPLIED's equivalent mutants, the flow through
+# placement with its checks, equivalence and the early sign-off.
 ci: model-check check-design-90
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	signoff run signoff/dmr_90.toml --only design,bench -j $(THREADS) --out build/ci/function-90
 	$(MAKE) moire-check moire-check-mutant
+	$(MAKE) axi-reset-check axi-reset-check-plant commit-proof commit-proof-plant
 	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
