@@ -227,7 +227,66 @@ flow         x3, trees and stubs together, from the      setup +0.393 ns, clocks
              floorplan                                   skew 0.532 ns; removal in the scan shift
                                                          -0.333 ns (``axi_rst_n`` to
                                                          ``u_regs.write_response``); stub 217
+x4           the ECO stage also repairs hold and         setup +0.393 ns, hold +0.027 ns; slack,
+             removal in the scan shift                   clocks and electrical pass
+flow         check-floorplan of the clean build          central region 60.0% with padding, on the
+                                                         floorplan's 60% limit: FAIL
+x5           placement target density 0.58 in place of   central region 58.6%; setup +0.619 ns, hold
+             0.60                                        +0.074 ns, stub 215; the build of commit
+                                                         7a00349
+x6           x5 with power recovery at global route      no cell changed; not taken
+             (``-recover_power 100``, 0.3 ns margin)
 ===========  ==========================================  ==============================================
+
+Sign-off of the 90 MHz build
+----------------------------
+
+Build x5 is the flow of commit 7a00349. Both configurations judged it with
+``--record``, which wrote runs/signoff.csv (commit 13103ee). Each failed only
+where tb/pending now lists it:
+
+::
+
+    SIGNOFF FAIL dmr-90 (not signed off): 28 passed; failed: mutants, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL dmr (not signed off): 29 passed; failed: mutants; not applicable: frozen, levels, faults, record
+
+``record`` was not applicable in those runs, since they wrote the rows.
+
+===============================  ===================  ===================
+figure                           90 MHz (dmr-90)      75 MHz (dmr)
+===============================  ===================  ===================
+setup slack, func, ss            +0.619 ns            +2.356 ns
+hold slack, func and scan, ff    +0.074 ns            +0.074 ns
+setup slack, scan, ss            +16.766 ns           +16.766 ns
+clock skew, port skew            0.524, 0.248 ns      0.524, 0.248 ns
+mean clk arrival at ss           3.475 ns             3.475 ns
+clock slew at tt                 130 ps               130 ps
+bench sustained rate             177.2 Msample/s      147.7 Msample/s
+bench latency                    22 clocks            22 clocks
+power (workload, with SRAMs)     96.704 mW (FAIL,     80.613 mW (at most
+                                 at most 95.7)        92.40)
+SRAM power, each                 4.76 mW              3.97 mW
+static drop, worst rail          0.37% (VGND),        0.31%
+                                 0.29% (VPWR)
+mutants caught (all, control)    83.3% (FAIL),        83.3% (FAIL), 100%
+                                 100%
+===============================  ===================  ===================
+
+The power and drop figures rest on the SRAM's typical-only view and are
+estimates. Every SRAM draws more than the 3.6 mW floor at 90 MHz in the
+sign-off's own power figure. The workload's power is 1.0% over its target:
+the standard cells draw 58.6 mW, against about 57.6 mW for 1.2 times
+release 1.4's, and the tree, repair and buffering at 90 MHz make up the
+rest. The one trial of power recovery (x6) changed no cell.
+
+The mutation check draws ``u_regs.first_half`` inverted, which moves the
+core reset's immediate clear of ``core_open`` to the other ``clk`` cycle of
+each ``axi_clk`` cycle. The ready outputs are then still low by the bench's
+check, half a ``clk`` period before each ``axi_clk`` rise, so the locked
+bench passes it. ``make axi-reset-check`` with that line planted fails 36
+of its 72 cases, because its master sees the pins 10.7 ns late. A bench of
+``dmr_top`` that catches it, which the mutation check would count, is not
+written yet; the bench itself is locked.
 
 Clock tree
 ----------
@@ -293,3 +352,27 @@ final layout at the stage that made it. Timing-driven placement buffers for
 slew, load, fanout and timing in one step, and its buffers carry one name;
 run x1, which turned that step off, shows the split: its repair of slew
 and load then added 2,403 buffers and setup repair 2,616.
+
+==========  ======================================  ========
+stage       cause                                   cells
+==========  ======================================  ========
+place       setup and timing-driven buffering       5,312
+place       slew and load                           309
+place       capacitance                             15
+cts         hold                                    428
+cts         setup, remapped gates                   787
+cts         setup and timing-driven buffering       848
+route       hold                                    989
+route       setup, remapped gates                   769
+route       setup and timing-driven buffering       571
+route       slew and load                           108
+all         repair cells in the final layout        10,136
+==========  ======================================  ========
+
+No repair added a cell for fanout or wire length on its own. Against release
+1.4 (9,191 timing repair and 1,762 hold repair cells at 75 MHz), the grade
+needs its setup repair, since the first trial placed at -0.956 ns without
+it. Hold repair keeps its margins (0.1 ns at the tree and route stages,
+0.05 ns in the ECO stage), because the sign-off's hold slack is 0.074 ns
+with them; no cut of the hold cells was tried. The x1 run cut 1,031 cells by leaving placement's repair
+to the later stages, at 0.15 ns of slack.

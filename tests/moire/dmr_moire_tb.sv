@@ -13,7 +13,7 @@ module dmr_moire_tb;
   localparam int unsigned LONG_COUNT = 3_931_200;
   localparam logic [7:0] ID_ADDRESS = 8'h00;
   localparam logic [7:0] MOIRE_COUNT_ADDRESS = 8'h34;
-  localparam logic [31:0] BLOCK_ID = 32'h444D_5202;
+  localparam logic [31:0] BLOCK_ID = 32'h444D_5203;
   localparam int READ_WAIT = 64;
   localparam real TIME_LIMIT_NS = 40.0e6;
 
@@ -99,7 +99,10 @@ module dmr_moire_tb;
 
   dmr_regs u_regs (
     .axi_clk             (axi_clk),
+    .clk                 (clk),
     .axi_reset_n         (register_reset_n),
+    .core_reset_n        (core_reset_n),
+    .scan_en             (1'b0),
     .s_axi_awvalid       (1'b0),
     .s_axi_awready       (s_axi_awready),
     .s_axi_awaddr        (8'h00),
@@ -125,6 +128,7 @@ module dmr_moire_tb;
     .register_reset      (register_reset),
     .core_ready          (core_ready),
     .status              (7'h00),
+    .commit_applied      (1'b0),
     .frame_count         (16'h0000),
     .line_count          (12'h000),
     .moire_count         (moire_count)
