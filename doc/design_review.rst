@@ -566,7 +566,7 @@ with the reset synchronizers.
        the rest of the 3% left to the chip; the record compares each
        SRAM's power in the sign-off run with 3.6 mW.
      - Sign-off ``ir`` and ``power`` of signoff/dmr_90.toml,
-       runs/release-2.0.rst.
+       runs/speed-90.rst.
    * - R55
      - Port behaviour that moves was not stated: after a core reset's
        release the ready outputs rise one ``axi_clk`` edge later than in

@@ -6,8 +6,9 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
 block needs from the chip, for release 2.0. Every figure names the run that
-made it. Figures from release 2.0's release run are marked (release-2.0),
-and figures of earlier releases name their release.
+made it. Release 2.0 is not signed off yet (README, Status); its figures
+come from the clean-checkout build of commit 13103ee and are marked
+(build 13103ee), and figures of earlier releases name their release.
 
 Release 2.0
 -----------
@@ -55,13 +56,13 @@ grades.
 =================================  =================  =================  ================
 figure                             2.0 at 90 MHz      2.0 at 75 MHz      release 1.4
 =================================  =================  =================  ================
-setup slack, func, ss              [2.0 FIGURE]       [2.0 FIGURE]       +0.654 ns
-hold slack, ff                     [2.0 FIGURE]       [2.0 FIGURE]       +0.083 ns
-standard-cell power, workload      [2.0 FIGURE]       [2.0 FIGURE]       48.569 mW
-bypass frames                      [2.0 FIGURE]       [2.0 FIGURE]       5.145 mW, 10.6%
-hold frames                        [2.0 FIGURE]       [2.0 FIGURE]       1.255 mW, 2.6%
-power with the SRAMs (estimate)    [2.0 FIGURE]       [2.0 FIGURE]       79.76 mW
-scan registers, longest chain      [2.0 FIGURE]       as at 90 MHz       7,788, 332
+setup slack, func, ss              +0.619 ns          +2.356 ns          +0.654 ns
+hold slack, ff                     +0.074 ns          +0.074 ns          +0.083 ns
+standard-cell power, workload      59.206 mW          49.341 mW          48.569 mW
+bypass frames                      6.625 mW, 11.2%    5.522 mW, 11.2%    5.145 mW, 10.6%
+hold frames                        1.425 mW, 2.4%     1.187 mW, 2.4%     1.255 mW, 2.6%
+power with the SRAMs (estimate)    96.704 mW          80.613 mW          79.76 mW
+scan registers, longest chain      7,791, 330         as at 90 MHz       7,788, 332
 =================================  =================  =================  ================
 
 The power figures come from ``make idle-power`` at the typical corner, run
@@ -156,8 +157,8 @@ the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
 files, can read port slacks differently from the sign-off run, because its
 port budgets may take another reference register of the clock tree. In the
 release 2.0 build it matched the sign-off's worst hold slack within
-[2.0 FIGURE] and read up to [2.0 FIGURE] less functional setup slack than
-the sign-off run (``timing/slack_summary.tsv``, release-2.0).
+0.004 ns and read up to 0.170 ns less functional setup slack than
+the sign-off run (``timing/slack_summary.tsv``, build 13103ee).
 
 Clocks
 ------
@@ -175,12 +176,12 @@ The block assumes a 50% duty cycle on ``clk``, and your clock must deliver
 it at the pin. An SRAM read is launched on the falling edge of ``clk`` and
 captured on the next rising edge, so it has the low half of the period, and
 a high phase longer than half the period is taken straight from its setup
-slack. At 90 MHz that slack is [2.0 FIGURE] at ss (an estimate, on the
+slack. At 90 MHz that slack is 2.956 ns at ss (an estimate, on the
 SRAM's typical-only view), and the duty-cycle error at the pin, counted in
 time, must stay below it.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (release-2.0, ``timing/clock_latency.csv``). The delays
+without OCV derates (build 13103ee, ``timing/clock_latency.csv``). The delays
 do not depend on the grade:
 
 .. list-table::
@@ -191,20 +192,20 @@ do not depend on the grade:
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
+     - 3.228, 3.476, 3.751
+     - 3.389, 3.486, 3.547
+     - +0.010
    * - tt 1.80 V 25 C
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
+     - 1.771, 1.914, 2.044
+     - 1.894, 1.953, 1.987
+     - +0.039
    * - ff 1.95 V -40 C
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
-     - [2.0 FIGURE]
+     - 1.164, 1.272, 1.346
+     - 1.254, 1.293, 1.315
+     - +0.021
 
 The mean arrivals of the two trees inside the block lie within
-[2.0 FIGURE] of each other at every corner. Release 2.0's trees are new, so
+0.039 ns of each other at every corner. Release 2.0's trees are new, so
 their insertion delays differ from release 1.4's (a mean ``clk`` insertion
 of 4.267 ns at ss). A
 chip tree balanced to release 1.4 must take the new figures. Your tree
@@ -312,11 +313,11 @@ The block's met5 straps run east to west across the whole block, 1.6 um wide
 every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
-static drop inside the block at 90 MHz is [2.0 FIGURE] on VPWR and
-[2.0 FIGURE] on VGND (release-2.0), so of the 3% limit a rail at least
-[2.0 FIGURE] remains for your grid up to the feed points, at either grade.
-The analysis takes each SRAM at the power of its Liberty view, about 4.9 mW
-at 90 MHz (4.1 mW at 75 MHz), which is more than the 3 mW a macro that the
+static drop inside the block at 90 MHz is 0.29% on VPWR and
+0.37% on VGND (build 13103ee), so of the 3% limit a rail at least
+2.63% remains for your grid up to the feed points, at either grade.
+The analysis takes each SRAM at the power of its Liberty view, 4.76 mW
+at 90 MHz (3.97 mW at 75 MHz), which is more than the 3 mW a macro that the
 requirements assume. The view is typical only, so these figures are
 estimates.
 
@@ -324,7 +325,7 @@ Test
 ----
 
 The 24 scan chains each stay in one clock domain and hold at most
-[2.0 FIGURE] flops (release-2.0; the limit is 500). ``scan/chains.tsv``
+330 flops (build 13103ee; the limit is 500). ``scan/chains.tsv``
 lists each chain's ``scan_in`` and ``scan_out`` bit, length and clock.
 Shift both clocks at 25 MHz at either grade, with ``axi_clk`` rising with
 every second ``clk`` edge as in function. Hold ``scan_mode`` high through load, capture and unload: it makes
@@ -363,7 +364,7 @@ refused. The stage times the change at the flow's ``clk`` period, 11.111
 ns, which also covers the 75 MHz grade, since the port budgets outside the
 block are fixed in nanoseconds and hold does not depend on the period. A
 change to release 2.0 has less slack to spend than release 1.4's had at
-75 MHz (setup slack [2.0 FIGURE] at 90 MHz).
+75 MHz (setup slack +0.619 ns at 90 MHz).
 
 A change may alter the metal and via layers from ``mcon`` to met4: mcon,
 met1, via, met2, via2, met3, via3 and met4. Everything below (the cells and
@@ -435,14 +436,14 @@ grade is in the hand-off set.
    :header-rows: 1
 
    * - row
-     - figure (release-2.0)
+     - figure (build 13103ee)
      - cause
    * - ``rule-3-macro-metal``
-     - [2.0 FIGURE] reserved-track crossings inside the SRAM outlines
+     - 1,184 reserved-track crossings inside the SRAM outlines
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - [2.0 FIGURE] routed access shapes at the SRAM met4 pins (274 in
+     - 215 routed access shapes at the SRAM met4 pins (274 in
        releases 1.3 and 1.4, 365 in release 1.2, 397 in release 1.1)
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached

@@ -59,3 +59,10 @@ release-1.4,2026-12-24,9cd30f8,sign-off,0.654,0.00,0.083,0,0,488328,"clean-clone
 eco-equiv,2026-12-24,1dbf67b,equivalence,,,,,,,"make eco-equiv: no answer at 3,000 s (exit 2); ladder through the patched synthesis's stages left s_axi_rdata[7], the direct search the 16 bits of u_recon.sum_pixel; release 1.3's routed netlist proved against its RTL in 12 s"
 ci-1.4-final,2026-12-24,8573468,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the release records and the pending-commit check: PASS in 5 min 52 s"
 eco-equiv-long,2026-12-24,ca51845,equivalence,,,,,,,"make eco-equiv job run once by hand with 5,400 s on 6 threads: no answer (exit 2), as at 3,000 s"
+trial-90,2026-12-24,8d642b2,placement,-1.38,-49.23,,,,,"first trial at 11.111 ns with the register port fix in synthesis only; worst classes: classifier window sums -0.956 ns, energy2 -0.785, cls_score to shrink -0.530 (runs/speed-90.rst)"
+speed-90-f90,2026-12-24,8d642b2,sign-off (slack clocks electrical),0.378,,0.098,,,,"release 1.4's flow at 90 MHz: clocks FAIL (port skew 0.784 ns), skew 1.634 ns, 2 slew misses, rule 3 stub 356 (runs/speed-90.rst)"
+speed-90-x3,2026-12-24,99ab5e9,sign-off (slack electrical),0.702,,0.080,,,,"ECO extraction with the kit's max and min rules and slew repair with a 20% margin at global route: electrical passes (runs/speed-90.rst)"
+speed-90-x4,2026-12-24,1e6e22f,sign-off (slack clocks electrical),0.393,,0.027,,,,"clock tree plan, SRAM pin trials on shifted met3 rows, scan removal repair: slack, clocks and electrical pass; stub 216 (runs/speed-90.rst)"
+speed-90-x5,2026-12-24,7a00349,sign-off,0.619,0.00,0.074,0,0,485760,"placement density 0.58: dmr-90 FAIL on mutants (25 of 30) and power 96.704 mW against 95.7; dmr FAIL on mutants; both listed in tb/pending; --record wrote runs/signoff.csv (runs/speed-90.rst)"
+ci-2.0,2026-12-24,8342a4f,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the register port's reset sweep and the COMMIT_APPLIED proofs: PASS in 7 min 16 s"
+build-2.0-13103ee,2026-12-24,13103ee,sign-off,0.619,0.00,0.074,0,0,485760,"clean-clone make signoff in 41 min 26 s: SIGNOFF OPEN dmr-90 (29 passed; open: mutants 25 of 30, power 96.704 mW against 95.7) and dmr (30 passed; open: mutants); record passed; idle 59.206 mW, bypass 6.625 mW (11.19%), hold 2.41% at 90 MHz; sram reads 2.956 ns (estimate); not released (runs/speed-90.rst)"

@@ -376,3 +376,38 @@ it. Hold repair keeps its margins (0.1 ns at the tree and route stages,
 0.05 ns in the ECO stage), because the sign-off's hold slack is 0.074 ns
 with them; no cut of the hold cells was tried. The x1 run cut 1,031 cells by leaving placement's repair
 to the later stages, at 0.15 ns of slack.
+
+Clean-checkout build
+--------------------
+
+A clean clone of commit 13103ee beside the lock folder, with an empty build
+folder, ran ``make signoff`` in 41 minutes 26 seconds, then the other
+targets below. Both configurations end OPEN on the two items that tb/pending
+lists, and ``record`` passed against the figures that build x5 wrote::
+
+    SIGNOFF OPEN dmr-90 (not signed off): 29 passed; open: mutants, goals; not applicable: frozen, levels, faults
+    SIGNOFF OPEN dmr (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+
+``signoff run --release`` was not run, since nothing may be open there.
+The project's checks of ``make signoff`` passed: floorplan (utilization
+45.7%, central region 58.6%), pins (200 equal doc/pins.csv), scan flush
+(7,791 registers, 24 chains, longest 330, the pattern back unchanged),
+four-state check (6,791 ``clk`` edges, no unknown control output), spare
+check on the routed design (41 islands, 533 spares, 1.44%, farthest
+register 215.9 um), the proof of the routed netlist against the RTL, and
+idle power at both periods:
+
+======================================  ====================  ====================
+figure (``make idle-power``)            90 MHz                75 MHz
+======================================  ====================  ====================
+workload, standard cells                59.206 mW (at most    49.341 mW (at most
+                                        71.493)               59.578)
+bypass                                  6.625 mW, 11.19%      5.522 mW, 11.19%
+hold                                    2.41%                 2.41%
+======================================  ====================  ====================
+
+``make sram-derate`` on the 90 MHz sign-off run (estimates, on the
+typical-only view): the SRAM reads keep 2.956 ns of setup slack at ss with
+the 10% derate and fail from a late derate of 8.232; at ff no early derate
+fails hold (0.190 ns into the macros). Both baselines matched the sign-off
+to 0.0 ps.
