@@ -66,3 +66,4 @@ speed-90-x4,2026-12-24,1e6e22f,sign-off (slack clocks electrical),0.393,,0.027,,
 speed-90-x5,2026-12-24,7a00349,sign-off,0.619,0.00,0.074,0,0,485760,"placement density 0.58: dmr-90 FAIL on mutants (25 of 30) and power 96.704 mW against 95.7; dmr FAIL on mutants; both listed in tb/pending; --record wrote runs/signoff.csv (runs/speed-90.rst)"
 ci-2.0,2026-12-24,8342a4f,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the register port's reset sweep and the COMMIT_APPLIED proofs: PASS in 7 min 16 s"
 build-2.0-13103ee,2026-12-24,13103ee,sign-off,0.619,0.00,0.074,0,0,485760,"clean-clone make signoff in 41 min 26 s: SIGNOFF OPEN dmr-90 (29 passed; open: mutants 25 of 30, power 96.704 mW against 95.7) and dmr (30 passed; open: mutants); record passed; idle 59.206 mW, bypass 6.625 mW (11.19%), hold 2.41% at 90 MHz; sram reads 2.956 ns (estimate); not released (runs/speed-90.rst)"
+ci-2.0-final,2026-12-24,3354f6d,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the build record: PASS in about 10 min"
