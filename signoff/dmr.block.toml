@@ -58,3 +58,12 @@ reason = "Every response is OKAY, as the interface specification's register map 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "The register map ignores address bits 1:0, and no register holds a bit above 11, so write data bits 31:12 and the strobes of bytes 2 and 3 are never read"
+
+# Register port across a core reset, whole block
+# The locked testbench never pulls rst_n while the register port is busy, so it can't tell in which clk cycle
+# of an axi_clk cycle the port closes. This bench pulls it at both phases with transfers in flight, and reads
+# the ready outputs as a master 10.7 ns away does (tests/axi/README.rst).
+[[extra_bench]]
+top = "dmr_top_reset_tb"
+files = ["tests/axi/dmr_top_reset_tb.sv"]
+plusargs = ["+verilator+rand+reset+2 +verilator+seed+5"]

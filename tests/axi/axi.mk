@@ -48,3 +48,72 @@ axi-reset-check-plant:
 	fi
 
 .PHONY: axi-reset-check axi-reset-check-plant
+
+# Register port across a core reset, whole block
+
+AXI_TOP_BUILD ?= build/axi-top
+AXI_TOP_RTL ?= rtl
+AXI_TOP_PERIODS := 11.111 13.333
+AXI_TOP_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+5
+AXI_TOP_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+AXI_TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+
+# Build the bench on one RTL folder and run it at each period: work folder, RTL folder
+# A run passes when Verilator exits 0, no line reports an error and the last line above Verilator's own
+# report is BENCH PASS. failed counts the runs that did not pass.
+axi_top_run = \
+	rm -rf $(1)/obj && mkdir -p $(1) && \
+	echo "axi_top: building on $(2) in $(1)" && \
+	$(AXI_TOP_VERILATOR) --build-jobs $(THREADS) --top-module dmr_top_reset_tb -Mdir $(1)/obj -o bench \
+	  $(patsubst rtl/%,$(2)/%,$(SOURCES)) tb/sram_model.sv -v $(AXI_TOP_CELLS)/primitives.v \
+	  -v $(AXI_TOP_CELLS)/sky130_fd_sc_hd.v tests/axi/dmr_top_reset_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; echo "axi_top: build failed, log $(1)/build.log"; exit 1; }; \
+	failed=0; \
+	for period in $(AXI_TOP_PERIODS); do \
+	  log=$(1)/run_$$period.log; \
+	  $(1)/obj/bench $(AXI_TOP_PLUSARGS) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -1); \
+	  count=$$(grep '^top_reset: [0-9]* passed' $$log | sed 's/^top_reset: //'); \
+	  wall=$$(grep -o 'walltime [0-9.]* s' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '^%Error' -e '^BENCH FAIL' $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "axi_top: clk $$period ns: $${count:-no count}, exit $$status, $${wall:-no walltime}, $$verdict, log $$log"; \
+	done
+
+axi-top-check:
+	@$(call axi_top_run,$(AXI_TOP_BUILD),$(AXI_TOP_RTL)); \
+	[ $$failed -eq 0 ] || { echo "axi-top-check: FAIL"; exit 1; }; \
+	echo "axi-top-check: PASS"
+
+# Whole-block sweep on the release 1.x clear
+# The target passes only if the bench ends with BENCH FAIL at both periods, with failing cases after the mid
+# edge. It replaces the line of axi-reset-check-plant.
+AXI_TOP_PLANT := $(AXI_TOP_BUILD)/plant
+axi-top-check-plant:
+	@rm -rf $(AXI_TOP_PLANT) && mkdir -p $(AXI_TOP_PLANT) && cp -r rtl $(AXI_TOP_PLANT)/
+	@test "$$(grep -c -F '$(AXI_PLANT_FROM)' $(AXI_TOP_PLANT)/rtl/dmr_regs.sv)" = 1 \
+	  || { echo "axi-top-check-plant: FAIL the line to replace is not in rtl/dmr_regs.sv exactly once"; exit 1; }
+	@python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); open(path, "w").write(text.replace(old, new))' \
+	  $(AXI_TOP_PLANT)/rtl/dmr_regs.sv '$(AXI_PLANT_FROM)' '$(AXI_PLANT_TO)'
+	@! grep -q -F '$(AXI_PLANT_FROM)' $(AXI_TOP_PLANT)/rtl/dmr_regs.sv && grep -q -F '$(AXI_PLANT_TO)' $(AXI_TOP_PLANT)/rtl/dmr_regs.sv \
+	  || { echo "axi-top-check-plant: FAIL the line was not replaced"; exit 1; }
+	@$(call axi_top_run,$(AXI_TOP_PLANT),$(AXI_TOP_PLANT)/rtl); \
+	shown=0; \
+	for period in $(AXI_TOP_PERIODS); do \
+	  log=$(AXI_TOP_PLANT)/run_$$period.log; \
+	  mid=$$(grep -c '^top_reset: .* after the mid edge .*, FAIL$$' $$log); \
+	  [ "$$(grep -v -e '^- ' -e '^$$' $$log | tail -1)" = "BENCH FAIL" ] && [ $$mid -gt 0 ] && shown=$$((shown + 1)); \
+	done; \
+	if [ $$failed -eq 2 ] && [ $$shown -eq 2 ]; then \
+	  echo "axi-top-check-plant: PASS, the bench fails the release 1.x clear at both periods"; \
+	else \
+	  echo "axi-top-check-plant: FAIL, the bench did not fail the release 1.x clear at both periods"; exit 1; \
+	fi
+
+.PHONY: axi-top-check axi-top-check-plant
