@@ -67,3 +67,5 @@ speed-90-x5,2026-12-24,7a00349,sign-off,0.619,0.00,0.074,0,0,485760,"placement d
 ci-2.0,2026-12-24,8342a4f,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the register port's reset sweep and the COMMIT_APPLIED proofs: PASS in 7 min 16 s"
 build-2.0-13103ee,2026-12-24,13103ee,sign-off,0.619,0.00,0.074,0,0,485760,"clean-clone make signoff in 41 min 26 s: SIGNOFF OPEN dmr-90 (29 passed; open: mutants 25 of 30, power 96.704 mW against 95.7) and dmr (30 passed; open: mutants); record passed; idle 59.206 mW, bypass 6.625 mW (11.19%), hold 2.41% at 90 MHz; sram reads 2.956 ns (estimate); not released (runs/speed-90.rst)"
 ci-2.0-final,2026-12-24,3354f6d,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the build record: PASS in about 10 min"
+power-trials,2026-12-24,0d109b8,sign-off (power),,,,,,,"five layout trials from build 13103ee (spare slack, priced random-test power at 1% and 3%, leaf clusters of 24, power recovery): 96.523 to 98.100 mW against 96.704, within the clock tree's spread; none taken (runs/speed-90.rst, Power at 90 MHz)"
+power-gates,2026-12-24,0d109b8,sign-off (power slack clocks),0.681,,0.077,,,,"clock gates for 4,643 enable flip-flops after synthesis: 93.588 mW, but mean clk insertion 3.774 ns and skew 0.676 ns against 3.631 and 0.561; gates split by place arrived at 3.59 to 3.96 ns; not taken (runs/speed-90.rst, Power at 90 MHz)"

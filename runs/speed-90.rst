@@ -377,6 +377,73 @@ it. Hold repair keeps its margins (0.1 ns at the tree and route stages,
 with them; no cut of the hold cells was tried. The x1 run cut 1,031 cells by leaving placement's repair
 to the later stages, at 0.15 ns of slack.
 
+Power at 90 MHz
+---------------
+
+The sign-off of build 13103ee puts the 90 MHz workload at 96.704 mW, 1.0 mW
+over the 95.7 mW target. By class of cell, from the power check's
+instance table (typical corner, the workload's activity):
+
+===========================================  =========  ========
+class                                        cells      mW
+===========================================  =========  ========
+SRAMs (estimate, typical-only view)          8          38.087
+flip-flops with an enable pin (scan twin)    4,675      25.039
+clock tree                                   839        14.248
+buffers and inverters of timing repair       6,731      8.855
+other logic, with taps, fill and diodes      113,261    6.471
+plain and reset flip-flops, clock gates      3,287      3.046
+slew and load repair, hold cells             1,877      0.957
+===========================================  =========  ========
+
+Synthesis maps a register that holds on a clear enable to a flip-flop with
+an enable pin, and the workload keeps those enables high in 92.8% of the
+clocks. Such a flip-flop takes 0.0500 pJ of internal energy on each clock
+cycle against 0.0402 pJ for the plain scan flip-flop, so the enable
+multiplexers alone cost about 4 mW. The SRAMs draw the same energy on every
+edge of either clock whatever their selects, and their gated clocks run in
+94.9% of the clocks against reads in 92.8%. A gate on each access would save
+at most about 0.8 mW and needs an RTL change, which was not tried.
+
+Each trial below changed one thing from build 13103ee and was judged by
+``signoff run --only power`` (some with slack and clocks) on its routed
+database:
+
+==============================================  ===========  =========================================
+trial                                           power (mW)   result
+==============================================  ===========  =========================================
+none (build 13103ee)                            96.704       539 leaf buffers
+placement gives spare slack to area and power   98.100       827 leaf buffers, clock tree +1.350 mW
+power of a random test priced at placement,     96.523       repair buffers -0.705 mW, 955 leaf
+tree and routing, at 1% of area for 1%                       buffers
+the same at 3%, with period priced at 6%        97.277
+leaf buffers drive at most 24 registers         96.576       clock tree -0.310 mW, logic +0.263 mW
+power recovery at global route (margin 0.05)    --           taken back by the tool: no cell changed
+setup repair on failing paths alone             --           stopped: the tree stage kept -2.29 ns on
+                                                             the reset net to the clock gates
+placement prices period at 0.6% of area         --           stopped: 390 stub shapes at routing
+tree without clkbuf_16                          --           stopped: mean clk arrival 4.8 ns at the
+                                                             tree stage
+enable flip-flops behind 31 clock gates, one    93.588       latency 3.774 ns, skew 0.676 ns, port
+for each enable and clock, after synthesis                   skew 0.426 ns
+the same with gates copied by the tree builder  --           stopped: mean arrival 3.76 to 3.83 ns
+the same, gates split by place into groups of   --           stopped: with 354 gates the tree put
+at most 16 after global placement                            buffers below them and arrived at 3.9 ns;
+                                                             held unbuffered, a gate's slew reached
+                                                             0.71 ns; 990 groups of at most 12 within
+                                                             60 um arrived at 3.59 to 3.70 ns
+==============================================  ===========  =========================================
+
+The first five trials move the figure by no more than the clock tree's own
+spread from one placement to the next (539 to 955 leaf buffers for the same
+netlist), so none was taken. Clock gates for the enable flip-flops cut the
+figure by 3.1 mW, since those flip-flops lost 5.0 mW while the tree gained
+2.3 mW, but every gate adds its delay to the clock path of its registers and
+the tree is balanced to them. Mean insertion at ss went from 3.475 to
+3.774 ns and skew from 0.524 to 0.676 ns, against the grade's targets of
+3.631 and 0.561 ns. The gates were not taken, and the power target stays
+open in tb/pending at 96.704 mW.
+
 Clean-checkout build
 --------------------
 
