@@ -432,6 +432,14 @@ at most 16 after global placement                            buffers below them 
                                                              held unbuffered, a gate's slew reached
                                                              0.71 ns; 990 groups of at most 12 within
                                                              60 um arrived at 3.59 to 3.70 ns
+after the tree, a gate beside each leaf buffer  95.949       latency 3.484 ns, skew 0.459 ns; clock
+for its flip-flops of one enable, where there                slew 216 ps at tt (160 pins over 150);
+are at least 8 (148 gates, 1,413 flip-flops)                 setup -0.228 ns from scan_in[19]
+the same with the enable's buffered copies      92.437       setup +0.588 ns, latency 3.629 ns, skew
+counted as one (264 gates, 3,697 flip-flops,                 0.664 ns, clock slew 268 ps at tt (1,983
+94 leaf buffers removed)                                     pins over 150)
+the same, groups split to at most 12 within     --           stopped: 1,470 flip-flops behind 209
+50 um, at least 6 kept                                       gates, too few to pay for the gates
 ==============================================  ===========  =========================================
 
 The first five trials move the figure by no more than the clock tree's own
@@ -441,8 +449,16 @@ figure by 3.1 mW, since those flip-flops lost 5.0 mW while the tree gained
 2.3 mW, but every gate adds its delay to the clock path of its registers and
 the tree is balanced to them. Mean insertion at ss went from 3.475 to
 3.774 ns and skew from 0.524 to 0.676 ns, against the grade's targets of
-3.631 and 0.561 ns. The gates were not taken, and the power target stays
-open in tb/pending at 96.704 mW.
+3.631 and 0.561 ns. Gates at the leaves of the built tree keep the
+latency, and the best of them cut the figure to 92.437 mW, but the gate cell
+(sdlclkp_4) drives its group with a slower edge than the leaf buffer that it
+takes over (164 ps at 52 fF against 123 ps for clkbuf_16 at tt), so the
+clock slew at the registers broke the sign-off's 150 ps limit, and the
+gated leaves, one gate delay later, took the skew to 0.664 ns. Smaller
+groups hold too few flip-flops to pay for their gates. A buffer after each
+gate would add its delay to the latency, which stood at 3.629 ns already.
+None of the gates were taken, and the power target stays open in tb/pending
+at 96.704 mW.
 
 Clean-checkout build
 --------------------
