@@ -6,9 +6,13 @@ Guyandotte-DMR is delivered as a hardened, flat block (``dmr_top``) of
 met5. You place four of them in the camera processor, one per 1,024-column
 stripe. These notes give what the chip needs from the block and what the
 block needs from the chip, for release 2.0. Every figure names the run that
-made it. Release 2.0 is not signed off yet (README, Status); its figures
+made it. Release 2.0 is not released (README, Status): ``make signoff``
+passes its 75 MHz grade and leaves its 90 MHz grade open on the power
+target alone, and neither passes the release bars of the mutation check. Its figures
 come from the clean-checkout build of commit 13103ee and are marked
-(build 13103ee), and figures of earlier releases name their release.
+(build 13103ee). The later clean build of f3881fa (runs/release-2.0.rst)
+gave the same layout figures. Figures of earlier releases name their
+release.
 
 Release 2.0
 -----------
