@@ -71,3 +71,4 @@ power-trials,2026-12-24,0d109b8,sign-off (power),,,,,,,"five layout trials from 
 power-gates,2026-12-24,0d109b8,sign-off (power slack clocks),0.681,,0.077,,,,"clock gates for 4,643 enable flip-flops after synthesis: 93.588 mW, but mean clk insertion 3.774 ns and skew 0.676 ns against 3.631 and 0.561; gates split by place arrived at 3.59 to 3.96 ns; not taken (runs/speed-90.rst, Power at 90 MHz)"
 power-leaf-gates,2026-12-24,fa76dfd,sign-off (power slack clocks),0.588,,0.069,,,,"clock gates beside the leaf buffers after the tree for 3,697 enable flip-flops: 92.437 mW and latency 3.629 ns, but clock slew 268 ps at tt (limit 150) and skew 0.664 ns; with 1,413 flip-flops 95.949 mW and slew 216 ps; not taken (runs/speed-90.rst, Power at 90 MHz)"
 build-2.0-f3881fa,2026-12-24,f3881fa,sign-off,0.619,0.00,0.074,0,0,485762,"clean-clone make signoff in 46 min 31 s: SIGNOFF PASS dmr (31 passed), SIGNOFF OPEN dmr-90 (30 passed; open: power 96.704 mW against 95.7); mutants 26 of 30 with the whole-block bench; --release FAIL for both on mutants (25 of 30 by the locked bench alone) and dmr-90 on power; layout figures equal 13103ee's; not released (runs/release-2.0.rst)"
+ci-2.0-d4d3619,2026-12-24,d4d3619,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the whole-block register-port bench as an extra bench (mutants pass) and make axi-top-check with its planted clear: PASS in 9 min 6 s"
