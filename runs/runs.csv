@@ -67,6 +67,7 @@ speed-90-x5,2026-12-24,7a00349,sign-off,0.619,0.00,0.074,0,0,485760,"placement d
 ci-2.0,2026-12-24,8342a4f,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the register port's reset sweep and the COMMIT_APPLIED proofs: PASS in 7 min 16 s"
 build-2.0-13103ee,2026-12-24,13103ee,sign-off,0.619,0.00,0.074,0,0,485760,"clean-clone make signoff in 41 min 26 s: SIGNOFF OPEN dmr-90 (29 passed; open: mutants 25 of 30, power 96.704 mW against 95.7) and dmr (30 passed; open: mutants); record passed; idle 59.206 mW, bypass 6.625 mW (11.19%), hold 2.41% at 90 MHz; sram reads 2.956 ns (estimate); not released (runs/speed-90.rst)"
 ci-2.0-final,2026-12-24,3354f6d,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the build record: PASS in about 10 min"
+extra-bench-mutants,2026-12-24,0d109b8,sign-off (lock design bench coverage mutants),,,,,,,"the whole-block register-port bench as an extra bench of dmr-90: bench 15 of 15, coverage pass, mutants 26 of 30 with u_regs.first_half inverted caught, 25 by the locked bench alone; the pending row dmr*:mutants:all had nothing under it and went (tests/axi/README.rst, runs/release-2.0.rst)"
 power-trials,2026-12-24,0d109b8,sign-off (power),,,,,,,"five layout trials from build 13103ee (spare slack, priced random-test power at 1% and 3%, leaf clusters of 24, power recovery): 96.523 to 98.100 mW against 96.704, within the clock tree's spread; none taken (runs/speed-90.rst, Power at 90 MHz)"
 power-gates,2026-12-24,0d109b8,sign-off (power slack clocks),0.681,,0.077,,,,"clock gates for 4,643 enable flip-flops after synthesis: 93.588 mW, but mean clk insertion 3.774 ns and skew 0.676 ns against 3.631 and 0.561; gates split by place arrived at 3.59 to 3.96 ns; not taken (runs/speed-90.rst, Power at 90 MHz)"
 power-leaf-gates,2026-12-24,fa76dfd,sign-off (power slack clocks),0.588,,0.069,,,,"clock gates beside the leaf buffers after the tree for 3,697 enable flip-flops: 92.437 mW and latency 3.629 ns, but clock slew 268 ps at tt (limit 150) and skew 0.664 ns; with 1,413 flip-flops 95.949 mW and slew 216 ps; not taken (runs/speed-90.rst, Power at 90 MHz)"
