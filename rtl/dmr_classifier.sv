@@ -9,8 +9,11 @@ module dmr_classifier
   parameter int SCORE_SHIFT = 2
 ) (
   input  logic clk,
+  input  logic column_clk,
+  input  logic sum_clk,
   input  logic rst_n,
   input  logic sb_valid,
+  output logic window_valid,
   input  tag_t sb_tag,
   input  logic [1:0][2:0][13:0] sb_d1,
   input  logic [1:0][2:0][17:0] sb_d2,
@@ -26,7 +29,6 @@ module dmr_classifier
   localparam int REST_WIDTH = ENERGY1_WIDTH + 1;
   localparam int SCALED_WIDTH = 10 + SCORE_SHIFT;
 
-  logic window_valid;
   logic partial_valid;
   logic energy_valid;
   logic margin_valid;
@@ -114,9 +116,8 @@ module dmr_classifier
       .WIDTH(14),
       .SUM_WIDTH(ENERGY1_WIDTH)
     ) u_window1 (
-      .clk(clk),
-      .shift(sb_valid),
-      .sum_load(window_valid),
+      .column_clk(column_clk),
+      .sum_clk(sum_clk),
       .detail({sb_d1[1][o], sb_d1[0][o]}),
       .low_sum(low1[o]),
       .high_sum(high1[o]),
@@ -128,9 +129,8 @@ module dmr_classifier
       .WIDTH(18),
       .SUM_WIDTH(ENERGY2_WIDTH)
     ) u_window2 (
-      .clk(clk),
-      .shift(sb_valid),
-      .sum_load(window_valid),
+      .column_clk(column_clk),
+      .sum_clk(sum_clk),
       .detail({sb_d2[1][o], sb_d2[0][o]}),
       .low_sum(low2[o]),
       .high_sum(high2[o]),

@@ -65,6 +65,9 @@ module dmr_top
   logic clk_llb;
   logic clk_ana;
   logic clk_cls;
+  logic clk_col;
+  logic clk_sum;
+  logic cls_window_valid;
   logic clk_shr;
   logic clk_rec;
   logic clk_out;
@@ -189,6 +192,24 @@ module dmr_top
     .enable      (cls_enable | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_cls)
+  );
+
+  // The classifier's windows take their enables at the root too: their registers, over a quarter of the
+  // block's, then need no enable multiplexer, and each gate opens exactly where the classifier's gate and
+  // the window's own enable both would. Those registers have no reset, and the valid that opens these two
+  // gates is low while the core reset is, so they alone stay shut during it.
+  dmr_clock_gate u_gate_col (
+    .clk         (clk),
+    .enable      ((cls_enable | ~core_reset_n) & sb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_col)
+  );
+
+  dmr_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      ((cls_enable | ~core_reset_n) & cls_window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
   );
 
   dmr_clock_gate u_gate_shr (
@@ -345,15 +366,18 @@ module dmr_top
   dmr_classifier #(
     .CLS_WINDOW (CLS_WINDOW)
   ) u_classifier (
-    .clk       (clk_cls),
-    .rst_n     (core_reset_n),
-    .sb_valid  (sb_valid),
-    .sb_tag    (sb_tag),
-    .sb_d1     (sb_d1),
-    .sb_d2     (sb_d2),
-    .cls_valid (cls_valid),
-    .cls_tag   (cls_tag),
-    .cls_score (cls_score)
+    .clk          (clk_cls),
+    .column_clk   (clk_col),
+    .sum_clk      (clk_sum),
+    .rst_n        (core_reset_n),
+    .sb_valid     (sb_valid),
+    .window_valid (cls_window_valid),
+    .sb_tag       (sb_tag),
+    .sb_d1        (sb_d1),
+    .sb_d2        (sb_d2),
+    .cls_valid    (cls_valid),
+    .cls_tag      (cls_tag),
+    .cls_score    (cls_score)
   );
 
   // Shrink the details

@@ -5,9 +5,8 @@ module dmr_window #(
   parameter int WIDTH = 14,
   parameter int SUM_WIDTH = 19
 ) (
-  input  logic clk,
-  input  logic shift,
-  input  logic sum_load,
+  input  logic column_clk,
+  input  logic sum_clk,
   input  logic [1:0][WIDTH-1:0] detail,
   output logic [SUM_WIDTH-1:0] low_sum,
   output logic [SUM_WIDTH-1:0] high_sum,
@@ -59,13 +58,12 @@ module dmr_window #(
   end
 
   // Shift a pair in
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      columns[0] <= truncated[1];
-      columns[1] <= truncated[0];
-      for (int k = 2; k < COLUMNS; k++) begin
-        columns[k] <= columns[k-2];
-      end
+  // column_clk is gated at the root to the edges that shift, so the registers need no enable.
+  always_ff @(posedge column_clk) begin
+    columns[0] <= truncated[1];
+    columns[1] <= truncated[0];
+    for (int k = 2; k < COLUMNS; k++) begin
+      columns[k] <= columns[k-2];
     end
   end
 
@@ -90,12 +88,11 @@ module dmr_window #(
   end
 
   // Register the partial sums
-  always_ff @(posedge clk) begin
-    if (sum_load) begin
-      low_sum <= low_next;
-      high_sum <= high_next;
-      edge_sum <= edge_next;
-    end
+  // sum_clk is gated at the root to the edges that load them.
+  always_ff @(posedge sum_clk) begin
+    low_sum <= low_next;
+    high_sum <= high_next;
+    edge_sum <= edge_next;
   end
 
 endmodule
