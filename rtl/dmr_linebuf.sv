@@ -6,6 +6,7 @@ module dmr_linebuf
   input  logic clk_y,
   input  logic clk_l,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic filter_en,
   input  logic step_valid,
   input  tag_t step_tag,
@@ -68,6 +69,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(20)) u_y0 (
     .clk           (clk_y),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (step_valid),
     .read_address  (y_read_address),
     .write_address (y_live_tag.pair),
@@ -78,6 +80,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(20)) u_y1 (
     .clk           (clk_y),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (step_valid),
     .read_address  (y_read_address),
     .write_address (y_live_tag.pair),
@@ -88,6 +91,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(20)) u_y2 (
     .clk           (clk_y),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (step_valid),
     .read_address  (y_read_address),
     .write_address (y_live_tag.pair),
@@ -98,6 +102,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(20)) u_y3 (
     .clk           (clk_l),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (y_last_read),
     .read_address  (y_read_address),
     .write_address (y_live_tag.pair),
@@ -134,6 +139,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(28)) u_l0 (
     .clk           (clk_l),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (l_read),
     .read_address  (l_read_address),
     .write_address (l_live_tag.pair),
@@ -144,6 +150,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(28)) u_l1 (
     .clk           (clk_l),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (l_read),
     .read_address  (l_read_address),
     .write_address (l_live_tag.pair),
@@ -154,6 +161,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(28)) u_l2 (
     .clk           (clk_l),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (l_read),
     .read_address  (l_read_address),
     .write_address (l_live_tag.pair),
@@ -164,6 +172,7 @@ module dmr_linebuf
   dmr_sram #(.WIDTH(28)) u_l3 (
     .clk           (clk_l),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read          (l_read),
     .read_address  (l_read_address),
     .write_address (l_live_tag.pair),

@@ -314,6 +314,7 @@ module dmr_top
     .clk_y      (clk_ylb),
     .clk_l      (clk_llb),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .filter_en  (filter_en),
     .step_valid (step_valid),
     .step_tag   (step_tag),
