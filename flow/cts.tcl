@@ -147,6 +147,62 @@ dict for {root pins} $branch_pins {
     puts [format "cts: branch %-24s %5d clock pins, mean arrival %.3f ns" [$root getName] [llength $pins] [mean_arrival $pins]]
 }
 puts "cts: $added cells added to balance the branches"
+
+# Balance the leaves
+# Inside a branch the tree builder can leave whole leaf clusters early: with the classifier's window gates in,
+# the control's registers near the root arrived 0.6 ns ahead of the mean. A leaf net whose registers' mean
+# arrival lies more than leaf_tolerance ahead of the mean of all registers of its clock gets a buffer at its
+# driver, then delay cells ahead of that, unless its last register lies within leaf_tolerance of the last
+# register of the tree. Root gates and branch buffers are left to the branch balance above. The buffer is a
+# clkbuf_4: each one runs on every clock edge, and a tolerance of 0.2 ns with clkbuf_8 added 44 of them and
+# 0.68 mW to the workload.
+set branch_roots [dict keys $branch_pins]
+set leaf_pins {}
+set leaf_clock {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL" || [$iterm getNet] in $tie_nets} continue
+        set driver "NULL"
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || $driver in $branch_roots} continue
+        set root [branch_root $iterm]
+        set clock [expr {[$root getName] eq "axi_clk_branch_buffer" ? "axi_clk" : "clk"}]
+        dict lappend leaf_pins [$driver getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        dict set leaf_clock [$driver getName] $clock
+    }
+}
+set leaf_added 0
+for {set round 0} {$round < 8} {incr round} {
+    set clock_pins {}
+    dict for {driver pins} $leaf_pins { dict lappend clock_pins [dict get $leaf_clock $driver] {*}$pins }
+    set clock_mean {}
+    dict for {clock pins} $clock_pins { dict set clock_mean $clock [mean_arrival $pins] }
+    set last_register [tcl::mathfunc::max {*}[lmap pins [dict values $register_pins] { last_arrival $pins }]]
+    set behind 0
+    dict for {driver pins} $leaf_pins {
+        set lag [expr {[dict get $clock_mean [dict get $leaf_clock $driver]] - [mean_arrival $pins]}]
+        if {$lag <= $leaf_tolerance} continue
+        if {[last_arrival $pins] + $leaf_tolerance > $last_register} continue
+        incr behind
+        set net [[[$block findInst $driver] getFirstOutput] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+        set cell sky130_fd_sc_hd__clkbuf_4
+        if {[llength $loads] == 1 && [string match leaf_buffer* [lindex $loads 0]]} {
+            foreach {least delay_cell} $delay_cells {
+                if {$lag > $least} { set cell $delay_cell; break }
+            }
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name leaf_buffer -net_name leaf_net
+        incr leaf_added
+    }
+    if {!$behind} break
+    estimate_parasitics -placement
+}
+puts "cts: $leaf_added cells added to balance the leaves"
 detailed_placement
 
 # Time the ports against the built tree
