@@ -34,6 +34,13 @@ tracks short of routing capacity (runs/scan-insertion.rst).
 
 The outline was frozen at the RTL freeze: flow/settings.tcl holds the core
 width and row count, so a later netlist moves no edge, pin or macro.
+``make check-floorplan`` held the utilization to the starting 46% within one
+point until release 1.4. Release 2.0's window and SRAM port gates took about
+24,000 um2 of cells out of the same outline (43.3% in the first build with
+them), so from then on the check holds the utilization, with and without the
+spares, to at most 47% and prints the starting target beside it. With the
+target set to 42% in a scratch copy of flow/settings.tcl, both items failed
+on that build (43.3% and 44.0% against at most 43%).
 
 Macros
 ------
@@ -223,8 +230,9 @@ outputs on met3 on the east edge beside ``u_l1``. The AXI4-Lite port, scan
 ports and resets are on met2 on the south edge, and ``clk`` and ``axi_clk``
 on met4 on the south edge, at x = 738.3 um and 1515.7 um. Each clock pin
 drives a port buffer placed beside it; the ``clk`` trunk goes from there to
-the seven root gates, which stand next to the pin, and to a branch buffer
-that takes the ungated registers.
+the root gates (seven until release 1.4, nine from release 2.0), which
+stand next to the pin, and to a branch buffer that takes the ungated
+registers.
 
 Clock tree
 ----------
@@ -238,6 +246,10 @@ between the first two buffers of a gated branch broke the slew limit
 1,400 um between buffers and no buffering after it, sizes up a tree buffer
 that drives over 800 um of wire, and leaves alone a branch whose last
 register is already within 0.1 ns of the latest (runs/speed-90.rst).
+From the build with the window gates, a leaf net whose registers arrive more
+than 0.3 ns ahead of their clock's mean gets a clkbuf_4 at its driver, and
+delay cells ahead of it, unless its last register is near the tree's last
+(runs/speed-90.rst, Power at 90 MHz).
 In release 1.3 the mean arrivals of the nine branches lie between 4.201 ns
 (``u_gate_rec``, 2,087 clock pins) and 4.342 ns (``u_gate_llb``, 321 pins)
 at the slow corner with placement parasitics; 18 cells were added to

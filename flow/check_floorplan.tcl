@@ -58,9 +58,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} { set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}] }
 }
+# The outline was sized for the starting utilization at the RTL freeze and is frozen since, so a later
+# netlist may fill less of it but not more than a point above it.
 set used [expr {$cell_area / $free}]
-judge utilization [expr {abs($used - $utilization) <= 0.01}] \
-    [format "%.1f%% of %.0f um2 free of macros and halos, target %.0f%%" [expr {100 * $used}] [expr {$free / $scale / $scale}] [expr {100 * $utilization}]]
+judge utilization [expr {$used <= $utilization + 0.01}] \
+    [format "%.1f%% of %.0f um2 free of macros and halos, at most %.0f%% (starting target %.0f%%)" [expr {100 * $used}] [expr {$free / $scale / $scale}] [expr {100 * $utilization + 1}] [expr {100 * $utilization}]]
 set die [$block getDieArea]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
 judge outline [expr {abs($die_aspect - $aspect) < 0.1 && [$die xMin] == 0 && [$die yMin] == 0}] \
@@ -192,9 +194,9 @@ foreach inst [spare_instances] {
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set with_spares [expr {($cell_area + $spare_area) / $free}]
-judge spares [expr {$spare_area > 0 && abs($with_spares - $utilization) <= 0.01}] \
-    [format "%.1f%% with %d spare and tie cells of %.0f um2, target %.0f%%" [expr {100 * $with_spares}] \
-        [llength [spare_instances]] [expr {$spare_area / $scale / $scale}] [expr {100 * $utilization}]]
+judge spares [expr {$spare_area > 0 && $with_spares <= $utilization + 0.01}] \
+    [format "%.1f%% with %d spare and tie cells of %.0f um2, at most %.0f%%" [expr {100 * $with_spares}] \
+        [llength [spare_instances]] [expr {$spare_area / $scale / $scale}] [expr {100 * $utilization + 1}]]
 
 # Routing layers
 judge layers [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met3-met4"}] \
