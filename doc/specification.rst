@@ -515,7 +515,9 @@ uncertainty, which is 0.011 ns at 90 MHz.
 Root clock gates (dmr_clock_gate on sky130_fd_sc_hd__sdlclkp_4, test enable on
 ``scan_en``) stand beside the clock pin. Each gate's enable is a register in
 ``u_ctrl``. Every root gate is also open while the core reset is low, so that
-the registers behind it see clock edges during the reset.
+the registers behind it see clock edges during the reset. From release 2.0,
+two more root gates serve the classifier's windows alone; they are listed
+after the table.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +547,24 @@ the registers behind it see clock edges during the reset.
      - bypass and timing delay, output stage
      - every active frame
 
+From release 2.0, the window registers of ``u_classifier`` are not behind
+``u_gate_cls`` but behind two root gates of their own, whose enables are
+``u_gate_cls``'s enable and the windows' own load enables together:
+
+==================  ===============================================  ====================================
+gate                registers behind it                              open for
+==================  ===============================================  ====================================
+``u_gate_col``      the window columns of all six windows            ``u_gate_cls`` open and ``sb_valid``
+``u_gate_sum``      the windows' partial sums                        ``u_gate_cls`` open and the
+                                                                     classifier's ``window_valid``
+==================  ===============================================  ====================================
+
+These registers have no enable of their own, so synthesis gives them plain
+flip-flops in place of flip-flops with an enable multiplexer. Both gates open
+on exactly the edges where the registers loaded before. They have no reset,
+and both valids are low while the core reset is, so these two gates stay shut
+during the reset.
+
 From release 1.1, ``u_moire`` (the MOIRE_COUNT counters) sits behind
 ``u_gate_out`` and a gate of its own, which opens for a moire sample, the
 take of a frame's count and the core reset.
@@ -569,15 +589,23 @@ gate                        registers behind it                     open for
 ``u_regs.u_gate_live``      live registers                          a register write
 ``u_regs.u_gate_commit``    committed bank and commit flag          a commit
 ``u_recon.g_*_entry``       one entry of a delay ring               a write of it
+``u_linebuf.u_*.u_gate_*``  one port of a line store macro          an access of it
 ==========================  ======================================  ===================
+
+From release 2.0, each line store (``dmr_sram``) gates its macro's clocks:
+``u_gate_write`` passes ``clk0`` on the edges that write (``csb0`` low) and
+``u_gate_read`` passes ``clk1`` on the edges that read (``csb1`` low). The
+macro's Liberty view gives every clock edge the same energy whether the port
+is selected or not.
 
 The gates of ``u_ctrl`` and ``u_regs`` are also open while their domain's reset
 is low, for the resets behind them. Synthesis also gates ``u_ctrl.in_data``,
 which loads only with ``vin_valid``. The gates change no function: every
 register behind the root gates and the gates of ``u_ctrl`` and ``u_regs``
 keeps its own enable and loads only with a valid input, and the pipeline has
-drained 64 clocks after the last step. The ring entries have no enable of
-their own; their gate is their write enable (Delay rings).
+drained 64 clocks after the last step. The ring entries and the window
+registers have no enable of their own; their gate is their load enable (Delay
+rings).
 
 Resets
 ~~~~~~
