@@ -457,8 +457,59 @@ clock slew at the registers broke the sign-off's 150 ps limit, and the
 gated leaves, one gate delay later, took the skew to 0.664 ns. Smaller
 groups hold too few flip-flops to pay for their gates. A buffer after each
 gate would add its delay to the latency, which stood at 3.629 ns already.
-None of the gates were taken, and the power target stays open in tb/pending
-at 96.704 mW.
+None of these gates were taken.
+
+Gates in the RTL
+~~~~~~~~~~~~~~~~
+
+The enables of the flip-flops with an enable pin are high in 92.8% of the
+clocks against 94.8% for the root gates in front of them, so nearly all that
+a gate saves is the enable multiplexer. The largest group is the classifier's
+windows: 1,728 column registers that load with ``sb_valid`` and 456 partial
+sums that load with ``window_valid``, all behind ``u_gate_cls``. Commit
+e4ce65c gives them two root gates beside the clock pin, ``u_gate_col`` and
+``u_gate_sum``, whose enables are ``u_gate_cls``'s and the load enables
+together, so the registers become plain scan flip-flops and no gate adds a
+stage to any clock path. Commit dc35efd gates each SRAM port's clock with its
+select, since the macro's Liberty view charges every edge of either clock
+alike. Both leave the function as it was: the RTL bench passed its 15 items
+on each.
+
+Each trial was routed through the ECO stage and judged by ``signoff run
+signoff/dmr_90.toml --only power,slack,clocks``:
+
+===========================================  ========  =====  =====  ==========  =========
+trial                                        power     setup  skew   port skew   clock
+                                             (mW)      (ns)   (ns)   at ss (ns)  tree cells
+===========================================  ========  =====  =====  ==========  =========
+window gates (RTL of e4ce65c)                95.582    0.355  1.015  0.657 fail  979
+the same, leaf balance at 0.2 ns, clkbuf_8   96.264    0.060  0.653  0.281       1,023
+window and SRAM gates, leaf balance at       93.055    0.299  0.466  0.228       742
+0.3 ns, clkbuf_4 (dc35efd, d650846)
+the same without the leaf balance            92.983    0.213  0.727  0.411       728
+===========================================  ========  =====  =====  ==========  =========
+
+With the window gates alone, the enable flip-flops fell by 10.9 mW and the
+plain ones rose by 8.8 mW, but the tree gained 1.6 mW (979 cells against 839)
+and left the control's registers near the root 0.66 ns ahead of the mean:
+port skew at ss failed the sign-off's 0.5 ns, and skew reached 1.015 ns. The
+tree builder evens branches out only at their roots, and this one held
+registers far from the pin as well. Commit d650846 therefore balances leaves
+too: a leaf net whose registers arrive more than the tolerance ahead of their
+clock's mean gets a buffer at its driver, then delay cells ahead of it. At
+0.2 ns with clkbuf_8 it placed 44 cells, which drew 0.47 mW and cost 0.3 ns of
+setup slack on the window sums; at 0.3 ns with clkbuf_4 it placed 14. The SRAM
+gates cut the macros' figure from 38.087 to 37.263 mW (an estimate, on the
+typical-only view), close to the 0.8 mW foreseen above.
+
+The third trial was taken: 93.055 mW, 2.6 mW under the target, with mean clk
+insertion 3.371 ns, skew 0.466 ns, port skew 0.228 ns and clock slew 132 ps at
+tt, inside every clock target of the grade. The tree's cell count still
+varies between placements of one netlist (728 to 979 here), which is the
+largest part of the spread between these trials. Without the leaf balance
+the same netlist passed port skew (0.411 ns) but missed the skew target
+(0.727 ns). The plain flip-flops are smaller, so the cells fill 43.3% of the
+frozen outline (runs/release-2.0.rst).
 
 Clean-checkout build
 --------------------
