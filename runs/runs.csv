@@ -73,3 +73,8 @@ power-gates,2026-12-24,0d109b8,sign-off (power slack clocks),0.681,,0.077,,,,"cl
 power-leaf-gates,2026-12-24,fa76dfd,sign-off (power slack clocks),0.588,,0.069,,,,"clock gates beside the leaf buffers after the tree for 3,697 enable flip-flops: 92.437 mW and latency 3.629 ns, but clock slew 268 ps at tt (limit 150) and skew 0.664 ns; with 1,413 flip-flops 95.949 mW and slew 216 ps; not taken (runs/speed-90.rst, Power at 90 MHz)"
 build-2.0-f3881fa,2026-12-24,f3881fa,sign-off,0.619,0.00,0.074,0,0,485762,"clean-clone make signoff in 46 min 31 s: SIGNOFF PASS dmr (31 passed), SIGNOFF OPEN dmr-90 (30 passed; open: power 96.704 mW against 95.7); mutants 26 of 30 with the whole-block bench; --release FAIL for both on mutants (25 of 30 by the locked bench alone) and dmr-90 on power; layout figures equal 13103ee's; not released (runs/release-2.0.rst)"
 ci-2.0-d4d3619,2026-12-24,d4d3619,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the whole-block register-port bench as an extra bench (mutants pass) and make axi-top-check with its planted clear: PASS in 9 min 6 s"
+power-window-gates,2026-12-24,e4ce65c,sign-off (power slack clocks),0.355,,0.092,,,,"root gates for the classifier windows' 2,184 registers: 95.582 mW, but port skew 0.657 ns at ss (limit 0.5) and skew 1.015 ns, the control's registers near the root 0.66 ns early; clock tree 979 cells (runs/speed-90.rst, Power at 90 MHz)"
+power-window-leaf02,2026-12-24,e4ce65c,sign-off (power slack clocks),0.060,,0.080,,,,"the same with leaves balanced at 0.2 ns by clkbuf_8: 44 cells, 96.264 mW, skew 0.653 ns, port skew 0.281 ns; not taken"
+power-window-sram-leaf03,2026-12-24,d650846,sign-off (power slack clocks),0.299,,0.077,,,,"window and SRAM port gates, leaves balanced at 0.3 ns by clkbuf_4 (14 cells): 93.055 mW, skew 0.466 ns, port skew 0.228 ns, mean clk insertion 3.371 ns at ss; taken"
+power-window-sram-noleaf,2026-12-24,d650846,sign-off (power slack clocks),0.213,,0.082,,,,"the same netlist without the leaf balance: 92.983 mW, port skew 0.411 ns, skew 0.727 ns over the 0.561 ns target; not taken"
+record-2.0-901567c,2026-12-24,901567c,sign-off,0.299,0.00,0.077,0,0,449497,"signoff run --record of both grades on the build of the trial power-window-sram-leaf03, whose synthesized netlist and routed DEF equal a clean clone's of 901567c byte for byte: SIGNOFF PASS dmr-90 (93.055 mW) and dmr (77.572 mW, setup 1.719 ns), 29 passed each, lock not applicable outside the clone; utilization 43.3%"
