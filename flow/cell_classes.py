@@ -13,7 +13,7 @@ CLASSES = [
     ("well taps", lambda name, master: name.startswith("TAP_")),
     ("spare ties", lambda name, master: re.match(r"spare_\d+_tie$", name)),
     ("spares", lambda name, master: name.startswith("spare_")),
-    ("clock tree", lambda name, master: re.match(r"(clkbuf_|balance_buffer|clk_branch_buffer|axi_clk_branch_buffer|"
+    ("clock tree", lambda name, master: re.match(r"(clkbuf_|balance_buffer|leaf_buffer|clk_branch_buffer|axi_clk_branch_buffer|"
                                                   r"clk_port_buffer|axi_clk_port_buffer)", name)),
     ("hold repair", lambda name, master: name.startswith("hold")),
     ("timing repair", lambda name, master: re.match(r"(rebuffer|remap)", name)),
