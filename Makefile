@@ -148,8 +148,8 @@ check-spares: $(SPARE_LIST:.csv=.odb) $(SPARE_DEF:.def=.odb)
 	  grep check_spares: $(SPARE_LOG) || tail -20 $(SPARE_LOG); exit $$status
 .PHONY: check-spares
 
-# One copy of the placed spares loses the island nearest the most registers, and another has the D pin of one
-# spare flop opened. The target passes only if the spare check then fails on the island at its mix, distance
+# One copy of the placed spares loses the island whose loss leaves a register farthest from the next island,
+# and another has the D pin of one spare flop opened. The target passes only if the spare check then fails on the island at its mix, distance
 # and frozen items alone, and on the open pin at its ties item alone.
 # PLANT_SPARES names the design to plant in, and SPARE_USED the spares that a change used there.
 PLANTED_SPARES ?= $(BUILD)/planted-spares

@@ -19,24 +19,37 @@ if {$kind eq "island"} {
         regexp $spare_name_pattern [$inst getName] -> island
         dict lappend islands $island $inst
     }
+    # For each island, find how far the registers that it serves would lie from the next island without it
     set centres [island_centres]
     set served [dict create]
+    set stranded [dict create]
     foreach register [register_centres] {
         lassign $register name x y
-        dict incr served [lindex [nearest_island $x $y $centres] 1]
+        lassign [nearest_island $x $y $centres] distance island
+        set next inf
+        dict for {other centre} $centres {
+            if {$other eq $island} continue
+            set length [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$length < $next} { set next $length }
+        }
+        dict incr served $island
+        if {![dict exists $stranded $island] || $next > [dict get $stranded $island]} { dict set stranded $island $next }
     }
-    set island [lindex [lsort -stride 2 -index 1 -integer -decreasing $served] 0]
+    set island [lindex [lsort -stride 2 -index 1 -real -decreasing $stranded] 0]
 
-    # Remove the busiest island with its tie nets
-    # The island nearest the most registers goes, so that the distance item fails as well.
+    # Remove the island whose loss strands a register farthest, with its tie nets
+    # Up to release 2.0's first build the island nearest the most registers went; with the islands of the
+    # build with the window gates, its registers all lay within the distance target of another island, so
+    # the distance item passed. The island that leaves a register farthest from the next one goes instead,
+    # so that the distance item fails as well wherever one island's loss can make it fail.
     set members [dict get $islands $island]
     foreach net [spare_tie_nets] {
         if {[string match spare_${island}_tie_* [$net getName]]} { odb::dbNet_destroy $net }
     }
     foreach inst $members { odb::dbInst_destroy $inst }
     lassign [dict get $centres $island] x y
-    puts [format "plant_spares: removed island %s at (%.1f, %.1f) um, %d cells, nearest island of %d registers" \
-        $island [expr {$x / $scale}] [expr {$y / $scale}] [llength $members] [dict get $served $island]]
+    puts [format "plant_spares: removed island %s at (%.1f, %.1f) um, %d cells, nearest island of %d registers, one of them %.1f um from the next island" \
+        $island [expr {$x / $scale}] [expr {$y / $scale}] [llength $members] [dict get $served $island] [expr {[dict get $stranded $island] / $scale}]]
 } elseif {$kind eq "input"} {
     # Open the D pin of the first spare flop
     set flops {}
