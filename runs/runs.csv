@@ -78,3 +78,5 @@ power-window-leaf02,2026-12-24,e4ce65c,sign-off (power slack clocks),0.060,,0.08
 power-window-sram-leaf03,2026-12-24,d650846,sign-off (power slack clocks),0.299,,0.077,,,,"window and SRAM port gates, leaves balanced at 0.3 ns by clkbuf_4 (14 cells): 93.055 mW, skew 0.466 ns, port skew 0.228 ns, mean clk insertion 3.371 ns at ss; taken"
 power-window-sram-noleaf,2026-12-24,d650846,sign-off (power slack clocks),0.213,,0.082,,,,"the same netlist without the leaf balance: 92.983 mW, port skew 0.411 ns, skew 0.727 ns over the 0.561 ns target; not taken"
 record-2.0-901567c,2026-12-24,901567c,sign-off,0.299,0.00,0.077,0,0,449497,"signoff run --record of both grades on the build of the trial power-window-sram-leaf03, whose synthesized netlist and routed DEF equal a clean clone's of 901567c byte for byte: SIGNOFF PASS dmr-90 (93.055 mW) and dmr (77.572 mW, setup 1.719 ns), 29 passed each, lock not applicable outside the clone; utilization 43.3%"
+ci-2.0-81afbf3,2026-12-24,81afbf3,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: FAIL in 8 min at check-spares-planted, whose removed island (the one nearest the most registers) no longer failed the distance item (farthest register 247.2 um); mended in 567c738"
+ci-2.0-567c738,2026-12-24,567c738,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 6 s; the planted island (26) failed mix, distance and frozen"
