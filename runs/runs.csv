@@ -80,3 +80,4 @@ power-window-sram-noleaf,2026-12-24,d650846,sign-off (power slack clocks),0.213,
 record-2.0-901567c,2026-12-24,901567c,sign-off,0.299,0.00,0.077,0,0,449497,"signoff run --record of both grades on the build of the trial power-window-sram-leaf03, whose synthesized netlist and routed DEF equal a clean clone's of 901567c byte for byte: SIGNOFF PASS dmr-90 (93.055 mW) and dmr (77.572 mW, setup 1.719 ns), 29 passed each, lock not applicable outside the clone; utilization 43.3%"
 ci-2.0-81afbf3,2026-12-24,81afbf3,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: FAIL in 8 min at check-spares-planted, whose removed island (the one nearest the most registers) no longer failed the distance item (farthest register 247.2 um); mended in 567c738"
 ci-2.0-567c738,2026-12-24,567c738,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 6 s; the planted island (26) failed mix, distance and frozen"
+build-2.0-1b0fd8d,2026-12-24,1b0fd8d,sign-off,0.299,0.00,0.077,0,0,449497,"clean-clone make signoff in 40 min 1 s: SIGNOFF PASS dmr-90 (31 passed; 93.055 mW) and dmr (31 passed; 77.572 mW); --release FAIL for both on mutants alone (25 of 30 by the locked bench); skew 0.466 ns, port skew 0.228 ns, mean clk insertion 3.371 ns; 35,136 cells, utilization 43.3%; check-spares-planted missed its island at this commit, passed with 567c738 (runs/release-2.0.rst)"
