@@ -52,6 +52,11 @@ tests and the random register starts 1, 2, 4, 5, 6 and 8 on the four long
 ones (400 runs), caught none of the five survivors of the release draw,
 which are the same five on this build.
 
+Both ``signoff run`` commands of ``make signoff`` were repeated on this
+build from a checkout of 8585478, whose later commits change no flow input:
+SIGNOFF PASS dmr-90 and SIGNOFF PASS dmr, 31 checks each, lock and record
+included.
+
 ``record`` passed against runs/signoff.csv in both configurations; the
 figures were recorded from a build of 901567c whose synthesized netlist and
 routed DEF equal this one's (runs/runs.csv, row record-2.0-901567c).
