@@ -259,6 +259,22 @@ match the DEF. The flow's timer read the sign-off's worst hold slack within
 0.001 ns and up to 0.002 ns less functional setup slack
 (``timing/slack_summary.tsv``).
 
+CI
+--
+
+``bash .ci/run`` with an empty HOME on clean clones:
+
+* 81afbf3: FAIL after 8 minutes, at the planted spare check, with the
+  lines::
+
+      check_spares: distance ok, 7791 registers, farthest u_recon.g_align_entry\[6\].entry_data\[133\]$_DFF_P_ at 247.2 um from island 27, 0 beyond 250 um
+      check_spares: removed island 41 missed
+      make[1]: *** [Makefile:160: check-spares-planted] Error 1
+
+  mended by 567c738 (Checks, above).
+* 567c738: PASS in 8 minutes 6 seconds; c5a0d4c: PASS in 7 minutes 53
+  seconds (``ci: PASS``).
+
 Not done
 --------
 

@@ -489,6 +489,19 @@ window and SRAM gates, leaf balance at       93.055    0.299  0.466  0.228      
 the same without the leaf balance            92.983    0.213  0.727  0.411       728
 ===========================================  ========  =====  =====  ==========  =========
 
+The sign-off's clocks check of the first trial failed with::
+
+    FAIL  clocks       15 of 16 items passed, 144 s
+            fail port_skew/func/ss_100C_1v60/clk: 0.65639 ns (at most 0.5), u_ctrl.line_clocks[0]$_DFFE_PP1P_/CLK at 2.795, mean 3.452; 17 of 93 port registers over
+    figures: power_mw=95.582 period_ns=11.111 setup_slack_ns=0.35495 hold_slack_ns=0.092087
+
+and the taken trial passed with::
+
+    PASS  slack        48 of 48 items passed, 74 s
+    PASS  power        4 of 4 items passed, 125 s
+    PASS  clocks       16 of 16 items passed, 127 s
+    figures: power_mw=93.055 period_ns=11.111 setup_slack_ns=0.29929 hold_slack_ns=0.076539
+
 With the window gates alone, the enable flip-flops fell by 10.9 mW and the
 plain ones rose by 8.8 mW, but the tree gained 1.6 mW (979 cells against 839)
 and left the control's registers near the root 0.66 ns ahead of the mean:
