@@ -83,4 +83,4 @@ ci-2.0-567c738,2026-12-24,567c738,placement,,,,,,,"bash .ci/run with an empty HO
 build-2.0-1b0fd8d,2026-12-24,1b0fd8d,sign-off,0.299,0.00,0.077,0,0,449497,"clean-clone make signoff in 40 min 1 s: SIGNOFF PASS dmr-90 (31 passed; 93.055 mW) and dmr (31 passed; 77.572 mW); --release FAIL for both on mutants alone (25 of 30 by the locked bench); skew 0.466 ns, port skew 0.228 ns, mean clk insertion 3.371 ns; 35,136 cells, utilization 43.3%; check-spares-planted missed its island at this commit, passed with 567c738 (runs/release-2.0.rst)"
 signoff-2.0-8585478,2026-12-24,8585478,sign-off,0.299,0.00,0.077,0,0,449497,"both signoff run commands of make signoff repeated on the clean build of 1b0fd8d from a checkout of 8585478 (later commits change no flow input): SIGNOFF PASS dmr-90 and dmr, 31 passed each"
 ci-2.0-c5a0d4c,2026-12-24,c5a0d4c,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 7 min 53 s"
-proofs-2.0-c5a0d4c,2026-12-24,c5a0d4c,RTL proofs,,,,,,,"on release 2.0's RTL: make change-proof NOT-EQUIVALENT in 13 s (s_axi_arready first; also at 8eab959), make change-sim FAIL on 6 of 6 seeds at the first ID read (0x444D5203 against 0x444D5202), make recon-proof PASS in 290 s; tb/pending rows change-proof and change-sim"
+proofs-2.0-c5a0d4c,2026-12-24,c5a0d4c,RTL proofs,,,,,,,"on release 2.0's RTL: make change-proof NOT-EQUIVALENT in 13 s (s_axi_arready first; also at 8eab959), make change-sim FAIL on 6 of 6 seeds at the first ID read (0x444D5203 against 0x444D5202), make recon-proof PASS in 290 s; the two mutant proofs INCONCLUSIVE (budget used up) after 1,218 and 1,270 s; tb/pending rows change-proof, change-sim and mutant-proofs"
