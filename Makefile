@@ -248,12 +248,14 @@ check-design-90:
 # Continuous integration
 # The function checks with coverage and mutants, the bench at the 90 MHz period, the counter test, the
 # register port across a core reset, alone and in the whole block, the proofs of COMMIT_APPLIED's equivalent
-# mutants, the flow through placement with its checks, equivalence and the early sign-off.
+# mutants, the root gates' edges and the differential test of release 2.0's gate changes, each with its planted
+# fault, the flow through placement with its checks, equivalence and the early sign-off.
 ci: model-check check-design-90
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	signoff run signoff/dmr_90.toml --only design,bench -j $(THREADS) --out build/ci/function-90
 	$(MAKE) moire-check moire-check-mutant
 	$(MAKE) axi-reset-check axi-reset-check-plant axi-top-check axi-top-check-plant commit-proof commit-proof-plant
+	$(MAKE) gate-check gate-check-plant gating-sim gating-sim-mutant
 	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early
 .PHONY: check-place equiv ci
@@ -603,20 +605,35 @@ gate-check:
 unit-check:
 	@$(call internal_check,units,tests/units/dmr_unit_tb.sv,$(UNIT_RUN),dmr_unit_tb,UNITS)
 
+# The gate check on a planted fault: u_gate_col without its valid opens during the core reset, which the check
+# must report by name. A patch that does not apply or a run that does not build is not taken for a failure.
+gate-check-plant:
+	@if $(MAKE) --no-print-directory gate-check CHECK_PATCH=tests/gates/column_gate_in_reset.patch; then \
+	  echo "gate-check-plant: FAIL, the gate check passed on the planted fault"; exit 1; \
+	fi
+	@grep -q '^gates: u_gate_col opened during the core reset' $(MUTANT_BUILD)/gates/run.log \
+	  || { echo "gate-check-plant: FAIL, the gate check failed without naming u_gate_col"; exit 1; }
+	@echo "gate-check-plant: PASS, the gate check fails on tests/gates/column_gate_in_reset.patch"
+
 # Survivors against the internal checks
 # Both checks must pass on the RTL, and each survivor must fail the check that is meant to show it. The line
 # period survivor is shown by the differential test, in the frames whose lines are 2,048 clocks or longer.
-SURVIVOR_CHECKS := window_valid_stuck1:unit-check rest_fraction_bit1:unit-check analysis_gate_open:gate-check
+SURVIVOR_CHECKS := window_valid_stuck1:unit-check window_valid_stuck1:gate-check rest_fraction_bit1:unit-check \
+	analysis_gate_open:gate-check
 survivor-tests:
 	@$(MAKE) --no-print-directory gate-check unit-check CHECK_PATCH=
 	@for pair in $(SURVIVOR_CHECKS); do \
+	  case $${pair#*:} in gate-check) log=$(MUTANT_BUILD)/gates/run.log; word=GATES;; \
+	    *) log=$(MUTANT_BUILD)/units/run.log; word=UNITS;; esac; \
 	  if $(MAKE) --no-print-directory $${pair#*:} CHECK_PATCH=tests/mutants/$${pair%%:*}.patch; then \
 	    echo "survivors: $${pair%%:*} passed $${pair#*:}, so it is not shown"; exit 1; \
 	  fi; \
+	  grep -q -E "^$$word FAIL \([0-9]+\)" $$log \
+	    || { echo "survivors: $${pair%%:*} stopped $${pair#*:} without the check's own count of failures"; exit 1; }; \
 	  echo "survivors: $${pair%%:*} fails $${pair#*:}, as it must"; \
 	done
-	@$(MAKE) --no-print-directory change-sim-mutant CHANGE_SIM_PATCH=tests/mutants/period_bit11_stuck0.patch CHANGE_SIM_DETECT=any
-	@echo "survivors: period_bit11_stuck0 fails change-sim, as it must"
+	@$(MAKE) --no-print-directory gating-sim-mutant CHANGE_SIM_PATCH=tests/mutants/period_bit11_stuck0.patch CHANGE_SIM_DETECT=any
+	@echo "survivors: period_bit11_stuck0 fails gating-sim, as it must"
 	@echo "survivors: PASS"
-.PHONY: mutant-proofs gate-check unit-check survivor-tests
+.PHONY: mutant-proofs gate-check gate-check-plant unit-check survivor-tests
 

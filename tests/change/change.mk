@@ -1,4 +1,6 @@
-# Differential simulation against release 1.1
+# Differential simulation against an earlier commit's RTL
+# change-sim compares with release 1.1 (commit b975405), gating-sim with commit a84e7d5, the RTL of release 2.0
+# before its clock gate changes.
 
 CHANGE_SIM_BUILD ?= build/change-sim
 CHANGE_SIM_REFERENCE ?= b975405
@@ -13,9 +15,9 @@ CHANGE_SIM_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.l
 change_sim_reference = \
 	rm -rf $(1)/reference && mkdir -p $(1)/reference && \
 	git archive $(CHANGE_SIM_REFERENCE) rtl design.json | tar -x -C $(1)/reference && \
-	sed -i -E 's/\<dmr_/r11_dmr_/g' $(1)/reference/rtl/*.sv && \
+	sed -i -E 's/\<dmr_/ref_dmr_/g' $(1)/reference/rtl/*.sv && \
 	! grep -n -E '^\s*(module|package|interface)\s+dmr_' $(1)/reference/rtl/*.sv && \
-	echo "change_sim: release 1.1 from commit $(CHANGE_SIM_REFERENCE) in $(1)/reference/rtl"
+	echo "change_sim: reference RTL from commit $(CHANGE_SIM_REFERENCE) in $(1)/reference/rtl"
 
 # Run the bench for every seed: work folder, RTL folder
 # Each run's status line gives the simulator's exit and whether its log ends in PASS. The bench's own FAIL line
@@ -30,9 +32,9 @@ change_sim_run = \
 	passed=0; failed=0; failed_with_line=0; \
 	for seed in $(CHANGE_SIM_SEEDS); do \
 	  log=$(1)/run_seed$$seed.log; start=$$SECONDS; \
-	  $(call simulate_pinned,$(1)/files.f,change_tb) +seed=$$seed +frames=$(CHANGE_SIM_FRAMES) > $$log 2>&1; \
+	  $(call simulate_pinned,$(1)/files.f,change_tb) +seed=$$seed +frames=$(CHANGE_SIM_FRAMES) +reference=$(CHANGE_SIM_REFERENCE) > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^change_sim: ([0-9]+ |the first|reads|register port|resets|irregular|frames|first|  |MISMATCH|FAIL|PASS|shortfall)' $$log; \
+	  grep -E '^change_sim: ([0-9]+ |reference|the first|reads|register port|resets|irregular|frames|first|  |MISMATCH|FAIL|PASS|shortfall)' $$log; \
 	  echo "change_sim: seed $$seed, simulator exit $$status after $$((SECONDS - start)) s, log $$log"; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^change_sim:' $$log | tail -1)" = "change_sim: PASS" ] && \
 	    ! grep -q '^change_sim: FAIL' $$log; then \
@@ -79,4 +81,15 @@ change-sim-mutant:
 	  && echo "change-sim-mutant: PASS, the bench fails on $(CHANGE_SIM_PATCH) with $$failed of $$((passed + failed)) seeds" \
 	  || { echo "change-sim-mutant: FAIL, the bench did not fail as CHANGE_SIM_DETECT=$(CHANGE_SIM_DETECT) asks on $(CHANGE_SIM_PATCH) ($$passed passed, $$failed_with_line of $$failed failed with the bench's FAIL line)"; exit 1; }
 
-.PHONY: change-sim change-sim-mutant
+# The same test against the RTL before release 2.0's clock gate changes
+# Commit a84e7d5 has release 2.0's function without the classifier window gates and the SRAM port gates, which
+# must not change any output in any cycle. gating-sim-mutant runs the planted read pointer, or CHANGE_SIM_PATCH,
+# against that reference.
+GATING_SIM_REFERENCE ?= a84e7d5
+GATING_SIM_BUILD ?= build/gating-sim
+gating-sim:
+	@$(MAKE) --no-print-directory change-sim CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD)
+gating-sim-mutant:
+	@$(MAKE) --no-print-directory change-sim-mutant CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD)
+
+.PHONY: change-sim change-sim-mutant gating-sim gating-sim-mutant

@@ -1,4 +1,4 @@
-// Differential bench against release 1.1
+// Differential bench against the RTL of an earlier commit
 
 `timescale 1ns/1ps
 `default_nettype none
@@ -109,8 +109,8 @@ module change_tb #(
   wire [1:0] PREFIX``_s_axi_rresp; \
   wire [23:0] PREFIX``_scan_out;
 
-  `CHANGE_TB_OUTPUTS(r12)
-  `CHANGE_TB_OUTPUTS(r11)
+  `CHANGE_TB_OUTPUTS(rtl)
+  `CHANGE_TB_OUTPUTS(ref)
 
   // Instantiate a design with its own outputs
   // The macro keeps the two port lists from drifting apart.
@@ -155,8 +155,8 @@ module change_tb #(
     .scan_out      (PREFIX``_scan_out) \
   )
 
-  `CHANGE_TB_DESIGN(dmr_top, u_r12, r12);
-  `CHANGE_TB_DESIGN(r11_dmr_top, u_r11, r11);
+  `CHANGE_TB_DESIGN(dmr_top, u_rtl, rtl);
+  `CHANGE_TB_DESIGN(ref_dmr_top, u_ref, ref);
 
   // Run state
   longint cycle = 0;
@@ -286,8 +286,8 @@ module change_tb #(
   endfunction
 
   // Compare the two designs' outputs
-  function automatic void compare(string name, logic [31:0] r12_value, logic [31:0] r11_value);
-    if (r12_value !== r11_value) begin
+  function automatic void compare(string name, logic [31:0] rtl_value, logic [31:0] ref_value);
+    if (rtl_value !== ref_value) begin
       mismatches++;
       if (mismatches == 1) begin
         $display("change_sim: first mismatch; the bench's last events were:");
@@ -295,8 +295,8 @@ module change_tb #(
           $display("change_sim:   %s", history[i]);
         end
       end
-      $display("change_sim: MISMATCH %0d at %0.3f ns, cycle %0d: %s is %0h in the RTL and %0h in release 1.1",
-               mismatches, $realtime, cycle, name, r12_value, r11_value);
+      $display("change_sim: MISMATCH %0d at %0.3f ns, cycle %0d: %s is %0h in the RTL and %0h in the reference",
+               mismatches, $realtime, cycle, name, rtl_value, ref_value);
       if (mismatches >= MAX_MISMATCHES) begin
         finish_run();
       end
@@ -312,29 +312,29 @@ module change_tb #(
       awaiting_output = 1'b1;
     end
     core_reset_seen = rst_n;
-    if (awaiting_output && (r12_vout_valid === 1'b1 || r11_vout_valid === 1'b1)) begin
+    if (awaiting_output && (rtl_vout_valid === 1'b1 || ref_vout_valid === 1'b1)) begin
       awaiting_output = 1'b0;
       if (first_output_delay < 0 || cycle - core_release_cycle < first_output_delay) begin
         first_output_delay = cycle - core_release_cycle;
       end
     end
-    compare("vout_valid", r12_vout_valid, r11_vout_valid);
-    compare("vout_sof", r12_vout_sof, r11_vout_sof);
-    compare("vout_eol", r12_vout_eol, r11_vout_eol);
-    compare("vout_eof", r12_vout_eof, r11_vout_eof);
-    compare("s_axi_awready", r12_s_axi_awready, r11_s_axi_awready);
-    compare("s_axi_wready", r12_s_axi_wready, r11_s_axi_wready);
-    compare("s_axi_bvalid", r12_s_axi_bvalid, r11_s_axi_bvalid);
-    compare("s_axi_bresp", r12_s_axi_bresp, r11_s_axi_bresp);
-    compare("s_axi_arready", r12_s_axi_arready, r11_s_axi_arready);
-    compare("s_axi_rvalid", r12_s_axi_rvalid, r11_s_axi_rvalid);
-    compare("s_axi_rresp", r12_s_axi_rresp, r11_s_axi_rresp);
-    compare("scan_out", r12_scan_out, r11_scan_out);
+    compare("vout_valid", rtl_vout_valid, ref_vout_valid);
+    compare("vout_sof", rtl_vout_sof, ref_vout_sof);
+    compare("vout_eol", rtl_vout_eol, ref_vout_eol);
+    compare("vout_eof", rtl_vout_eof, ref_vout_eof);
+    compare("s_axi_awready", rtl_s_axi_awready, ref_s_axi_awready);
+    compare("s_axi_wready", rtl_s_axi_wready, ref_s_axi_wready);
+    compare("s_axi_bvalid", rtl_s_axi_bvalid, ref_s_axi_bvalid);
+    compare("s_axi_bresp", rtl_s_axi_bresp, ref_s_axi_bresp);
+    compare("s_axi_arready", rtl_s_axi_arready, ref_s_axi_arready);
+    compare("s_axi_rvalid", rtl_s_axi_rvalid, ref_s_axi_rvalid);
+    compare("s_axi_rresp", rtl_s_axi_rresp, ref_s_axi_rresp);
+    compare("scan_out", rtl_scan_out, ref_scan_out);
 
     // Count unknown control outputs, which the comparison passes where both designs show them
-    if ($isunknown({r12_vout_valid, r12_vout_sof, r12_vout_eol, r12_vout_eof, r12_s_axi_awready, r12_s_axi_wready,
-                    r12_s_axi_bvalid, r12_s_axi_bresp, r12_s_axi_arready, r12_s_axi_rvalid, r12_s_axi_rresp,
-                    r12_scan_out})) begin
+    if ($isunknown({rtl_vout_valid, rtl_vout_sof, rtl_vout_eol, rtl_vout_eof, rtl_s_axi_awready, rtl_s_axi_wready,
+                    rtl_s_axi_bvalid, rtl_s_axi_bresp, rtl_s_axi_arready, rtl_s_axi_rvalid, rtl_s_axi_rresp,
+                    rtl_scan_out})) begin
       unknown_cycles++;
       if (unknown_cycles == 1) begin
         note("a control output is unknown");
@@ -342,16 +342,16 @@ module change_tb #(
     end
 
     // Compare data only where both mark it valid
-    if (r12_vout_valid === 1'b1 && r11_vout_valid === 1'b1) begin
-      compare("vout_data", r12_vout_data, r11_vout_data);
+    if (rtl_vout_valid === 1'b1 && ref_vout_valid === 1'b1) begin
+      compare("vout_data", rtl_vout_data, ref_vout_data);
       output_pairs++;
-      if (r12_vout_eof === 1'b1 && r11_vout_eof === 1'b1) begin
+      if (rtl_vout_eof === 1'b1 && ref_vout_eof === 1'b1) begin
         output_frames++;
         note("vout_eof pair on the outputs");
       end
     end
-    if (r12_s_axi_rvalid === 1'b1 && r11_s_axi_rvalid === 1'b1) begin
-      compare("s_axi_rdata", r12_s_axi_rdata, r11_s_axi_rdata);
+    if (rtl_s_axi_rvalid === 1'b1 && ref_s_axi_rvalid === 1'b1) begin
+      compare("s_axi_rdata", rtl_s_axi_rdata, ref_s_axi_rdata);
     end
   endfunction
 
@@ -365,18 +365,18 @@ module change_tb #(
 
   function automatic void sample_handshakes();
     if (axi_clk == 1'b0) begin
-      address_fire = s_axi_awvalid === 1'b1 && r12_s_axi_awready === 1'b1;
-      data_fire = s_axi_wvalid === 1'b1 && r12_s_axi_wready === 1'b1;
-      response_fire = s_axi_bready === 1'b1 && r12_s_axi_bvalid === 1'b1;
-      read_address_fire = s_axi_arvalid === 1'b1 && r12_s_axi_arready === 1'b1;
-      read_data_fire = s_axi_rready === 1'b1 && r12_s_axi_rvalid === 1'b1;
+      address_fire = s_axi_awvalid === 1'b1 && rtl_s_axi_awready === 1'b1;
+      data_fire = s_axi_wvalid === 1'b1 && rtl_s_axi_wready === 1'b1;
+      response_fire = s_axi_bready === 1'b1 && rtl_s_axi_bvalid === 1'b1;
+      read_address_fire = s_axi_arvalid === 1'b1 && rtl_s_axi_arready === 1'b1;
+      read_data_fire = s_axi_rready === 1'b1 && rtl_s_axi_rvalid === 1'b1;
 
       // Count the reads whose data both designs gave
-      if (read_data_fire && r11_s_axi_rvalid === 1'b1) begin
+      if (read_data_fire && ref_s_axi_rvalid === 1'b1) begin
         reads_compared++;
         if (pending_read_address[7:2] < REGISTERS) begin
           read_count[pending_read_address[7:2]]++;
-          if (pending_read_address[7:2] == REG_MOIRE_COUNT[7:2] && r12_s_axi_rdata != 0) begin
+          if (pending_read_address[7:2] == REG_MOIRE_COUNT[7:2] && rtl_s_axi_rdata != 0) begin
             moire_reads_nonzero++;
           end
         end else begin
@@ -386,8 +386,8 @@ module change_tb #(
       if (read_address_fire) begin
         pending_read_address = s_axi_araddr;
       end
-      if (read_address_fire && s_axi_araddr[7:2] == REG_MOIRE_COUNT[7:2] && r12_vout_valid === 1'b1 &&
-          r12_vout_eof === 1'b1) begin
+      if (read_address_fire && s_axi_araddr[7:2] == REG_MOIRE_COUNT[7:2] && rtl_vout_valid === 1'b1 &&
+          rtl_vout_eof === 1'b1) begin
         take_edge_reads++;
         note("MOIRE_COUNT read on the edge that takes a frame's count");
       end
@@ -1053,7 +1053,7 @@ module change_tb #(
     end
 
     // Reset in the cycle of a vout_eof pair or the one after it
-    if (r12_vout_eof === 1'b1 && r12_vout_valid === 1'b1 && chance(6)) begin
+    if (rtl_vout_eof === 1'b1 && rtl_vout_valid === 1'b1 && chance(6)) begin
       resets_near_eof++;
       if (chance(50)) begin
         start_reset(chance(70) ? RESET_CORE : RESET_BOTH, "in the cycle of a vout_eof pair");
@@ -1670,8 +1670,8 @@ module change_tb #(
       $fatal(1, "bench error");
     end
     if (mismatches > 0) begin
-      $display("change_sim: FAIL %0d mismatches between the RTL and release 1.1", mismatches);
-      $fatal(1, "the RTL differs from release 1.1");
+      $display("change_sim: FAIL %0d mismatches between the RTL and the reference", mismatches);
+      $fatal(1, "the RTL differs from the reference");
     end
     missing = shortfalls();
     if (unknown_cycles > 0) begin
@@ -1689,8 +1689,13 @@ module change_tb #(
   // Drive the inputs one cycle at a time
   initial begin
     string dump_name;
+    string reference_name;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("frames=%d", frame_target));
+    if (!$value$plusargs("reference=%s", reference_name)) begin
+      reference_name = "not named";
+    end
+    $display("change_sim: reference: the RTL of commit %s", reference_name);
     verbose = $test$plusargs("verbose");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     if (random_state == 0) begin
