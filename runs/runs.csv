@@ -83,4 +83,6 @@ ci-2.0-567c738,2026-12-24,567c738,placement,,,,,,,"bash .ci/run with an empty HO
 build-2.0-1b0fd8d,2026-12-24,1b0fd8d,sign-off,0.299,0.00,0.077,0,0,449497,"clean-clone make signoff in 40 min 1 s: SIGNOFF PASS dmr-90 (31 passed; 93.055 mW) and dmr (31 passed; 77.572 mW); --release FAIL for both on mutants alone (25 of 30 by the locked bench); skew 0.466 ns, port skew 0.228 ns, mean clk insertion 3.371 ns; 35,136 cells, utilization 43.3%; check-spares-planted missed its island at this commit, passed with 567c738 (runs/release-2.0.rst)"
 signoff-2.0-8585478,2026-12-24,8585478,sign-off,0.299,0.00,0.077,0,0,449497,"both signoff run commands of make signoff repeated on the clean build of 1b0fd8d from a checkout of 8585478 (later commits change no flow input): SIGNOFF PASS dmr-90 and dmr, 31 passed each"
 ci-2.0-c5a0d4c,2026-12-24,c5a0d4c,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 7 min 53 s"
-proofs-2.0-c5a0d4c,2026-12-24,c5a0d4c,RTL proofs,,,,,,,"on release 2.0's RTL: make change-proof NOT-EQUIVALENT in 13 s (s_axi_arready first; also at 8eab959), make change-sim FAIL on 6 of 6 seeds at the first ID read (0x444D5203 against 0x444D5202), make recon-proof PASS in 290 s; the two mutant proofs INCONCLUSIVE (budget used up) after 1,218 and 1,270 s; tb/pending rows change-proof, change-sim and mutant-proofs"
+proofs-2.0-c5a0d4c,2026-12-24,c5a0d4c,RTL proofs,,,,,,,"on release 2.0's RTL: make change-proof NOT-EQUIVALENT in 13 s (s_axi_arready first; also at 8eab959), make change-sim FAIL on 6 of 6 seeds, two at the first ID read (0x444D5203 against 0x444D5202) and four at the ready outputs after the first reset, make recon-proof PASS in 290 s; the two mutant proofs INCONCLUSIVE (budget used up) after 1,218 and 1,270 s; tb/pending rows change-proof, change-sim and mutant-proofs"
+gates-2.0-e7b38a4,2026-12-25,e7b38a4,RTL checks,,,,,,,"RTL of 4a4ae9c: make gating-sim (against a84e7d5) PASS on 6 seeds in 63 s and 24 seeds in 4 min 28 s (898 resets), gating-sim-mutant PASS, gate-check PASS with the window gates shut, gate-check-plant PASS, survivor-tests PASS (period bit on 1 of 6 seeds); change-sim FAIL 6 of 6 as listed; equivalence against a84e7d5 NOT-EQUIVALENT at the 16 SRAM clock pins, window gates alone (e4ce65c) INCONCLUSIVE after 1,516 s and 1,487 s (runs/speed-90.rst, Function of the gates)"
+ci-2.0-e7b38a4,2026-12-25,e7b38a4,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, now with the gate check and gating-sim: PASS in 10 min 29 s"

@@ -524,6 +524,35 @@ the same netlist passed port skew (0.411 ns) but missed the skew target
 (0.727 ns). The plain flip-flops are smaller, so the cells fill 43.3% of the
 frozen outline (runs/release-2.0.rst).
 
+Function of the gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate changes (e4ce65c, dc35efd) must change no output in any cycle.
+Beyond the locked bench, gatesim and the proof of the routed netlist against
+the RTL, three checks were run on the RTL of 4a4ae9c after the release
+build:
+
+- ``make gating-sim``, the differential bench of tests/change against
+  commit a84e7d5 (release 2.0's RTL before the gates), every output compared
+  in every ``clk`` cycle: PASS on 6 seeds in 63 s and on 24 seeds in 4 min
+  28 s (14.5 million cycles, 4.91 million output pairs, 898 resets, 122 of
+  them in bypass frames, no difference). ``make gating-sim-mutant`` fails on
+  all six seeds of the planted read pointer, as it must.
+- ``make gate-check`` now holds ``u_gate_col`` and ``u_gate_sum`` shut in
+  the idle run, the core reset included: both passed 0 edges. ``make
+  gate-check-plant`` (``u_gate_col`` without its valid) fails it, naming
+  the gate.
+- The equivalence tool's whole-block proof against a84e7d5
+  (tools/change_equiv.sh, 8 threads): NOT-EQUIVALENT in 15 s at the 16 SRAM
+  clock pins, which it compares as signals, so a gated macro clock can't be
+  proved this way. The RTL of e4ce65c (window gates only) against a84e7d5
+  ended INCONCLUSIVE after 1,516 s, undecided at the window sums
+  (``low_sum`` and the like), and again after 1,487 s with clock gates taken
+  as enables (tools/logs/gate-change-proof.txt).
+
+So the gate changes rest on simulation, not on a proof of the RTL against
+its earlier form.
+
 Clean-checkout build
 --------------------
 
