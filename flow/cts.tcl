@@ -114,6 +114,23 @@ set delay_cells {
     0.80 sky130_fd_sc_hd__clkdlybuf4s50_1 0.45 sky130_fd_sc_hd__clkdlybuf4s25_1
     0.30 sky130_fd_sc_hd__clkdlybuf4s15_1 0.00 sky130_fd_sc_hd__clkbuf_2
 }
+# Insert one balance cell at the head of a net: a strong clock buffer first, then, once the net's only load is
+# a cell of this balance (its name starts with prefix), the delay cell that the lag asks for. A held instance
+# is released for the insertion alone.
+proc insert_balance_cell {net lag first_cell prefix {held_inst ""}} {
+    global delay_cells
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+    set cell $first_cell
+    if {[llength $loads] == 1 && [string match ${prefix}_buffer* [lindex $loads 0]]} {
+        foreach {least delay_cell} $delay_cells {
+            if {$lag > $least} { set cell $delay_cell; break }
+        }
+    }
+    set held [expr {$held_inst ne "" && [$held_inst isDoNotTouch]}]
+    if {$held} { unset_dont_touch [get_cells [$held_inst getName]] }
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+    if {$held} { set_dont_touch [get_cells [$held_inst getName]] }
+}
 set added 0
 set latest [tcl::mathfunc::max {*}[lmap pins [dict values $branch_pins] { mean_arrival $pins }]]
 set last_register [tcl::mathfunc::max {*}[lmap pins [dict values $register_pins] { last_arrival $pins }]]
@@ -126,18 +143,7 @@ for {set round 0} {$round < 16} {incr round} {
         if {$lag <= $balance_tolerance} continue
         if {[last_arrival [dict get $register_pins $root]] + $balance_tolerance > $last_register} continue
         incr behind
-        set net [[$root getFirstOutput] getNet]
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
-        set cell sky130_fd_sc_hd__clkbuf_16
-        if {[llength $loads] == 1 && [string match balance_buffer* [lindex $loads 0]]} {
-            foreach {least delay_cell} $delay_cells {
-                if {$lag > $least} { set cell $delay_cell; break }
-            }
-        }
-        set held [$root isDoNotTouch]
-        if {$held} { unset_dont_touch [get_cells [$root getName]] }
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name balance_buffer -net_name balance_net
-        if {$held} { set_dont_touch [get_cells [$root getName]] }
+        insert_balance_cell [[$root getFirstOutput] getNet] $lag sky130_fd_sc_hd__clkbuf_16 balance $root
         incr added
     }
     if {!$behind} break
@@ -188,15 +194,7 @@ for {set round 0} {$round < 8} {incr round} {
         if {$lag <= $leaf_tolerance} continue
         if {[last_arrival $pins] + $leaf_tolerance > $last_register} continue
         incr behind
-        set net [[[$block findInst $driver] getFirstOutput] getNet]
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
-        set cell sky130_fd_sc_hd__clkbuf_4
-        if {[llength $loads] == 1 && [string match leaf_buffer* [lindex $loads 0]]} {
-            foreach {least delay_cell} $delay_cells {
-                if {$lag > $least} { set cell $delay_cell; break }
-            }
-        }
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name leaf_buffer -net_name leaf_net
+        insert_balance_cell [[[$block findInst $driver] getFirstOutput] getNet] $lag sky130_fd_sc_hd__clkbuf_4 leaf
         incr leaf_added
     }
     if {!$behind} break

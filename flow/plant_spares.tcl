@@ -26,12 +26,7 @@ if {$kind eq "island"} {
     foreach register [register_centres] {
         lassign $register name x y
         lassign [nearest_island $x $y $centres] distance island
-        set next inf
-        dict for {other centre} $centres {
-            if {$other eq $island} continue
-            set length [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-            if {$length < $next} { set next $length }
-        }
+        set next [lindex [nearest_island $x $y $centres $island] 0]
         dict incr served $island
         if {![dict exists $stranded $island] || $next > [dict get $stranded $island]} { dict set stranded $island $next }
     }

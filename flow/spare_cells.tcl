@@ -54,10 +54,11 @@ proc register_centres {} {
     return $registers
 }
 
-# Nearest island to a point, as {distance island}, Manhattan in DBU
-proc nearest_island {x y centres} {
+# Nearest island to a point, as {distance island}, Manhattan in DBU, leaving out the island named skip
+proc nearest_island {x y centres {skip ""}} {
     set nearest {inf none}
     dict for {island centre} $centres {
+        if {$island eq $skip} continue
         set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
         if {$distance < [lindex $nearest 0]} { set nearest [list $distance $island] }
     }
