@@ -275,6 +275,34 @@ CI
 * 567c738: PASS in 8 minutes 6 seconds; c5a0d4c: PASS in 7 minutes 53
   seconds (``ci: PASS``).
 
+Repeat on c984a92
+-----------------
+
+Commit c984a92 shares the tree stage's balance cell insertion and the spare
+plant's island distance (flow/cts.tcl, flow/spare_cells.tcl,
+flow/plant_spares.tcl). A clean clone of it beside the lock, with an empty
+build folder, ran ``make signoff`` in 44 minutes 14 seconds::
+
+    SIGNOFF PASS dmr-90: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS dmr: 31 passed; not applicable: frozen, levels, faults
+
+Its synthesized netlist, tree DEF and final DEF are equal byte for byte to
+those of the build of 1b0fd8d above, and every figure of both runs is the
+same (93.055 mW and 77.572 mW, setup +0.299 and +1.719 ns, hold +0.077 ns).
+``signoff run --release`` failed both grades on the mutation check alone,
+with the same 25 of 30 and the same five survivors and verdicts::
+
+    FAIL  mutants      1 of 2 items passed, 878 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL dmr-90 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+    SIGNOFF FAIL dmr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The planted spare check removed island 26 and failed on mix, distance (46
+registers beyond 250 um, farthest 385.9 um) and frozen, as with 567c738.
+The planted rule, via and pin checks, check-metal-only, sram-derate (reads
+fail from a late derate of 7.708, an estimate), handoff (PASS, 179 files)
+and cell-classes passed.
+
 Not done
 --------
 
