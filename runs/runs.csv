@@ -87,3 +87,4 @@ proofs-2.0-c5a0d4c,2026-12-24,c5a0d4c,RTL proofs,,,,,,,"on release 2.0's RTL: ma
 gates-2.0-e7b38a4,2026-12-25,e7b38a4,RTL checks,,,,,,,"RTL of 4a4ae9c: make gating-sim (against a84e7d5) PASS on 6 seeds in 63 s and 24 seeds in 4 min 28 s (898 resets), gating-sim-mutant PASS, gate-check PASS with the window gates shut, gate-check-plant PASS, survivor-tests PASS (period bit on 1 of 6 seeds); change-sim FAIL 6 of 6 as listed; equivalence against a84e7d5 NOT-EQUIVALENT at the 16 SRAM clock pins, window gates alone (e4ce65c) INCONCLUSIVE after 1,516 s and 1,487 s (runs/speed-90.rst, Function of the gates)"
 ci-2.0-e7b38a4,2026-12-25,e7b38a4,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, now with the gate check and gating-sim: PASS in 10 min 29 s"
 build-2.0-c984a92,2026-12-25,c984a92,sign-off,0.299,0.00,0.077,0,0,449497,"clean-clone make signoff in 44 min 14 s: SIGNOFF PASS dmr-90 and dmr (31 passed each, figures as build-2.0-1b0fd8d); synthesized netlist, tree DEF and final DEF equal byte for byte to 1b0fd8d's; --release FAIL for both on mutants alone (25 of 30, same survivors); planted checks, sram-derate, handoff and cell-classes passed (runs/release-2.0.rst, Repeat on c984a92)"
+ci-2.0-101fa19,2026-12-25,101fa19,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 51 s"

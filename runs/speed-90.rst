@@ -553,6 +553,14 @@ build:
 So the gate changes rest on simulation, not on a proof of the RTL against
 its earlier form.
 
+``make survivor-tests`` passed in 71 s, with window_valid_stuck1 now shown
+by the gate check as well as the unit check, and the line period survivor
+by ``gating-sim-mutant`` (1 of 6 seeds). Its new guard was seen to fail:
+with ``SURVIVOR_CHECKS=no_such_mutant:gate-check`` it stopped with
+"stopped gate-check without the check's own count of failures", and with
+``SURVIVOR_CHECKS=rest_fraction_bit1:gate-check`` with "passed gate-check,
+so it is not shown"; both exit 2.
+
 Clean-checkout build
 --------------------
 
