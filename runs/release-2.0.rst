@@ -274,6 +274,14 @@ CI
   mended by 567c738 (Checks, above).
 * 567c738: PASS in 8 minutes 6 seconds; c5a0d4c: PASS in 7 minutes 53
   seconds (``ci: PASS``).
+* e7b38a4, the first with the gate check and ``make gating-sim`` in CI:
+  PASS in 10 minutes 29 seconds; 101fa19: PASS in 8 minutes 51 seconds,
+  with the lines::
+
+      gate-check-plant: PASS, the gate check fails on tests/gates/column_gate_in_reset.patch
+      change-sim: PASS, 6 seeds
+      change-sim-mutant: PASS, the bench fails on tests/change/planted.patch with 6 of 6 seeds
+      ci: PASS
 
 Repeat on c984a92
 -----------------
