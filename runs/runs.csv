@@ -88,3 +88,4 @@ gates-2.0-e7b38a4,2026-12-25,e7b38a4,RTL checks,,,,,,,"RTL of 4a4ae9c: make gati
 ci-2.0-e7b38a4,2026-12-25,e7b38a4,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, now with the gate check and gating-sim: PASS in 10 min 29 s"
 build-2.0-c984a92,2026-12-25,c984a92,sign-off,0.299,0.00,0.077,0,0,449497,"clean-clone make signoff in 44 min 14 s: SIGNOFF PASS dmr-90 and dmr (31 passed each, figures as build-2.0-1b0fd8d); synthesized netlist, tree DEF and final DEF equal byte for byte to 1b0fd8d's; --release FAIL for both on mutants alone (25 of 30, same survivors); planted checks, sram-derate, handoff and cell-classes passed (runs/release-2.0.rst, Repeat on c984a92)"
 ci-2.0-101fa19,2026-12-25,101fa19,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 51 s"
+ci-2.0-9e2b274,2026-12-25,9e2b274,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the gate check in one loop: PASS in 9 min 9 s"
