@@ -7,6 +7,7 @@ CHANGE_SIM_REFERENCE ?= b975405
 CHANGE_SIM_SEEDS ?= 1 2 3 4 5 6
 CHANGE_SIM_FRAMES ?= 60
 CHANGE_SIM_DESIGN ?= design.json
+CHANGE_SIM_NAME ?= change-sim
 CHANGE_SIM_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHANGE_SIM_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHANGE_SIM_DESIGN) 2>/dev/null)
 
@@ -17,7 +18,7 @@ change_sim_reference = \
 	git archive $(CHANGE_SIM_REFERENCE) rtl design.json | tar -x -C $(1)/reference && \
 	sed -i -E 's/\<dmr_/ref_dmr_/g' $(1)/reference/rtl/*.sv && \
 	! grep -n -E '^\s*(module|package|interface)\s+dmr_' $(1)/reference/rtl/*.sv && \
-	echo "change_sim: reference RTL from commit $(CHANGE_SIM_REFERENCE) in $(1)/reference/rtl"
+	echo "$(CHANGE_SIM_NAME): reference RTL from commit $(CHANGE_SIM_REFERENCE) in $(1)/reference/rtl"
 
 # Run the bench for every seed: work folder, RTL folder
 # Each run's status line gives the simulator's exit and whether its log ends in PASS. The bench's own FAIL line
@@ -35,7 +36,7 @@ change_sim_run = \
 	  $(call simulate_pinned,$(1)/files.f,change_tb) +seed=$$seed +frames=$(CHANGE_SIM_FRAMES) +reference=$(CHANGE_SIM_REFERENCE) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^change_sim: ([0-9]+ |reference|the first|reads|register port|resets|irregular|frames|first|  |MISMATCH|FAIL|PASS|shortfall)' $$log; \
-	  echo "change_sim: seed $$seed, simulator exit $$status after $$((SECONDS - start)) s, log $$log"; \
+	  echo "$(CHANGE_SIM_NAME): seed $$seed, simulator exit $$status after $$((SECONDS - start)) s, log $$log"; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^change_sim:' $$log | tail -1)" = "change_sim: PASS" ] && \
 	    ! grep -q '^change_sim: FAIL' $$log; then \
 	    passed=$$((passed + 1)); \
@@ -52,9 +53,9 @@ change-sim:
 	@$(call change_sim_reference,$(CHANGE_SIM_BUILD))
 	@$(call change_sim_run,$(CHANGE_SIM_BUILD),rtl); \
 	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then \
-	  echo "change-sim: PASS, $$passed seeds"; \
+	  echo "$(CHANGE_SIM_NAME): PASS, $$passed seeds against $(CHANGE_SIM_REFERENCE)"; \
 	else \
-	  echo "change-sim: FAIL, $$failed of $$((passed + failed)) seeds"; exit 1; \
+	  echo "$(CHANGE_SIM_NAME): FAIL, $$failed of $$((passed + failed)) seeds against $(CHANGE_SIM_REFERENCE)"; exit 1; \
 	fi
 
 # Bench on a planted change
@@ -69,17 +70,17 @@ CHANGE_SIM_MUTANT := $(CHANGE_SIM_BUILD)/mutant
 change-sim-mutant:
 	@mkdir -p $(CHANGE_SIM_BUILD)
 	@rm -rf $(CHANGE_SIM_MUTANT) && mkdir -p $(CHANGE_SIM_MUTANT) && cp -r rtl $(CHANGE_SIM_MUTANT)/
-	@patch -s -p1 -d $(CHANGE_SIM_MUTANT) < $(CHANGE_SIM_PATCH) || { echo "change-sim-mutant: FAIL the patch does not apply"; exit 1; }
-	@echo "change_sim: running on $(CHANGE_SIM_MUTANT)/rtl with $(CHANGE_SIM_PATCH)"
+	@patch -s -p1 -d $(CHANGE_SIM_MUTANT) < $(CHANGE_SIM_PATCH) || { echo "$(CHANGE_SIM_NAME)-mutant: FAIL the patch does not apply"; exit 1; }
+	@echo "$(CHANGE_SIM_NAME)-mutant: running on $(CHANGE_SIM_MUTANT)/rtl with $(CHANGE_SIM_PATCH)"
 	@$(call change_sim_reference,$(CHANGE_SIM_MUTANT))
 	@$(call change_sim_run,$(CHANGE_SIM_MUTANT),$(CHANGE_SIM_MUTANT)/rtl); \
 	case "$(CHANGE_SIM_DETECT)" in \
 	  every) [ $$passed -eq 0 ] ;; \
 	  any) true ;; \
-	  *) echo "change-sim-mutant: FAIL CHANGE_SIM_DETECT must be every or any"; false ;; \
+	  *) echo "$(CHANGE_SIM_NAME)-mutant: FAIL CHANGE_SIM_DETECT must be every or any"; false ;; \
 	esac && [ $$failed_with_line -eq $$failed ] && [ $$failed -gt 0 ] \
-	  && echo "change-sim-mutant: PASS, the bench fails on $(CHANGE_SIM_PATCH) with $$failed of $$((passed + failed)) seeds" \
-	  || { echo "change-sim-mutant: FAIL, the bench did not fail as CHANGE_SIM_DETECT=$(CHANGE_SIM_DETECT) asks on $(CHANGE_SIM_PATCH) ($$passed passed, $$failed_with_line of $$failed failed with the bench's FAIL line)"; exit 1; }
+	  && echo "$(CHANGE_SIM_NAME)-mutant: PASS, the bench fails on $(CHANGE_SIM_PATCH) with $$failed of $$((passed + failed)) seeds" \
+	  || { echo "$(CHANGE_SIM_NAME)-mutant: FAIL, the bench did not fail as CHANGE_SIM_DETECT=$(CHANGE_SIM_DETECT) asks on $(CHANGE_SIM_PATCH) ($$passed passed, $$failed_with_line of $$failed failed with the bench's FAIL line)"; exit 1; }
 
 # The same test against the RTL before release 2.0's clock gate changes
 # Commit a84e7d5 has release 2.0's function without the classifier window gates and the SRAM port gates, which
@@ -88,8 +89,10 @@ change-sim-mutant:
 GATING_SIM_REFERENCE ?= a84e7d5
 GATING_SIM_BUILD ?= build/gating-sim
 gating-sim:
-	@$(MAKE) --no-print-directory change-sim CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD)
+	@$(MAKE) --no-print-directory change-sim CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD) \
+	  CHANGE_SIM_NAME=gating-sim
 gating-sim-mutant:
-	@$(MAKE) --no-print-directory change-sim-mutant CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD)
+	@$(MAKE) --no-print-directory change-sim-mutant CHANGE_SIM_REFERENCE=$(GATING_SIM_REFERENCE) CHANGE_SIM_BUILD=$(GATING_SIM_BUILD) \
+	  CHANGE_SIM_NAME=gating-sim
 
 .PHONY: change-sim change-sim-mutant gating-sim gating-sim-mutant
