@@ -12,6 +12,7 @@ include tests/moire/moire.mk
 include tests/change/change.mk
 include tests/commit/commit.mk
 include tests/axi/axi.mk
+include tests/candidate/candidate.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
