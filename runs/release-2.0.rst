@@ -130,25 +130,25 @@ as it must for a name that it does not know). Synthesis gives 26,007 cells
 (26,191 at f3881fa, 24,599 in release 1.4), and 25,009 of them keep their
 names in the layout.
 
-================================  ============  ============  ============
-class                             2.0           2.0 (f3881fa) release 1.4
-================================  ============  ============  ============
-synthesized logic                 25,009        25,250        23,673
-timing repair (rebuffer, remap)   6,957         8,287         9,191
-hold repair                       1,106         1,417         1,762
-clock tree                        744           841           777
-slew, load and wire repair        393           432           389
-antenna diodes and buffers        90            98            117
-port buffers                      117           119           116
-ties                              104           104           104
-spares                            572           533           535
-spares used by the change         0             0             24
-spare ties                        44            41            43
-standard cells                    35,136        37,122        36,731
-SRAM macros                       8             8             8
-well taps                         12,438        12,438        12,438
-fill and decap                    84,206        81,110        79,688
-================================  ============  ============  ============
+================================  ===============  ===============  ===============
+class                             2.0              2.0 (f3881fa)    release 1.4
+================================  ===============  ===============  ===============
+synthesized logic                 25,009           25,250           23,673
+timing repair (rebuffer, remap)   6,957            8,287            9,191
+hold repair                       1,106            1,417            1,762
+clock tree                        744              841              777
+slew, load and wire repair        393              432              389
+antenna diodes and buffers        90               98               117
+port buffers                      117              119              116
+ties                              104              104              104
+spares                            572              533              535
+spares used by the change         0                0                24
+spare ties                        44               41               43
+standard cells                    35,136           37,122           36,731
+SRAM macros                       8                8                8
+well taps                         12,438           12,438           12,438
+fill and decap                    84,206           81,110           79,688
+================================  ===============  ===============  ===============
 
 By stage and cause (``flow/repair_causes.py``):
 
@@ -281,6 +281,18 @@ CI
       gate-check-plant: PASS, the gate check fails on tests/gates/column_gate_in_reset.patch
       change-sim: PASS, 6 seeds
       change-sim-mutant: PASS, the bench fails on tests/change/planted.patch with 6 of 6 seeds
+      ci: PASS
+
+  The two ``change-sim`` lines were printed by ``make gating-sim`` and
+  ``gating-sim-mutant``, which ran change-sim's recipe under its name.
+  ``make change-sim`` itself is not in CI and fails (tb/pending). From
+  c9c6654 each target prints its own name and the reference commit.
+* 4a671e7, with the candidate bench's records: PASS in 8 minutes 46
+  seconds, with the lines::
+
+      gate-check-plant: PASS, the gate check fails on tests/gates/column_gate_in_reset.patch
+      gating-sim: PASS, 6 seeds against a84e7d5
+      gating-sim-mutant: PASS, the bench fails on tests/change/planted.patch with 6 of 6 seeds
       ci: PASS
 
 Repeat on c984a92
