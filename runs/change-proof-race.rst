@@ -94,7 +94,7 @@ Result
 the removal check as its reason, and the planted pointer still fails it.
 The whole-block proof stays undecided (exit 2 after 864 s of its 1,200 s
 budget), so ``make change-proof`` still fails and stays a listed miss.
- The function of the rings rests on the k-induction proof of the
+The function of the rings rests on the k-induction proof of the
 reconstruction unit (``make recon-proof``), the differential test, the
 locked bench and the sign-off's equivalence of the netlist with the RTL. The
 ring relies on the removal timing of its flag registers, which is recorded

@@ -60,12 +60,12 @@ The first route with spares counted 376 stub shapes on reserved tracks at
 the 124 wired SRAM pins, against the 365 that tb/pending lists from release
 1.2. Every other rule figure held. The shapes were sorted by net:
 
-================================  ==============  ==============
-stub shapes                       release 1.2     with spares
-================================  ==============  ==============
-on the track of the net's own pin 365             370
-on another net's pin track        0               6
-================================  ==============  ==============
+==================================  ==============  ==============
+stub shapes                         release 1.2     with spares
+==================================  ==============  ==============
+on the track of the net's own pin   365             370
+on another net's pin track          0               6
+==================================  ==============  ==============
 
 Four builds with another access gap, which sets how far met4 may run along
 a reserved track from a macro edge, moved the figure without a trend:
