@@ -207,7 +207,13 @@ constraints and flow equal this commit's. On commit c5d93ff it passed in
 Before the candidate existed, the survivor step was seen to fail on the
 locked bench: ``gaps`` passed on the period mutant, and the target stopped
 with ``bench-candidate: FAIL gaps does not show period_bit11_stuck0 at
-11.111 ns``.
+11.111 ns``. The verdict of the sign-off step was seen to fail on a copy
+of the patch whose twelfth run is named ``port_resetz``, given by
+``CANDIDATE_PATCH`` with the survivor step left empty::
+
+    fail run/test=port_resetz,verilator+rand+reset+2,verilator+seed+11: BENCH FAIL, after: [   0.001 us] ERROR unknown test port_resetz; ...
+    bench-candidate: dmr-90 function: exit 1, SIGNOFF FAIL dmr-90 (not signed off): 1 passed; failed: bench; ...
+    bench-candidate: FAIL dmr-90-function dmr-function
 
 Coverage stayed at 100% of lines and 97.305% of branches (361 of 371) at
 both grades, as with the locked bench at the release runs.

@@ -4,7 +4,7 @@
 # configuration, as a release leaves it out of the mutation check.
 
 CANDIDATE_DIR ?= build/bench-candidate
-CANDIDATE_PATCH := tb/candidate.patch
+CANDIDATE_PATCH ?= tb/candidate.patch
 CANDIDATE_SOURCE := $(CANDIDATE_DIR)/source
 CANDIDATE_RELEASE_BUILD ?= $(CURDIR)/$(BUILD)
 CANDIDATE_JOBS ?= 6
