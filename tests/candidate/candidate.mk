@@ -16,10 +16,9 @@ CANDIDATE_GATE_CHECKS ?= gatesim
 # Survivors of the release draw that the candidate is meant to show, each with the run that must fail on it
 CANDIDATE_SURVIVORS := first_half_inverted:port_resets period_bit11_stuck0:gaps rest_fraction_bit1:images
 
-CANDIDATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
-CANDIDATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+# The bench is built as the whole-block reset bench of tests/axi is
+CANDIDATE_VERILATOR := $(AXI_TOP_VERILATOR)
+CANDIDATE_CELLS := $(AXI_TOP_CELLS)
 
 # Copy the checkout, apply the patch and drop the extra bench
 # The copy takes the files that git tracks, as they stand in the working tree.
