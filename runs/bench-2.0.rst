@@ -10,10 +10,13 @@ files that it changes, the five survivors, the figures before and after at
 both grades, a release rehearsal and what was not run. tb/README.rst
 (Candidate for release 2.0) describes the runs for a user of the bench.
 
-The candidate is the patch of commit c5d93ff, sha256
-``c85c8aa2b8a5f0f0d6d115e8499c0751c9dd83756c123a4f3d97390d114a4f48``. It applies with ``patch -p1`` at the repository root, and
-its tb/ part applies to a copy of the lock folder, whose bench files equal
-the committed ones.
+The candidate is the patch of commit c5d93ff, with sha256::
+
+    c85c8aa2b8a5f0f0d6d115e8499c0751c9dd83756c123a4f3d97390d114a4f48
+
+It applies with ``patch -p1`` at the repository root, and its tb/ part
+applies to a copy of the lock folder, whose bench files equal the committed
+ones.
 
 What it adds
 ------------
@@ -147,8 +150,8 @@ u_classifier.window_valid stuck at 1 (rtl/dmr_classifier.sv:63)
 core reset in u_gate_ana's enable (rtl/dmr_top.sv:185)
   Not caught. The mutant holds the analysis clock gate open. The proof ends
   as for the window valid bit, in frame 0, where it needs ``scan_mode`` at
-  1, so that the core reset follows ``rst_n``; with ``scan_en`` and
-  ``scan_mode`` low the counterexample differs in frame 2. Again only the
+  1, so that the core reset follows ``rst_n``; a bounded check of the same
+  netlists with ``scan_en`` and ``scan_mode`` held low differs in frame 2. Again only the
   enable pin of the cut-out gate cell differs, from the second ``clk`` edge
   after every release of ``rst_n`` while ``ana_enable`` is low, and the
   simulation beside the RTL found no difference at any port. ``make
