@@ -207,6 +207,10 @@ constraints and flow equal this commit's. On commit c5d93ff it passed in
         PASS  gatesim      24 of 24 items passed, 175 s
     bench-candidate: PASS, design,bench,coverage,mutants and gatesim at both grades
 
+The target was repeated on e53e885, after its build command was shared
+with tests/axi, and passed again in 10 minutes 16 seconds with the same
+figures.
+
 Before the candidate existed, the survivor step was seen to fail on the
 locked bench: ``gaps`` passed on the period mutant, and the target stopped
 with ``bench-candidate: FAIL gaps does not show period_bit11_stuck0 at

@@ -93,3 +93,5 @@ bench-speed-3585010,2026-12-25,3585010,bench,,,,,,,"the locked bench's three rep
 bench-candidate-c5d93ff,2026-12-25,c5d93ff,bench,,,,,,,"make bench-candidate on tb/candidate.patch (sha256 c85c8aa2...) with the c984a92 release build: PASS in 524 s; mutants 28 of 30 (93.3%) and control 20 of 20 at both grades, survivors 4 and 9; coverage 100% lines, 97.305% branches; gatesim 24 of 24 at both grades; three survivor patches fail their runs (runs/bench-2.0.rst)"
 rehearsal-2.0-c5d93ff,2026-12-25,c5d93ff,sign-off,0.299,0.00,0.077,0,0,449497,"release rehearsal: a copy of the lock folder with tb/candidate.patch applied to its tb/ files beside a clone of c5d93ff with it applied; signoff lock PASS (66 files); signoff run --release on the c984a92 build: SIGNOFF PASS dmr-90 and dmr (31 passed each), mutants 28 of 30 at both, 93.055 and 77.572 mW; 731 s for both side by side (runs/bench-2.0.rst)"
 ci-2.0-4a671e7,2026-12-25,4a671e7,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the candidate bench committed: PASS in 8 min 46 s; gating-sim and gating-sim-mutant print their own names"
+ci-2.0-2b754c7,2026-12-25,2b754c7,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 33 s"
+bench-candidate-e53e885,2026-12-25,e53e885,bench,,,,,,,"make bench-candidate repeated after its build command was shared with tests/axi: PASS in 616 s, 28 of 30 and control 20 of 20 at both grades, gatesim 24 of 24 at both"
