@@ -95,3 +95,4 @@ rehearsal-2.0-c5d93ff,2026-12-25,c5d93ff,sign-off,0.299,0.00,0.077,0,0,449497,"r
 ci-2.0-4a671e7,2026-12-25,4a671e7,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, with the candidate bench committed: PASS in 8 min 46 s; gating-sim and gating-sim-mutant print their own names"
 ci-2.0-2b754c7,2026-12-25,2b754c7,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 33 s"
 bench-candidate-e53e885,2026-12-25,e53e885,bench,,,,,,,"make bench-candidate repeated after its build command was shared with tests/axi: PASS in 616 s, 28 of 30 and control 20 of 20 at both grades, gatesim 24 of 24 at both"
+ci-2.0-49787a6,2026-12-25,49787a6,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 9 min 54 s"
