@@ -38,7 +38,7 @@ candidate_build = \
 	rm -rf $(1)/obj && mkdir -p $(1) && \
 	echo "bench-candidate: building the bench on $(2) in $(1)" && \
 	$(CANDIDATE_VERILATOR) --build-jobs $(CANDIDATE_JOBS) --top-module dmr_tb -Mdir $(1)/obj -o bench \
-	  -I$(CANDIDATE_SOURCE)/tb $(patsubst rtl/%,$(2)/%,$(SOURCES)) tb/sram_model.sv \
+	  -I$(CANDIDATE_SOURCE)/tb $(patsubst rtl/%,$(2)/%,$(SOURCES)) $(CANDIDATE_SOURCE)/tb/sram_model.sv \
 	  -v $(CANDIDATE_CELLS)/primitives.v -v $(CANDIDATE_CELLS)/sky130_fd_sc_hd.v \
 	  $(CANDIDATE_SOURCE)/tb/dmr_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; echo "bench-candidate: FAIL build, log $(1)/build.log"; exit 1; }
