@@ -300,7 +300,8 @@ Not run
   gate-level runs of the new runs from seeds 1 and 2 and all ones used
   the synthesized and routed netlists of the same build at 11.111 ns only.
 - No proof shows that the window valid bit and the analysis gate's reset
-  term change no port; the simulation beside the RTL covers the locked runs
-  and one frame only.
+  term change no port. The simulation beside the RTL covers the locked runs
+  and one frame only, and was a scratch run in a work folder, not a target
+  of the repository, so it cannot be repeated from the committed files.
 - The bench's 40 s budget held at both periods, but the times were taken
   with other runs on the machine.
