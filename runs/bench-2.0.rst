@@ -262,6 +262,12 @@ there; nothing in rtl/ changed here. tb/pending lists the test.
 Release rehearsal
 -----------------
 
+A first attempt stopped before any check: the patch then also added the
+``port-reset-corner`` row to tb/pending, and that hunk did not apply to the
+lock folder's tb/pending, which is the lock's list of allowed rows and not
+the project's list. The row moved to tb/pending on main (c5d93ff), and the
+patch now touches only the bench files and the two JSON files.
+
 The rehearsal stood in a scratch folder: a copy of the lock folder with
 the candidate applied to its tb/ files (``git apply --include='tb/*'``), and
 beside it a clone of c5d93ff with the candidate applied by ``patch -p1``.

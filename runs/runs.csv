@@ -96,3 +96,7 @@ ci-2.0-4a671e7,2026-12-25,4a671e7,placement,,,,,,,"bash .ci/run with an empty HO
 ci-2.0-2b754c7,2026-12-25,2b754c7,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 8 min 33 s"
 bench-candidate-e53e885,2026-12-25,e53e885,bench,,,,,,,"make bench-candidate repeated after its build command was shared with tests/axi: PASS in 616 s, 28 of 30 and control 20 of 20 at both grades, gatesim 24 of 24 at both"
 ci-2.0-49787a6,2026-12-25,49787a6,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 9 min 54 s"
+bench-candidate-locked-3585010,2026-12-25,3585010,bench,,,,,,,"make bench-candidate's survivor step on the locked bench (an empty candidate): FAIL, as it must, gaps passes period_bit11_stuck0 at 11.111 ns (runs/bench-2.0.rst)"
+rehearsal-2.0-5c30bae,2026-12-25,5c30bae,lock,,,,,,,"first release rehearsal: FAIL before any check, the candidate's tb/pending hunk did not apply to the lock folder's own list; the row moved to tb/pending on main in c5d93ff (runs/bench-2.0.rst)"
+port-reset-corner-c5d93ff,2026-12-25,c5d93ff,bench,,,,,,,"make port-reset-corner: FAIL at both periods on the case at clk edge 95, rst_n 0.3 clk after the edge on which axi_rst_n's release opens the port; ready outputs stay high until the next axi_clk edge; the case 2 clk edges later passes (runs/bench-2.0.rst)"
+bench-candidate-badpatch-8b61d31,2026-12-25,8b61d31,bench,,,,,,,"make bench-candidate with CANDIDATE_PATCH naming a copy whose twelfth run is port_resetz: FAIL at both grades on the bench check, as it must (runs/bench-2.0.rst)"
