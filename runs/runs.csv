@@ -100,3 +100,4 @@ bench-candidate-locked-3585010,2026-12-25,3585010,bench,,,,,,,"make bench-candid
 rehearsal-2.0-5c30bae,2026-12-25,5c30bae,lock,,,,,,,"first release rehearsal: FAIL before any check, the candidate's tb/pending hunk did not apply to the lock folder's own list; the row moved to tb/pending on main in c5d93ff (runs/bench-2.0.rst)"
 port-reset-corner-c5d93ff,2026-12-25,c5d93ff,bench,,,,,,,"make port-reset-corner: FAIL at both periods on the case at clk edge 95, rst_n 0.3 clk after the edge on which axi_rst_n's release opens the port; ready outputs stay high until the next axi_clk edge; the case 2 clk edges later passes (runs/bench-2.0.rst)"
 bench-candidate-badpatch-8b61d31,2026-12-25,8b61d31,bench,,,,,,,"make bench-candidate with CANDIDATE_PATCH naming a copy whose twelfth run is port_resetz: FAIL at both grades on the bench check, as it must (runs/bench-2.0.rst)"
+ci-2.0-21b49ab,2026-12-25,21b49ab,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the review commits: PASS in 10 min 40 s"
