@@ -98,13 +98,14 @@ module dmr_regs #(
   logic              core_clear_n;
   logic              phase_toggle;
   logic              phase_seen;
-  logic              phase_check_idle;
   logic              first_half;
 
   // Tell the first clk cycle of each axi_clk cycle from the second
   // phase_toggle changes on every axi_clk edge and phase_seen follows it on every clk edge, so the two differ
   // from an axi_clk edge to the clk edge between two axi_clk edges. Only one of them changes on any edge, so
-  // first_half does not glitch.
+  // first_half does not glitch. The port's reset holds phase_toggle at 0, also on the edge on which that
+  // reset ends, so phase_seen is held at 1 through the reset. first_half is then true in the first clk cycle
+  // after that edge, in which the port can already be open.
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       phase_toggle <= 1'b0;
@@ -113,25 +114,20 @@ module dmr_regs #(
     end
   end
 
+  // The port's reset reaches phase_seen at once, so phase_seen can go metastable where that reset begins.
+  // first_half only clears core_open, which the same reset keeps from the ports and which is reloaded on every
+  // axi_clk edge before the reset ends, so this reaches no port.
   always_ff @(posedge clk) begin
-    phase_seen <= phase_toggle;
+    phase_seen <= phase_toggle | ~axi_reset_n;
   end
 
   assign first_half = phase_toggle ^ phase_seen;
 
-  // Check that first_half follows axi_clk once the port is out of reset
+  // Check that first_half follows axi_clk while the port is out of reset
   always @(negedge clk) begin
-    if (axi_reset_n && !phase_check_idle) begin
+    if (axi_reset_n) begin
       assert (first_half == axi_clk)
         else $error("first_half does not follow axi_clk");
-    end
-  end
-
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
-      phase_check_idle <= 1'b1;
-    end else begin
-      phase_check_idle <= 1'b0;
     end
   end
 
