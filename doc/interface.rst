@@ -206,6 +206,11 @@ horizontal blanking, but a source is expected to leave at least 8 clocks
 between lines, at least 4 line periods between frames, and to send at least
 8 lines a frame.
 
+``vin_sof``, ``vin_eol`` and ``vin_eof`` are ignored in a cycle where
+``vin_valid`` is low. A pair is accepted on the ``clk`` edge after the one on
+which ``vin_valid`` is sampled high. A sof loads the shadows, and a pair sets
+its status bits and the counts, on that edge.
+
 The slices at the picture's left and right edges have no neighbour on their
 outer side. The source must fill that outer apron by whole-sample mirroring
 about the picture's edge column: input column ``31 - i`` of the left slice
@@ -219,7 +224,8 @@ during input line ``m + 3``. After ``vin_eof`` the block replays three virtual
 lines at the last measured line period to produce the last three rows, so an
 output frame has as many lines as its input frame. ``vout_sof`` marks pair 16
 of row 0, ``vout_eol`` pair 495 of every row, and ``vout_eof`` pair 495 of the
-last row.
+last row. ``vout_sof``, ``vout_eol`` and ``vout_eof`` are low while
+``vout_valid`` is low.
 
 Latency is fixed: pair ``p`` of row ``m`` leaves a fixed number of clocks
 (at most 48) after pair ``p`` of input line ``m`` arrived plus three line
@@ -248,6 +254,9 @@ fewer than 8 clocks between pair      processed normally                        
 a frame of fewer than 8 lines         processed; output format kept, data unspecified      SHORT_FRAME
 ====================================  ===================================================  ==============
 
+The pairs of a held frame are checked and set these bits as in a processed
+frame.
+
 A pair that carries both ``vin_sof`` and ``vin_eof`` starts a one-line frame
 whose line ends early (EOF_EARLY).
 
@@ -255,8 +264,8 @@ Register map
 ------------
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 of the address
-are ignored. Unlisted addresses read 0 and ignore writes. Every response is
-OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
+are ignored. Unlisted addresses read 0 and ignore writes. Bits that the
+table does not list read 0 and ignore writes. Every response is OKAY. Writes honour ``s_axi_wstrb`` byte by byte.
 
 =======  ===============  ======  ===========  ======================================================
 offset   name             access  reset        bits
@@ -466,7 +475,9 @@ asynchronously, whatever the phase, as in release 1.4. A master that is not
 reset with the port can take a handshake on a ready output that has already
 fallen and then wait for a response that never comes, and a response that
 it has not yet taken is lost. The AXI4-Lite master must therefore be reset
-together with the port, by the same ``axi_rst_n``.
+together with the port, by the same ``axi_rst_n``. After ``axi_rst_n``
+rises, the port's reset ends on the second ``axi_clk`` edge, and the first
+handshake can be taken on the third, unless the core is in reset.
 
 Requests that meet
 ------------------

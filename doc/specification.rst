@@ -301,7 +301,8 @@ line, one a clock, with value 0 as the live input. Each virtual line starts
 ``P`` clocks after the start of the previous line, where ``P`` is the last
 measured distance between the pair-0 steps of two lines of the frame (520 if
 the frame has one line), and never sooner than 8 clocks after the previous
-line's last step. ``P`` saturates at 65,535. While the padding, the replay and
+line's last step. ``P`` is measured on input lines only and does not change
+during the replay. ``P`` saturates at 65,535. While the padding, the replay and
 the 64-clock drain after it run, input pairs are ignored; a ``vin_sof`` among
 them sets VBLANK_SHORT and its frame is ignored, because a shadow load would
 change the mode of pairs still in flight.
@@ -652,7 +653,9 @@ event                         effect
                               with an ``axi_clk`` edge A(k), the first
                               handshake can be taken on A(k+2); where it is
                               the mid edge after A(k), on A(k+3). Both are one
-                              ``axi_clk`` edge later than in release 1.4.
+                              ``axi_clk`` edge later than in release 1.4. The
+                              first pair taken is the one sampled on the third
+                              ``clk`` edge after ``rst_n`` rises.
 ``axi_rst_n`` low, alone      Every ready and valid output of the AXI port is
                               low. The registers and the committed bank return
                               to their defaults on the first ``axi_clk`` edge
@@ -660,8 +663,10 @@ event                         effect
                               shadow load is armed in the ``clk`` domain, so the
                               defaults reach the core at its next sof. A sof
                               accepted on or before that first edge still loads
-                              the bank committed before the reset. Video
-                              continues.
+                              the bank committed before the reset. A sof
+                              accepted on a later edge, up to the third
+                              ``axi_clk`` edge after ``axi_rst_n`` rises, loads
+                              the defaults. Video continues.
 both                          Both of the above.
 ============================  ==================================================
 
