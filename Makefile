@@ -248,14 +248,16 @@ check-design-90:
 
 # Continuous integration
 # The function checks with coverage and mutants, the bench at the 90 MHz period, the counter test, the
-# register port across a core reset, alone and in the whole block, the proofs of COMMIT_APPLIED's equivalent
-# mutants, the root gates' edges and the differential test of release 2.0's gate changes, each with its planted
-# fault, the flow through placement with its checks, equivalence and the early sign-off.
+# register port across a core reset, alone and in the whole block, also in the first cycle after the port's own
+# reset, the proofs of COMMIT_APPLIED's equivalent mutants, the root gates' edges and the differential test of
+# release 2.0's gate changes, each with its planted fault, the candidate bench's case of that first cycle, the
+# flow through placement with its checks, equivalence and the early sign-off.
 ci: model-check check-design-90
 	signoff run signoff/dmr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	signoff run signoff/dmr_90.toml --only design,bench -j $(THREADS) --out build/ci/function-90
 	$(MAKE) moire-check moire-check-mutant
-	$(MAKE) axi-reset-check axi-reset-check-plant axi-top-check axi-top-check-plant commit-proof commit-proof-plant
+	$(MAKE) axi-reset-check axi-reset-check-plant axi-top-check axi-top-check-plant axi-top-check-phase-plant
+	$(MAKE) commit-proof commit-proof-plant port-reset-corner
 	$(MAKE) gate-check gate-check-plant gating-sim gating-sim-mutant
 	$(MAKE) spares check-place check-floorplan check-rules check-spares check-spares-planted equiv
 	signoff run signoff/dmr.toml --early $(BUILD)/spares/spares.def -j $(THREADS) --out build/ci/early

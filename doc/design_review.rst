@@ -499,7 +499,10 @@ with the reset synchronizers.
      - ``make axi-reset-check`` (72 cases, ``rst_n`` at 0.1 to 0.9 of a
        ``clk`` period after either edge, writes, lone halves and reads) and
        ``make axi-reset-check-plant`` (the first plan's clear fails 36
-       cases); the bench's ``resets`` and ``commit_applied`` runs.
+       cases); ``make axi-top-check``, whose second sweep pulls ``rst_n``
+       in the first ``axi_clk`` cycle after the register port's own reset
+       (288 cases), with its planted ``phase_seen``; the bench's ``resets``
+       and ``commit_applied`` runs.
    * - R48
      - The plan gave release 1.4's ready paths 2.63 and 0.41 ns, without the
        0.4 ns setup uncertainty (2.233 and 0.011 ns), and the recovery of

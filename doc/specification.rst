@@ -632,6 +632,15 @@ to the handshake edge for the master to see a change, so it reaches
 master agree on the handshake. The clear is released on a ``clk`` edge and
 is timed as recovery and removal against ``axi_clk``.
 
+The register port's reset holds the toggle register at 0 on each of its
+edges, the last one included, and sets the copy to 1 at once, so
+``first_half`` is also true in the first ``clk`` cycle after the edge on
+which that reset ends, where the port can already be open. The copy is the
+one ``clk`` register that the register port's reset reaches asynchronously.
+It can go metastable where that reset begins, but ``first_half`` then only
+clears ``core_open``, which the same reset keeps from the ports and which is
+reloaded on every ``axi_clk`` edge before the reset ends.
+
 ============================  ==================================================
 event                         effect
 ============================  ==================================================

@@ -12,12 +12,15 @@ module dmr_top_reset_tb;
   localparam int QUIET_CYCLES = 4;
   localparam longint WATCHDOG_CYCLES = 100000;
   localparam int CASES = 144;
+  localparam int PORT_CASES = 288;
+  localparam real PORT_RESET_PHASE = 0.4;
   localparam logic [7:0] ID_ADDRESS = 8'h00;
   localparam logic [7:0] T_LH1_ADDRESS = 8'h10;
   localparam logic [31:0] BLOCK_ID = 32'h444D_5203;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   typedef enum int {WRITE_TOGETHER, ADDRESS_FIRST, DATA_FIRST, READ} transfer_t;
+  typedef enum int {NO_PORT_RESET, PORT_RESET_ALONE, BOTH_RESETS} port_reset_t;
 
   // Clocks and resets
   real period_ns;
@@ -126,6 +129,7 @@ module dmr_top_reset_tb;
   longint reopen_index = NEVER;
   bit guarding = 1'b0;
   string window_note = "";
+  string port_note = "";
 
   // Toggle axi_clk on every clk rise, so that it rises with every second one
   // clk_count is raised before the edge, so that every process woken by the edge reads its number. axi_clk
@@ -167,6 +171,13 @@ module dmr_top_reset_tb;
       return when_true;
     end
     return when_false;
+  endfunction
+
+  function automatic string reset_name(port_reset_t port_reset);
+    if (port_reset == BOTH_RESETS) begin
+      return "both resets";
+    end
+    return "axi_rst_n alone";
   endfunction
 
   function automatic string kind_name(transfer_t kind);
@@ -414,6 +425,56 @@ module dmr_top_reset_tb;
     reset_released = 1'b1;
   endtask
 
+  // Pull axi_rst_n, alone or with rst_n, for its minimum length and wait for the port to open
+  // The task returns after the mid clk edge before the opening edge, so that the next axi_clk edge opens the port.
+  task automatic pulse_port_reset(port_reset_t port_reset, bit release_after_mid);
+    longint falling_index;
+    longint release_index;
+    longint port_edge;
+    longint core_edge;
+
+    @(posedge axi_clk);
+    #((release_after_mid ? clk_period_ns : 0.0) + PORT_RESET_PHASE * clk_period_ns);
+    axi_rst_n = 1'b0;
+    if (port_reset == BOTH_RESETS) begin
+      rst_n = 1'b0;
+    end
+    falling_index = clk_count;
+    closing_index = clk_count;
+    reopen_index = NEVER;
+    guarding = 1'b1;
+
+    // Check that every ready and valid output falls at once
+    #(SETTLE_NS);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
+      fail($sformatf("ready and valid outputs %b%b%b%b%b just after axi_rst_n falls", s_axi_awready, s_axi_wready,
+                     s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+
+    #(RESET_CYCLES * clk_period_ns - SETTLE_NS);
+    axi_rst_n = 1'b1;
+    rst_n = 1'b1;
+    release_index = clk_count;
+
+    // Find the axi_clk edge on which the port opens
+    // The port's reset ends on the second axi_clk edge after the release. With both resets the port opens on the
+    // later of that edge and the one found as in pulse_core_reset.
+    port_edge = release_index + (is_axi_edge(release_index + 1) ? 3 : 4);
+    core_edge = 0;
+    if (port_reset == BOTH_RESETS) begin
+      core_edge = release_index + (is_axi_edge(release_index + 4) ? 4 : 5);
+    end
+    reopen_index = port_edge > core_edge ? port_edge : core_edge;
+    port_note = $sformatf("axi_rst_n falls after %0d and rises after %0d, port reset ends on %0d, ",
+                          falling_index - reopen_index, release_index - reopen_index, port_edge - reopen_index);
+
+    wait (clk_count == reopen_index - 1);
+    #(SETTLE_NS);
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("bvalid %b and rvalid %b before the port opens", s_axi_bvalid, s_axi_rvalid));
+    end
+  endtask
+
   // Check the ready outputs at the first clk edge of the core reset and at the edge that opens the port
   task automatic check_window();
     bit address_held;
@@ -440,7 +501,9 @@ module dmr_top_reset_tb;
   endtask
 
   // Run one transfer across a core reset
-  task automatic run_case(transfer_t kind, bit after_mid, int tenths, int cycles, output bit passed);
+  // With a port reset, the transfer is presented on the edge on which the port opens after it.
+  task automatic run_case(transfer_t kind, bit after_mid, int tenths, int cycles, port_reset_t port_reset,
+                          bit release_after_mid, output bit passed);
     int failures_before;
     real delay;
     logic [11:0] value;
@@ -448,9 +511,18 @@ module dmr_top_reset_tb;
     string transfer_edges;
 
     failures_before = failures;
-    name = $sformatf("%s, rst_n %0.1f clk after the %s edge for %0d clk", kind_name(kind), tenths / 10.0,
-                     choose(after_mid, "mid", "coincident"), cycles);
-    value = 12'(256 * (cycles - RESET_CYCLES) + 16 * tenths + 4 * after_mid + kind + 1);
+    port_note = "";
+    if (port_reset == NO_PORT_RESET) begin
+      name = $sformatf("%s, rst_n %0.1f clk after the %s edge for %0d clk", kind_name(kind), tenths / 10.0,
+                       choose(after_mid, "mid", "coincident"), cycles);
+    end else begin
+      name = $sformatf("%s, rst_n %0.1f clk after the %s edge for %0d clk, %s released %0.1f clk after the %s edge",
+                       kind_name(kind), tenths / 10.0, choose(after_mid, "mid", "opening"), cycles,
+                       reset_name(port_reset), PORT_RESET_PHASE, choose(release_after_mid, "mid", "coincident"));
+      pulse_port_reset(port_reset, release_after_mid);
+    end
+    value = 12'(1024 * port_reset + 512 * release_after_mid + 256 * (cycles - RESET_CYCLES) + 16 * tenths
+                + 4 * after_mid + kind + 1);
 
     // Present the transfer on an axi_clk edge
     @(posedge axi_clk);
@@ -512,6 +584,21 @@ module dmr_top_reset_tb;
       if (read_responses == 1 && read_data !== BLOCK_ID) begin
         fail($sformatf("%s: ID read 0x%08h, expected 0x%08h", name, read_data, BLOCK_ID));
       end
+
+      // Read T_LH1, which the port reset returned to its default
+      if (port_reset != NO_PORT_RESET) begin
+        @(posedge axi_clk);
+        #(SETTLE_NS);
+        clear_record();
+        s_axi_araddr = T_LH1_ADDRESS;
+        s_axi_arvalid = 1'b1;
+        read_pending = 1'b1;
+        finish_transfers({name, ", default read"});
+        if (read_responses != 1 || read_data !== 32'h0) begin
+          fail($sformatf("%s: T_LH1 read 0x%08h after the port reset, expected its default 0x00000000", name,
+                         read_data));
+        end
+      end
     end else if (writes_handed == 1 && write_responses == 1) begin
       @(posedge axi_clk);
       #(SETTLE_NS);
@@ -526,7 +613,8 @@ module dmr_top_reset_tb;
     end
 
     passed = failures == failures_before;
-    $display("top_reset: %s: %s, edges%s, %s", name, window_note, transfer_edges, choose(passed, "pass", "FAIL"));
+    $display("top_reset: %s: %s%s, edges%s, %s", name, port_note, window_note, transfer_edges,
+             choose(passed, "pass", "FAIL"));
     if (!passed) begin
       recover();
     end
@@ -535,12 +623,16 @@ module dmr_top_reset_tb;
   initial begin
     int passes;
     int cases;
+    int port_passes;
+    int port_cases;
     int waited;
     bit passed;
     real last_rise;
 
     passes = 0;
     cases = 0;
+    port_passes = 0;
+    port_cases = 0;
 
     // Assert both resets with a falling edge before the first clk edge
     #1;
@@ -575,7 +667,7 @@ module dmr_top_reset_tb;
       for (int after_mid = 0; after_mid < 2; after_mid++) begin
         for (int tenths = 1; tenths <= 9; tenths++) begin
           for (int kind = WRITE_TOGETHER; kind <= READ; kind++) begin
-            run_case(transfer_t'(kind), after_mid[0], tenths, cycles, passed);
+            run_case(transfer_t'(kind), after_mid[0], tenths, cycles, NO_PORT_RESET, 1'b0, passed);
             cases++;
             passes += passed;
           end
@@ -584,7 +676,25 @@ module dmr_top_reset_tb;
     end
 
     $display("top_reset: %0d passed, %0d failed", passes, cases - passes);
-    if (failures == 0 && cases == CASES) begin
+
+    // Sweep the core reset over the first axi_clk cycle in which the port is open after a port reset
+    for (int port_reset = PORT_RESET_ALONE; port_reset <= BOTH_RESETS; port_reset++) begin
+      for (int release_after_mid = 0; release_after_mid < 2; release_after_mid++) begin
+        for (int after_mid = 0; after_mid < 2; after_mid++) begin
+          for (int tenths = 1; tenths <= 9; tenths++) begin
+            for (int kind = WRITE_TOGETHER; kind <= READ; kind++) begin
+              run_case(transfer_t'(kind), after_mid[0], tenths, RESET_CYCLES, port_reset_t'(port_reset),
+                       release_after_mid[0], passed);
+              port_cases++;
+              port_passes += passed;
+            end
+          end
+        end
+      end
+    end
+    $display("top_reset: %0d passed, %0d failed after a port reset", port_passes, port_cases - port_passes);
+
+    if (failures == 0 && cases == CASES && port_cases == PORT_CASES) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -125,8 +125,8 @@ bench-candidate: bench-candidate-survivors
 	fi
 
 # Core reset in the first clk cycle after the register port's reset ends
-# The candidate's port_reset_corner test is not in its run list, because the RTL fails it. The target passes
-# only when the test passes at both periods.
+# The candidate's port_reset_corner test is not in its run list, so it runs here alone. The target passes only
+# when the test passes at both periods.
 CORNER_PLUSARGS := +test=port_reset_corner +verilator+rand+reset+2 +verilator+seed+11
 port-reset-corner: bench-candidate-source
 	@$(call candidate_build,$(CANDIDATE_DIR)/rtl,$(CANDIDATE_SOURCE)/rtl); \
