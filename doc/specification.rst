@@ -714,8 +714,10 @@ Scan
 
 In the ``scan`` mode both clocks shift at 25 MHz (40 ns). ``scan_en`` opens
 every clock gate and selects the shift path; ``scan_mode`` is high through
-load, capture and unload. The chains are stitched after placement, within
-one clock domain each, with at most 450 flops a chain (the limit is 500).
+load, capture and unload. The chains are stitched after placement, each
+within one branch of the clock tree (a root gate, or the branch buffer of a
+clock without one), so that no shift path crosses the skew between two
+branches, with at most 450 flops a chain (the limit is 500).
 The RTL declares ``scan_in`` and ``scan_out`` 24 bits wide and ties the
 outputs low; the scan stage rewires them.
 

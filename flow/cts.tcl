@@ -52,28 +52,6 @@ puts "cts: $resized clock buffers sized up for long wires"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the branch that a clock pin hangs on
-# A branch starts at the cell that the trunk drives: a root gate or a branch buffer.
-set trunk_names [lmap net [clock_trunk_nets] { $net getName }]
-proc branch_root {iterm} {
-    global trunk_names
-    set net [$iterm getNet]
-    set root "NULL"
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        if {[$net getName] in $trunk_names} { return $root }
-        set root "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set root [$candidate getInst] }
-        }
-        if {$root eq "NULL"} break
-        set input [$root findITerm CLK]
-        if {$input eq "NULL"} { set input [$root findITerm A] }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    return "NULL"
-}
-
 # Group the clock pins of registers and macros by branch
 # The spare flip-flops' clock pins are tied low and hang on no branch.
 set branch_pins {}
@@ -161,7 +139,8 @@ puts "cts: $added cells added to balance the branches"
 # driver, then delay cells ahead of that, unless its last register lies within leaf_tolerance of the last
 # register of the tree. Root gates and branch buffers are left to the branch balance above. The buffer is a
 # clkbuf_4: each one runs on every clock edge, and a tolerance of 0.2 ns with clkbuf_8 added 44 of them and
-# 0.68 mW to the workload.
+# 0.68 mW to the workload. A leaf whose pins spread over more than leaf_reach gets a clkbuf_16 instead, since a
+# clkbuf_4 on a leaf of 330 um gave 206 ps of clock slew at tt, over the sign-off's 150 ps.
 set branch_roots [dict keys $branch_pins]
 set leaf_pins {}
 set leaf_clock {}
@@ -194,7 +173,11 @@ for {set round 0} {$round < 8} {incr round} {
         if {$lag <= $leaf_tolerance} continue
         if {[last_arrival $pins] + $leaf_tolerance > $last_register} continue
         incr behind
-        insert_balance_cell [[[$block findInst $driver] getFirstOutput] getNet] $lag sky130_fd_sc_hd__clkbuf_4 leaf
+        set leaf_net [[[$block findInst $driver] getFirstOutput] getNet]
+        set box [$leaf_net getTermBBox]
+        set spread [expr {double([$box getDX] + [$box getDY]) / [$block getDbUnitsPerMicron]}]
+        set cell [expr {$spread > $leaf_reach ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_4"}]
+        insert_balance_cell $leaf_net $lag $cell leaf
         incr leaf_added
     }
     if {!$behind} break

@@ -324,6 +324,28 @@ proc clock_trunk_nets {} {
     return $nets
 }
 
+# Find the branch that a clock pin hangs on
+# A branch starts at the cell that the trunk drives: a root gate or a branch buffer. The trunk's net names are
+# taken once, on the first call.
+proc branch_root {iterm} {
+    if {![info exists ::trunk_names]} { set ::trunk_names [lmap net [clock_trunk_nets] { $net getName }] }
+    set net [$iterm getNet]
+    set root "NULL"
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[$net getName] in $::trunk_names} { return $root }
+        set root "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set root [$candidate getInst] }
+        }
+        if {$root eq "NULL"} break
+        set input [$root findITerm CLK]
+        if {$input eq "NULL"} { set input [$root findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return "NULL"
+}
+
 # The router's own way of holding single nets to layers comes from a hook of the tool's, where one is named.
 proc route_clock_trunks {} {
     global signal_layers clock_trunk_layers

@@ -18,43 +18,56 @@ proc serpentine {registers direction} {
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
-# Group the scan registers by clock domain
-set domains {}
+# Group the scan registers by clock branch
+# Two neighbours of a chain on different branches of the tree see the skew between the branches on their shift
+# path, and in one layout 1,648 of 3,375 such links needed hold cells against 11 of 4,392 links inside a branch.
+# Each chain therefore stays on one branch: a root gate, or the branch buffer of a clock without one.
+set groups {}
+set group_clock {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    set domain [clock_source [$inst findITerm CLK]]
-    if {$domain eq ""} { error "scan: no clock port behind [$inst getName]" }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} { error "scan: no clock port behind [$inst getName]" }
+    set root [branch_root [$inst findITerm CLK]]
+    if {$root eq "NULL"} { error "scan: no clock branch above [$inst getName]" }
+    set group [$root getName]
     lassign [$inst getLocation] x y
-    dict lappend domains $domain [list $inst $x $y]
+    dict lappend groups $group [list $inst $x $y]
+    dict set group_clock $group $clock
 }
-set register_count 0
-dict for {domain registers} $domains { incr register_count [llength $registers] }
 
-# Share the scan ports between the domains
-# Each domain gets chains in proportion to its registers, and at least enough to keep every chain within the limit.
+# Share the scan ports between the branches
+# Each branch gets the chains that its registers need within the limit, and every further chain goes to the
+# branch with the most registers a chain, so that the longest chain is as short as the count allows.
 set scan_ins [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]} }]]
 set chain_total [llength $scan_ins]
 set chain_counts {}
-set largest ""
-dict for {domain registers} $domains {
-    set count [llength $registers]
-    dict set chain_counts $domain [expr {max(int(ceil(double($count) / $scan_chain_limit)), round(double($chain_total) * $count / $register_count))}]
-    if {$largest eq "" || $count > [llength [dict get $domains $largest]]} { set largest $domain }
+dict for {group registers} $groups {
+    dict set chain_counts $group [expr {int(ceil(double([llength $registers]) / $scan_chain_limit))}]
 }
 set assigned [tcl::mathop::+ {*}[dict values $chain_counts]]
-dict incr chain_counts $largest [expr {$chain_total - $assigned}]
+if {$assigned > $chain_total} { error "scan: [dict size $groups] branches need $assigned chains, and there are $chain_total" }
+for {} {$assigned < $chain_total} {incr assigned} {
+    set fullest ""
+    dict for {group registers} $groups {
+        set load [expr {double([llength $registers]) / [dict get $chain_counts $group]}]
+        if {$fullest eq "" || $load > $fullest_load} {
+            set fullest $group
+            set fullest_load $load
+        }
+    }
+    dict incr chain_counts $fullest
+}
 
-# Order each domain into chains
+# Order each branch into chains
 # Registers are cut into upright stripes of equal count, and each chain climbs the west half of its stripe
 # and comes down the east half, so that both of its ends lie on the south side, where the scan pins are.
 set chains {}
-foreach domain [lsort [dict keys $domains]] {
-    set registers [dict get $domains $domain]
+foreach group [lsort [dict keys $groups]] {
+    set registers [dict get $groups $group]
     set count [llength $registers]
-    set stripes [dict get $chain_counts $domain]
-    if {$stripes < 1 || ceil(double($count) / $stripes) > $scan_chain_limit} {
-        error "scan: $count registers of $domain do not fit $stripes chains of $scan_chain_limit"
-    }
+    set stripes [dict get $chain_counts $group]
+    set domain [dict get $group_clock $group]
     set by_x [lsort -integer -index 1 $registers]
     for {set stripe 0} {$stripe < $stripes} {incr stripe} {
         set members [lrange $by_x [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
@@ -62,7 +75,7 @@ foreach domain [lsort [dict keys $domains]] {
         set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] up] [serpentine [lrange $members $half end] down]]
         lappend chains [list $domain $order]
     }
-    puts "scan: $domain has $count scan registers in $stripes chains"
+    puts "scan: branch $group of $domain has $count scan registers in $stripes chains"
 }
 
 # Keep each synchronizer's first stage right ahead of its second

@@ -115,6 +115,7 @@ set stub_closures {0.5 0.6}
 # first wire of every gated branch and about 0.12 ns to the mean arrival, so the limit stays above it.
 set balance_tolerance 0.10
 set leaf_tolerance 0.30
+set leaf_reach 150.0
 set clock_buffer_distance 1400.0
 set strong_clock_wire 800.0
 
