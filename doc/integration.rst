@@ -9,7 +9,7 @@ block needs from the chip, for release 2.0. Every figure names the run that
 made it. Release 2.0 is not released (README, Status): ``make signoff``
 passes both of its grades, and neither passes the release bars of the
 mutation check. Its figures come from the clean-checkout build of commit
-1b0fd8d and are marked (build 1b0fd8d). Figures of earlier releases name
+986cfab and are marked (build 986cfab). Figures of earlier releases name
 their release.
 
 Release 2.0
@@ -58,13 +58,13 @@ grades.
 =================================  =================  =================  ================
 figure                             2.0 at 90 MHz      2.0 at 75 MHz      release 1.4
 =================================  =================  =================  ================
-setup slack, func, ss              +0.299 ns          +1.719 ns          +0.654 ns
-hold slack, ff                     +0.077 ns          +0.077 ns          +0.083 ns
-standard-cell power, workload      56.422 mW          47.020 mW          48.569 mW
-bypass frames                      6.599 mW, 11.7%    5.499 mW, 11.7%    5.145 mW, 10.6%
-hold frames                        1.381 mW, 2.4%     1.151 mW, 2.4%     1.255 mW, 2.6%
-power with the SRAMs (estimate)    93.055 mW          77.572 mW          79.76 mW
-scan registers, longest chain      7,791, 330         as at 90 MHz       7,788, 332
+setup slack, func, ss              +0.412 ns          +2.490 ns          +0.654 ns
+hold slack, ff                     +0.097 ns          +0.097 ns          +0.083 ns
+standard-cell power, workload      59.011 mW          49.177 mW          48.569 mW
+bypass frames                      6.647 mW, 11.3%    5.539 mW, 11.3%    5.145 mW, 10.6%
+hold frames                        1.425 mW, 2.4%     1.187 mW, 2.4%     1.255 mW, 2.6%
+power with the SRAMs (estimate)    95.627 mW          79.715 mW          79.76 mW
+scan registers, longest chain      7,791, 432         as at 90 MHz       7,788, 332
 =================================  =================  =================  ================
 
 The standard-cell power figures come from ``make idle-power`` at the
@@ -160,8 +160,8 @@ the block's own figures. The flow's timer, which wrote the ``flow_*.rpt``
 files, can read port slacks differently from the sign-off run, because its
 port budgets may take another reference register of the clock tree. In the
 release 2.0 build it matched the sign-off's worst hold slack within
-0.001 ns and read up to 0.002 ns less functional setup slack than
-the sign-off run (``timing/slack_summary.tsv``, build 1b0fd8d).
+0.001 ns and read up to 0.174 ns less functional setup slack than
+the sign-off run, at tt (``timing/slack_summary.tsv``, build 986cfab).
 
 Clocks
 ------
@@ -179,12 +179,12 @@ The block assumes a 50% duty cycle on ``clk``, and your clock must deliver
 it at the pin. An SRAM read is launched on the falling edge of ``clk`` and
 captured on the next rising edge, so it has the low half of the period, and
 a high phase longer than half the period is taken straight from its setup
-slack. At 90 MHz that slack is 2.747 ns at ss (an estimate, on the
+slack. At 90 MHz that slack is 2.814 ns at ss (build 986cfab; an estimate, on the
 SRAM's typical-only view), and the duty-cycle error at the pin, counted in
 time, must stay below it.
 
 Insertion delay from each clock pin to the register and macro clock pins,
-without OCV derates (build 1b0fd8d, ``timing/clock_latency.csv``). The delays
+without OCV derates (build 986cfab, ``timing/clock_latency.csv``). The delays
 do not depend on the grade:
 
 .. list-table::
@@ -195,20 +195,20 @@ do not depend on the grade:
      - ``axi_clk`` fewest, mean, most (ns)
      - mean of ``axi_clk`` less mean of ``clk`` (ns)
    * - ss 1.60 V 100 C
-     - 3.143, 3.372, 3.667
-     - 3.281, 3.308, 3.355
-     - -0.064
+     - 3.174, 3.539, 3.874
+     - 3.327, 3.423, 3.472
+     - -0.116
    * - tt 1.80 V 25 C
-     - 1.725, 1.864, 2.016
-     - 1.825, 1.848, 1.878
-     - -0.016
+     - 1.756, 1.942, 2.094
+     - 1.861, 1.920, 1.944
+     - -0.022
    * - ff 1.95 V -40 C
-     - 1.135, 1.238, 1.308
-     - 1.212, 1.228, 1.248
-     - -0.010
+     - 1.157, 1.283, 1.382
+     - 1.238, 1.277, 1.289
+     - -0.006
 
 The mean arrivals of the two trees inside the block lie within
-0.064 ns of each other at every corner. Release 2.0's trees are new, so
+0.116 ns of each other at every corner. Release 2.0's trees are new, so
 their insertion delays differ from release 1.4's (a mean ``clk`` insertion
 of 4.267 ns at ss). A
 chip tree balanced to release 1.4 must take the new figures. Your tree
@@ -316,11 +316,11 @@ The block's met5 straps run east to west across the whole block, 1.6 um wide
 every 27.2 um, alternating VPWR and VGND, and your straps continue them. The
 block is fed at both ends of every strap: 108 feed points on VPWR and 110 on
 VGND at x = 11.12 and 2247.02 um (signoff/dmr.power.toml lists them). The
-static drop inside the block at 90 MHz is 0.23% on VPWR and
-0.36% on VGND (build 1b0fd8d), so of the 3% limit a rail at least
+static drop inside the block at 90 MHz is 0.24% on VPWR and
+0.36% on VGND (build 986cfab), so of the 3% limit a rail at least
 2.64% remains for your grid up to the feed points, at either grade.
 The analysis takes each SRAM at the power of its Liberty view, about
-4.66 mW at 90 MHz (3.88 mW at 75 MHz), which is more than the 3 mW a macro
+4.68 mW at 90 MHz (3.90 mW at 75 MHz, build 986cfab), which is more than the 3 mW a macro
 that the requirements assume, and more than the 3.6 mW of the 90 MHz grade.
 From release 2.0 each SRAM port's clock is gated with its select inside the
 block. The view is typical only, so these figures are
@@ -329,8 +329,8 @@ estimates.
 Test
 ----
 
-The 24 scan chains each stay in one clock domain and hold at most
-330 flops (build 1b0fd8d; the limit is 500). ``scan/chains.tsv``
+The 24 scan chains each stay in one branch of one clock's tree and hold at
+most 432 flops (build 986cfab; the limit is 500). ``scan/chains.tsv``
 lists each chain's ``scan_in`` and ``scan_out`` bit, length and clock.
 Shift both clocks at 25 MHz at either grade, with ``axi_clk`` rising with
 every second ``clk`` edge as in function. Hold ``scan_mode`` high through load, capture and unload: it makes
@@ -441,14 +441,14 @@ grade is in the hand-off set.
    :header-rows: 1
 
    * - row
-     - figure (build 1b0fd8d)
+     - figure (build 986cfab)
      - cause
    * - ``rule-3-macro-metal``
      - 1,184 reserved-track crossings inside the SRAM outlines
      - the kit's SRAM abstract blocks met4 over the whole outline; its drawn
        met4 alone crosses 772 tracks, so no placement clears it
    * - ``rule-3-pin-stubs``
-     - 213 routed access shapes at the SRAM met4 pins (274 in
+     - 217 routed access shapes at the SRAM met4 pins (274 in
        releases 1.3 and 1.4, 365 in release 1.2, 397 in release 1.1)
      - those pins lie on or within met4's spacing rule of a reserved track
        at every x offset and mirror of the macros, and can only be reached

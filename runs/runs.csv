@@ -101,3 +101,9 @@ rehearsal-2.0-5c30bae,2026-12-25,5c30bae,lock,,,,,,,"first release rehearsal: FA
 port-reset-corner-c5d93ff,2026-12-25,c5d93ff,bench,,,,,,,"make port-reset-corner: FAIL at both periods on the case at clk edge 95, rst_n 0.3 clk after the edge on which axi_rst_n's release opens the port; ready outputs stay high until the next axi_clk edge; the case 2 clk edges later passes (runs/bench-2.0.rst)"
 bench-candidate-badpatch-8b61d31,2026-12-25,8b61d31,bench,,,,,,,"make bench-candidate with CANDIDATE_PATCH naming a copy whose twelfth run is port_resetz: FAIL at both grades on the bench check, as it must (runs/bench-2.0.rst)"
 ci-2.0-21b49ab,2026-12-25,21b49ab,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone after the review commits: PASS in 10 min 40 s"
+port-reset-corner-256b10d,2026-12-25,256b10d,bench,,,,,,,"make port-reset-corner: PASS at both periods on the RTL with phase_seen held at 1 in the register port's reset; the same case failed on c5d93ff (runs/port-reset-phase.rst)"
+axi-top-phase-0de9f28,2026-12-25,0de9f28,bench,,,,,,,"make axi-top-check: 144 and 288 cases pass at both periods; make axi-top-check-phase-plant: the planted phase_seen fails 108 of the 288 at both periods and none of the 144; dmr_regs.sv of 22ad1f1 fails the same 108 (runs/port-reset-phase.rst)"
+build-2.0-256b10d,2026-12-25,256b10d,sign-off,0.232,0.00,0.083,0,0,465060,"clean-clone make signoff, stopped after 29 min 29 s: SIGNOFF FAIL dmr-90 on antenna (net1357 into an SRAM data pin, met4 side ratio 2030.40 against 400), clocks (205.76 ps at tt against 150 behind a clkbuf_4 balance leaf), goals (95.983 mW against 95.7) and record; 2,594 hold cells, 1,661 on scan inputs; dmr not run (runs/port-reset-phase.rst)"
+trial-scan-branch,2026-12-25,256b10d,sign-off,0.412,0.00,0.097,0,0,454310,"256b10d's build from placement on with the chains kept to one clock branch each: signoff run dmr_90: 29 passed, record failed alone (95.627 mW); 783 hold cells; its final DEF equals that of the clean build of 986cfab byte for byte (runs/port-reset-phase.rst)"
+ci-2.0-986cfab,2026-12-25,986cfab,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone, beside a layout build on the same cores: PASS in 14 min 39 s"
+build-2.0-986cfab,2026-12-25,986cfab,sign-off,0.412,0.00,0.097,0,0,454307,"clean clone: the flow and make signoff's own checks in 20 min (floorplan, pins, scan, four-state, routed spares, equivalence, idle power at both periods: all PASS), final DEF equal to trial-scan-branch's; signoff run --record from the repository's root on that build: SIGNOFF PASS dmr-90 (30 passed; 95.627 mW, setup +0.412 ns) and dmr (30 passed; 79.715 mW, setup +2.490 ns), record not applicable while recording; mutants 26 of 30 at both; clock skew 0.685 ns over the project's 0.561 ns (tb/pending clock-skew); make handoff PASS (179 files); sram-derate: reads fail from a late derate of 7.569 (runs/port-reset-phase.rst)"

@@ -7,19 +7,19 @@ dmr,bench_latency_clocks,22
 dmr,bench_sustained_msps,147.7
 dmr,bench_workload_end_ns,418034
 dmr,bench_workload_start_ns,1160.1
-dmr,cell_area_um2,449497
+dmr,cell_area_um2,454307
 dmr,core_area_um2,3.33572e+06
 dmr,die_area_um2,3.41503e+06
 dmr,excepted_endpoints,12
 dmr,exceptions,6
-dmr,hold_slack_ns,0.076539
+dmr,hold_slack_ns,0.096989
 dmr,max_delays_ns,4.4
 dmr,period_ns,13.333
-dmr,power_mw,77.572
-dmr,setup_slack_ns,1.71938
-dmr,synth_cells,26007
+dmr,power_mw,79.7154
+dmr,setup_slack_ns,2.48969
+dmr,synth_cells,26090
 dmr,timed_endpoints,37940
-dmr,wire_length_um,2.0863e+06
+dmr,wire_length_um,2.17526e+06
 dmr-90,bench_idle_bypass_end_ns,232808
 dmr-90,bench_idle_bypass_start_ns,966.7
 dmr-90,bench_idle_end_ns,580924
@@ -28,19 +28,19 @@ dmr-90,bench_latency_clocks,22
 dmr-90,bench_sustained_msps,177.2
 dmr-90,bench_workload_end_ns,348372
 dmr-90,bench_workload_start_ns,966.7
-dmr-90,cell_area_um2,449497
+dmr-90,cell_area_um2,454307
 dmr-90,core_area_um2,3.33572e+06
 dmr-90,die_area_um2,3.41503e+06
 dmr-90,excepted_endpoints,12
 dmr-90,exceptions,6
-dmr-90,hold_slack_ns,0.076539
+dmr-90,hold_slack_ns,0.096989
 dmr-90,max_delays_ns,3.7
 dmr-90,period_ns,11.111
-dmr-90,power_mw,93.0551
-dmr-90,setup_slack_ns,0.299289
-dmr-90,synth_cells,26007
+dmr-90,power_mw,95.6272
+dmr-90,setup_slack_ns,0.412342
+dmr-90,synth_cells,26090
 dmr-90,timed_endpoints,37940
-dmr-90,wire_length_um,2.0863e+06
+dmr-90,wire_length_um,2.17526e+06
 dmr-eco,bench_idle_bypass_end_ns,279334
 dmr-eco,bench_idle_bypass_start_ns,1133.4
 dmr-eco,bench_idle_end_ns,697062
