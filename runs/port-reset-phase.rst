@@ -164,5 +164,33 @@ keep 2.814 ns at ss with the 10% derate and fail from a late derate of
 7.569, at ``u_linebuf.u_y3.u_macro/dout1[14]`` (estimates, on the SRAM's
 typical-only view). At ff no early derate down to 0 fails hold.
 
-Not run on this build: ``signoff run --release``, the planted spare, rule,
-via and pin checks, and ``make check-metal-only``.
+The planted copies failed as they must on that build, and each target
+passed: without island 24 the spare check failed mix, distance (75
+registers beyond 250 um, farthest 431.4 um) and frozen, and with
+``spare_01_sdfrtp_1_0/D`` open it failed ties; a flow shape on a reserved
+track failed rule 3's flow class, a grid via on an SRAM supply bar its
+stub class's grid part, and a pin moved one track the pin check; ``make
+check-metal-only`` rewired a spare buffer in metal and refused an added
+buffer.
+
+Release runs and a clean ``make signoff``
+------------------------------------------
+
+``signoff run --release`` of both configurations on that build, from a
+checkout of 9cc60d0 with the renewed runs/signoff.csv::
+
+    SIGNOFF FAIL dmr-90 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+    SIGNOFF FAIL dmr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+At a release only the locked bench counts, and it catches 25 of 30
+(83.3%, the bar is 85%). The survivors are the five of 22ad1f1's RTL:
+``u_regs.first_half`` inverted, the window valid bit stuck at 1, the core
+reset term of the analysis gate, a fraction bit of the rest log and bit 11
+of the measured line period. ``record`` passed in both runs.
+
+``make signoff`` on a clean clone of 9cc60d0 beside the lock folder, with
+an empty build folder, built a final DEF equal byte for byte to that of
+986cfab's build, and ended in 54 minutes 8 seconds (two release runs shared the cores)::
+
+    SIGNOFF PASS dmr-90: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS dmr: 31 passed; not applicable: frozen, levels, faults
