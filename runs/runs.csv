@@ -109,3 +109,4 @@ ci-2.0-986cfab,2026-12-25,986cfab,placement,,,,,,,"bash .ci/run with an empty HO
 build-2.0-986cfab,2026-12-25,986cfab,sign-off,0.412,0.00,0.097,0,0,454307,"clean clone: the flow and make signoff's own checks in 20 min (floorplan, pins, scan, four-state, routed spares, equivalence, idle power at both periods: all PASS), final DEF equal to trial-scan-branch's; signoff run --record from the repository's root on that build: SIGNOFF PASS dmr-90 (30 passed; 95.627 mW, setup +0.412 ns) and dmr (30 passed; 79.715 mW, setup +2.490 ns), record not applicable while recording; mutants 26 of 30 at both; clock skew 0.685 ns over the project's 0.561 ns (tb/pending clock-skew); make handoff PASS (179 files); sram-derate: reads fail from a late derate of 7.569 (runs/port-reset-phase.rst)"
 release-2.0-986cfab,2026-12-25,9cc60d0,sign-off,0.412,0.00,0.097,0,0,454307,"signoff run --release of both configurations on the clean build of 986cfab from a checkout of 9cc60d0: SIGNOFF FAIL dmr-90 and dmr on mutants alone (25 of 30 by the locked bench, bar 85%); record passed (runs/port-reset-phase.rst)"
 build-2.0-9cc60d0,2026-12-25,9cc60d0,sign-off,0.412,0.00,0.097,0,0,454307,"clean-clone make signoff beside the lock folder in 54 min 8 s: SIGNOFF PASS dmr-90 and dmr, 31 passed each, lock and record included; final DEF equal byte for byte to 986cfab's build (runs/port-reset-phase.rst)"
+ci-2.0-dd7dadc,2026-12-25,dd7dadc,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 14 min 13 s"
