@@ -329,19 +329,11 @@ proc clock_trunk_nets {} {
 # taken once, on the first call.
 proc branch_root {iterm} {
     if {![info exists ::trunk_names]} { set ::trunk_names [lmap net [clock_trunk_nets] { $net getName }] }
-    set net [$iterm getNet]
     set root "NULL"
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach step [clock_path $iterm] {
+        lassign $step net driver
         if {[$net getName] in $::trunk_names} { return $root }
-        set root "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set root [$candidate getInst] }
-        }
-        if {$root eq "NULL"} break
-        set input [$root findITerm CLK]
-        if {$input eq "NULL"} { set input [$root findITerm A] }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
+        set root $driver
     }
     return "NULL"
 }

@@ -67,6 +67,9 @@ foreach group [lsort [dict keys $groups]] {
     set registers [dict get $groups $group]
     set count [llength $registers]
     set stripes [dict get $chain_counts $group]
+    if {$stripes < 1 || ceil(double($count) / $stripes) > $scan_chain_limit} {
+        error "scan: $count registers of $group do not fit $stripes chains of $scan_chain_limit"
+    }
     set domain [dict get $group_clock $group]
     set by_x [lsort -integer -index 1 $registers]
     for {set stripe 0} {$stripe < $stripes} {incr stripe} {

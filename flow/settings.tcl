@@ -75,22 +75,31 @@ proc scan_twin {master} {
     return $twin
 }
 
-# Find the clock port behind a clock pin
-# The way back passes buffers, inverters and clock gates.
-proc clock_source {iterm} {
+# Walk back from a clock pin towards its port
+# The way back passes buffers, inverters and clock gates. Each step gives a net and its driver, and the walk
+# ends at a net with a port, or where a net has no driver or a driver no clock input.
+proc clock_path {iterm} {
+    set steps {}
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
         set driver "NULL"
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
-        if {$driver eq "NULL"} break
+        lappend steps [list $net $driver]
+        if {[llength [$net getBTerms]] || $driver eq "NULL"} break
         set input [$driver findITerm CLK]
         if {$input eq "NULL"} { set input [$driver findITerm A] }
         if {$input eq "NULL"} break
         set net [$input getNet]
     }
+    return $steps
+}
+
+# Find the clock port behind a clock pin
+proc clock_source {iterm} {
+    set net [lindex [clock_path $iterm] end 0]
+    if {$net ne "" && [llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
     return ""
 }
 

@@ -500,6 +500,20 @@ module dmr_top_reset_tb;
     guarding = 1'b0;
   endtask
 
+  // Read T_LH1 after a case and compare it with the value expected
+  task automatic check_t_lh1(string name, string purpose, logic [31:0] expected);
+    @(posedge axi_clk);
+    #(SETTLE_NS);
+    clear_record();
+    s_axi_araddr = T_LH1_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    read_pending = 1'b1;
+    finish_transfers({name, ", ", purpose});
+    if (read_responses != 1 || read_data !== expected) begin
+      fail($sformatf("%s: T_LH1 %s 0x%08h, expected 0x%08h", name, purpose, read_data, expected));
+    end
+  endtask
+
   // Run one transfer across a core reset
   // With a port reset, the transfer is presented on the edge on which the port opens after it.
   task automatic run_case(transfer_t kind, bit after_mid, int tenths, int cycles, port_reset_t port_reset,
@@ -587,29 +601,10 @@ module dmr_top_reset_tb;
 
       // Read T_LH1, which the port reset returned to its default
       if (port_reset != NO_PORT_RESET) begin
-        @(posedge axi_clk);
-        #(SETTLE_NS);
-        clear_record();
-        s_axi_araddr = T_LH1_ADDRESS;
-        s_axi_arvalid = 1'b1;
-        read_pending = 1'b1;
-        finish_transfers({name, ", default read"});
-        if (read_responses != 1 || read_data !== 32'h0) begin
-          fail($sformatf("%s: T_LH1 read 0x%08h after the port reset, expected its default 0x00000000", name,
-                         read_data));
-        end
+        check_t_lh1(name, "default read", 32'h0);
       end
     end else if (writes_handed == 1 && write_responses == 1) begin
-      @(posedge axi_clk);
-      #(SETTLE_NS);
-      clear_record();
-      s_axi_araddr = T_LH1_ADDRESS;
-      s_axi_arvalid = 1'b1;
-      read_pending = 1'b1;
-      finish_transfers({name, ", read back"});
-      if (read_responses != 1 || read_data !== {20'h0, value}) begin
-        fail($sformatf("%s: T_LH1 read back 0x%08h, expected 0x%08h", name, read_data, {20'h0, value}));
-      end
+      check_t_lh1(name, "read back", {20'h0, value});
     end
 
     passed = failures == failures_before;
