@@ -194,3 +194,13 @@ an empty build folder, built a final DEF equal byte for byte to that of
 
     SIGNOFF PASS dmr-90: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS dmr: 31 passed; not applicable: frozen, levels, faults
+
+Commit 598d3d3 gives the tree stage's ``branch_root`` and the stitcher's
+``clock_source`` one shared walk (``clock_path``), puts back the stitcher's
+guard on the chain length and gives the whole-block bench one task for its
+reads of T_LH1. ``make gds check-floorplan`` on a clean clone of it in 4
+minutes 17 seconds gave a synthesized netlist, tree DEF and final DEF equal
+byte for byte to those of 986cfab's build, and the floorplan check passed.
+``make axi-top-check`` and both of its plants passed, and a copy of the RTL
+with T_LH1 left out of the port's reset failed the default read. The whole
+sign-off was not run again on 598d3d3.
