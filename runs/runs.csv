@@ -111,3 +111,4 @@ release-2.0-986cfab,2026-12-25,9cc60d0,sign-off,0.412,0.00,0.097,0,0,454307,"sig
 build-2.0-9cc60d0,2026-12-25,9cc60d0,sign-off,0.412,0.00,0.097,0,0,454307,"clean-clone make signoff beside the lock folder in 54 min 8 s: SIGNOFF PASS dmr-90 and dmr, 31 passed each, lock and record included; final DEF equal byte for byte to 986cfab's build (runs/port-reset-phase.rst)"
 ci-2.0-dd7dadc,2026-12-25,dd7dadc,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 14 min 13 s"
 build-2.0-598d3d3,2026-12-25,598d3d3,routing,0.412,0.00,0.097,0,0,454307,"clean clone, make gds check-floorplan in 4 min 17 s after the shared clock-path walk and the restored chain guard: synthesized netlist, tree DEF and final DEF equal byte for byte to 986cfab's build; floorplan check PASS; figures are 986cfab's sign-off (runs/port-reset-phase.rst)"
+ci-2.0-86f4f81,2026-12-25,86f4f81,placement,,,,,,,"bash .ci/run with an empty HOME on a clean clone: PASS in 13 min 50 s"
